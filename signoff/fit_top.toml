@@ -1,0 +1,35 @@
+include = "signoff/fit_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fit_top/results/asap7/fit_top/base/1_2_yosys.v"
+odb = "build/fit_top/results/asap7/fit_top/base/6_final.odb"
+gds = "build/fit_top/results/asap7/fit_top/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fit_part"
+lef = "build/fit_part/views/fit_part.lef"
+gds = "build/fit_part/results/asap7/fit_part/base/6_final.gds"
+lib = { slow = "build/fit_part/views/fit_part_slow.lib", fast = "build/fit_part/views/fit_part_fast.lib", typical = "build/fit_part/views/fit_part_typical.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fit_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fit_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fit_top/bist.sdc"]
