@@ -1,0 +1,629 @@
+const
+  CONTEXTS  : 2;  -- the oldest and one younger context
+  SLOTS     : 3;  -- coordinate slots, two in bank A and one in bank B
+  BANK_SLOTS: 2;
+  BLOCKS    : 2;  -- blocks of a slot
+  GROUPS    : 2;  -- group addresses of one level
+  LEVELS    : 2;  -- level 0 is the ancestor, level 1 the leaf
+  STEPS     : 5;  -- reads of one descriptor
+  LEAF_MOST : 2;  -- leaf slots of the oldest context, its share included
+  YOUNG_LEAF: 2;  -- leaf slots of a younger context
+  STAGES    : 5;
+  LATE_MOST : 2;  -- responses that outlive their slot, configuration 2 only
+  RESPONSE_NONE : SLOTS*BLOCKS+LATE_MOST;
+
+  -- 0 is the design. 1 no reserve and no taking of younger slots, 2 slot
+  -- freed with a block outstanding, 3 no taking of younger slots.
+  BROKEN    : 0;
+
+type
+  context_t : 0..CONTEXTS-1;
+  slot_t    : 0..SLOTS-1;
+  block_t   : 0..BLOCKS-1;
+  group_t   : 0..GROUPS-1;
+  level_t   : 0..LEVELS-1;
+  step_t    : 0..STEPS;      -- STEPS when the walk is finished
+  stage_t   : 0..STAGES-1;
+  late_t    : 0..LATE_MOST-1;
+
+  block_state_t : enum { IDLE, OUTSTANDING, RESIDENT };
+
+  pick_choice_t     : 0..CONTEXTS;                -- CONTEXTS is none
+  response_choice_t : 0..SLOTS*BLOCKS+LATE_MOST;  -- slot and block, late entry, none
+
+  context_r : record
+    active     : boolean;
+    step       : step_t;       -- next read of the walk
+    in_pipe    : boolean;
+    anc_group  : group_t;      -- group of row 0 in the ancestor stream
+    anc_next   : 0..1;         -- row 1 in the same group or the next
+    leaf_group : group_t;      -- group of the first leaf fiber
+    bad        : boolean;      -- row 1 has a bad pointer pair
+    failed     : boolean;      -- walk stopped by an error
+  end;
+
+  slot_r : record
+    valid : boolean;
+    level : level_t;
+    group : group_t;
+    hold  : array [context_t] of boolean;
+    state : array [block_t] of block_state_t;
+  end;
+
+  response_r : record
+    slot  : slot_t;
+    block : block_t;
+    group : group_t;
+  end;
+
+var
+  context  : array [context_t] of context_r;
+  head     : context_t;                 -- oldest context
+  used     : 0..CONTEXTS;
+  slot     : array [slot_t] of slot_r;
+  pipe     : array [stage_t] of context_t;  -- undefined when the stage is empty
+  landing  : response_r;                -- landing buffer, undefined when empty
+  late     : array [late_t] of response_r;  -- responses of freed slots, undefined when none
+
+-- WALK
+-- Steps 0 and 3 read the ancestor stream (rows 0 and 1), steps 1, 2 and
+-- 4 the leaf stream (two blocks of row 0 and the first of row 1).
+function step_level(s : step_t) : level_t;
+begin
+  if s = 0 | s = 3 then
+    return 0;
+  end;
+  return 1;
+end;
+
+function step_group(c : context_t; s : step_t) : group_t;
+begin
+  switch s
+    case 0: return context[c].anc_group;
+    case 3: return (context[c].anc_group + context[c].anc_next) % GROUPS;
+    case 1, 2: return context[c].leaf_group;
+  else
+    return (context[c].leaf_group + 1) % GROUPS;
+  endswitch;
+end;
+
+function step_block(c : context_t; s : step_t) : block_t;
+begin
+  switch s
+    case 0, 1, 4: return 0;
+    case 2: return 1;
+  else
+    return (1 - context[c].anc_next);
+  endswitch;
+end;
+
+-- group that a stream last read, GROUPS before its first read
+function current(c : context_t; l : level_t) : 0..GROUPS;
+var g : 0..GROUPS;
+begin
+  g := GROUPS;
+  for s : step_t do
+    if s < context[c].step & s < STEPS & step_level(s) = l then
+      g := step_group(c, s);
+    end;
+  end;
+  return g;
+end;
+
+function is_oldest(c : context_t) : boolean;
+begin
+  return used > 0 & c = head;
+end;
+
+-- SLOT TABLE
+function find_slot(l : level_t; g : group_t) : 0..SLOTS;
+begin
+  for s : slot_t do
+    if slot[s].valid & slot[s].level = l & slot[s].group = g then
+      return s;
+    end;
+  end;
+  return SLOTS;
+end;
+
+function free_slots() : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : slot_t do
+    if !slot[s].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function held(c : context_t; l : level_t) : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : slot_t do
+    if slot[s].valid & slot[s].level = l & slot[s].hold[c] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- what the oldest context lacks of its guarantee, one slot a stream
+function lack() : 0..LEVELS;
+var n : 0..LEVELS;
+begin
+  n := 0;
+  if used > 0 & !context[head].failed then
+    for l : level_t do
+      if held(head, l) = 0 then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function may_allocate(c : context_t; l : level_t) : boolean;
+begin
+  if free_slots() = 0 then
+    return false;
+  end;
+  if is_oldest(c) & held(c, l) = 0 then
+    return true;
+  end;
+  if BROKEN != 1 & free_slots() - 1 < lack() then
+    return false;
+  end;
+  if is_oldest(c) then
+    return l = 1 & held(c, l) < LEAF_MOST;
+  end;
+  if l = 0 then
+    return held(c, l) < 1;
+  end;
+  return held(c, l) < YOUNG_LEAF;
+end;
+
+-- The slot that the oldest context takes when none is free: one that
+-- only younger contexts hold, with no block outstanding and no read in
+-- stage 4. A slot that the oldest gives up when it moves on may stay
+-- taken (a younger context holds it too, or an error exit left a block
+-- outstanding), so the reserve alone cannot keep the oldest going.
+function victim(c : context_t) : 0..SLOTS;
+var reading : 0..SLOTS;
+begin
+  if BROKEN = 1 | BROKEN = 3 | !is_oldest(c) | free_slots() > 0 then
+    return SLOTS;
+  end;
+  reading := SLOTS;
+  if !isundefined(pipe[4]) then
+    reading := find_slot(step_level(context[pipe[4]].step),
+                         step_group(pipe[4], context[pipe[4]].step));
+  end;
+  for s : slot_t do
+    if slot[s].valid & !slot[s].hold[c] & s != reading
+       & forall b : block_t do slot[s].state[b] != OUTSTANDING endforall then
+      return s;
+    end;
+  end;
+  return SLOTS;
+end;
+
+-- A miss takes a free slot in the bank that the stream is not reading,
+-- or in either bank when that bank is full.
+function pick_slot(c : context_t; l : level_t) : slot_t;
+var reading : 0..SLOTS;
+var choice : 0..SLOTS;
+begin
+  reading := SLOTS;
+  if current(c, l) < GROUPS then
+    reading := find_slot(l, current(c, l));
+  end;
+  choice := SLOTS;
+  for s : slot_t do
+    if !slot[s].valid & choice = SLOTS then
+      if reading = SLOTS | s / BANK_SLOTS != reading / BANK_SLOTS then
+        choice := s;
+      end;
+    end;
+  end;
+  if choice = SLOTS then
+    for s : slot_t do
+      if !slot[s].valid & choice = SLOTS then
+        choice := s;
+      end;
+    end;
+  end;
+  return choice;
+end;
+
+procedure allocate(c : context_t; s : slot_t; l : level_t; g : group_t);
+begin
+  slot[s].valid := true;
+  slot[s].level := l;
+  slot[s].group := g;
+  for k : context_t do
+    slot[s].hold[k] := (k = c);
+  end;
+  for b : block_t do
+    slot[s].state[b] := IDLE;
+  end;
+end;
+
+procedure release_all(c : context_t);
+begin
+  for s : slot_t do
+    if slot[s].valid then
+      slot[s].hold[c] := false;
+    end;
+  end;
+end;
+
+-- A slot is freed when no context holds it and none of its blocks is
+-- outstanding. The broken configuration frees it with blocks outstanding,
+-- and their responses stay in flight.
+procedure free_slots_now();
+var outstanding : boolean;
+var room : 0..LATE_MOST;
+begin
+  for s : slot_t do
+    if slot[s].valid & forall k : context_t do !slot[s].hold[k] endforall then
+      outstanding := exists b : block_t do slot[s].state[b] = OUTSTANDING endexists;
+      if !outstanding | BROKEN = 2 then
+        for b : block_t do
+          if slot[s].state[b] = OUTSTANDING
+             & !(!isundefined(landing.slot) & landing.slot = s & landing.block = b) then
+            room := LATE_MOST;
+            for i : late_t do
+              if isundefined(late[i].slot) & room = LATE_MOST then
+                room := i;
+              end;
+            end;
+            assert room < LATE_MOST "late response table full";
+            late[room].slot := s;
+            late[room].block := b;
+            late[room].group := slot[s].group;
+          end;
+        end;
+        undefine slot[s];
+        slot[s].valid := false;
+      end;
+    end;
+  end;
+end;
+
+-- HIT CHECK
+-- Returns true when the read may go on to stage 4 in the next cycle.
+function hit_check(c : context_t) : boolean;
+var s : step_t;
+var l : level_t;
+var g : group_t;
+var b : block_t;
+var k : 0..SLOTS;
+var here : 0..SLOTS;
+begin
+  s := context[c].step;
+  l := step_level(s);
+  g := step_group(c, s);
+  b := step_block(c, s);
+
+  -- bad pointer pair of row 1
+  if s = 3 & context[c].bad then
+    context[c].failed := true;
+    context[c].step := STEPS;
+    release_all(c);
+    return false;
+  end;
+
+  -- The hold on the group that the stream leaves is cleared before the
+  -- lookup, so that slot can be freed for this very miss.
+  if current(c, l) < GROUPS & current(c, l) != g then
+    here := find_slot(l, current(c, l));
+    if here < SLOTS then
+      slot[here].hold[c] := false;
+    end;
+  end;
+
+  k := find_slot(l, g);
+  if k = SLOTS then
+    if may_allocate(c, l) then
+      k := pick_slot(c, l);
+    else
+      k := victim(c);
+      if k = SLOTS then
+        return false;
+      end;
+    end;
+    allocate(c, k, l, g);
+  end;
+  slot[k].hold[c] := true;
+
+  if slot[k].state[b] = IDLE then
+    slot[k].state[b] := OUTSTANDING;
+  end;
+  return slot[k].state[b] = RESIDENT;
+end;
+
+-- A parked context is picked again only when its hit check can do
+-- something: its block is resident, or it can take a slot or a hold.
+function ready(c : context_t) : boolean;
+var s : step_t;
+var k : 0..SLOTS;
+begin
+  if !context[c].active | context[c].in_pipe | context[c].step = STEPS then
+    return false;
+  end;
+  s := context[c].step;
+  if !is_oldest(c) & s != 0 then
+    return false;
+  end;
+  if s = 3 & context[c].bad then
+    return true;
+  end;
+  k := find_slot(step_level(s), step_group(c, s));
+  if k = SLOTS then
+    if may_allocate(c, step_level(s)) | victim(c) < SLOTS then
+      return true;
+    end;
+    if current(c, step_level(s)) = GROUPS then
+      return false;
+    end;
+    k := find_slot(step_level(s), current(c, step_level(s)));
+    return k < SLOTS & slot[k].hold[c];
+  end;
+  return !slot[k].hold[c] | slot[k].state[step_block(c, s)] != OUTSTANDING;
+end;
+
+-- blocks that a context may request ahead of its reads
+function known(c : context_t; s : step_t) : boolean;
+begin
+  if s < context[c].step | s = STEPS | context[c].failed then
+    return false;
+  end;
+  if is_oldest(c) then
+    return s != 4 | !context[c].bad;
+  end;
+  return s <= 2;
+end;
+
+-- A stream takes its groups in walk order, so a prefetch never passes a
+-- group of its own stream that it does not hold yet.
+function in_order(c : context_t; s : step_t) : boolean;
+var k : 0..SLOTS;
+begin
+  for t : step_t do
+    if t >= context[c].step & t < s & step_level(t) = step_level(s) then
+      k := find_slot(step_level(t), step_group(c, t));
+      if k = SLOTS then
+        return false;
+      end;
+      if !slot[k].hold[c] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function prefetch_allowed(c : context_t; s : step_t) : boolean;
+var k : 0..SLOTS;
+begin
+  if !context[c].active | s = STEPS then
+    return false;
+  end;
+  if !known(c, s) | !in_order(c, s) then
+    return false;
+  end;
+  k := find_slot(step_level(s), step_group(c, s));
+  if k = SLOTS then
+    return may_allocate(c, step_level(s));
+  end;
+  return !slot[k].hold[c] | slot[k].state[step_block(c, s)] = IDLE;
+end;
+
+startstate "reset"
+begin
+  for c : context_t do
+    undefine context[c];
+    context[c].active := false;
+  end;
+  head := 0;
+  used := 0;
+  for s : slot_t do
+    undefine slot[s];
+    slot[s].valid := false;
+  end;
+  undefine pipe;
+  undefine landing;
+  undefine late;
+end;
+
+-- DESCRIPTOR INTAKE
+ruleset a : group_t; n : 0..1; f : group_t; e : boolean do
+  rule "descriptor accepted"
+    used < CONTEXTS & (e -> n = 0)
+  ==>
+  var c : context_t;
+  begin
+    c := (head + used) % CONTEXTS;
+    context[c].active := true;
+    context[c].step := 0;
+    context[c].in_pipe := false;
+    context[c].anc_group := a;
+    context[c].anc_next := n;
+    context[c].leaf_group := f;
+    context[c].bad := e;
+    context[c].failed := false;
+    used := used + 1;
+  end;
+end;
+
+-- CLOCK
+-- One firing of the rule is one cycle. Its parameters are the choices of
+-- the cycle, the context picked into stage 0 and the response that
+-- arrives, each of which can be none. The scheduler never leaves stage 0
+-- empty while a context is ready.
+function response_ok(r : response_choice_t) : boolean;
+var s : slot_t;
+var b : block_t;
+begin
+  if r = RESPONSE_NONE then
+    return true;
+  end;
+  if !isundefined(landing.slot) then
+    return false;
+  end;
+  if r >= SLOTS * BLOCKS then
+    return !isundefined(late[r - SLOTS * BLOCKS].slot);
+  end;
+  s := r / BLOCKS;
+  b := r % BLOCKS;
+  return slot[s].valid & slot[s].state[b] = OUTSTANDING;
+end;
+
+function pick_ok(p : pick_choice_t) : boolean;
+begin
+  if p = CONTEXTS then
+    return !exists c : context_t do ready(c) endexists;
+  end;
+  return ready(p);
+end;
+
+ruleset p : pick_choice_t; r : response_choice_t do
+rule "cycle"
+  pick_ok(p) & response_ok(r)
+==>
+var c : context_t;
+var k : 0..SLOTS;
+var go : boolean;
+var read_bank : 0..2;
+var step : step_t;
+var found : boolean;
+begin
+  -- stage 0 pick
+  if p < CONTEXTS then
+    pipe[0] := p;
+    context[p].in_pipe := true;
+  end;
+
+  -- response into the landing buffer
+  if r < SLOTS * BLOCKS then
+    landing.slot := r / BLOCKS;
+    landing.block := r % BLOCKS;
+    landing.group := slot[r / BLOCKS].group;
+  elsif r < RESPONSE_NONE then
+    landing := late[r - SLOTS * BLOCKS];
+    undefine late[r - SLOTS * BLOCKS];
+  end;
+
+  -- Stage 3 makes one prefetch request in a cycle in which it has no
+  -- read, for the oldest context first and then in descriptor order.
+  found := false;
+  if isundefined(pipe[3]) then
+    for n : context_t do
+      for t : step_t do
+        if !found & n < used & prefetch_allowed((head + n) % CONTEXTS, t) then
+          found := true;
+          c := (head + n) % CONTEXTS;
+          step := t;
+        end;
+      end;
+    end;
+  end;
+  if found then
+    k := find_slot(step_level(step), step_group(c, step));
+    if k = SLOTS then
+      k := pick_slot(c, step_level(step));
+      allocate(c, k, step_level(step), step_group(c, step));
+    end;
+    slot[k].hold[c] := true;
+    if slot[k].state[step_block(c, step)] = IDLE then
+      slot[k].state[step_block(c, step)] := OUTSTANDING;
+    end;
+  end;
+
+  -- stage 4, coordinate read
+  read_bank := 2;
+  if !isundefined(pipe[4]) then
+    c := pipe[4];
+    k := find_slot(step_level(context[c].step), step_group(c, context[c].step));
+    if k = SLOTS then
+      error "a read found no slot after its hit check";
+    end;
+    if slot[k].state[step_block(c, context[c].step)] != RESIDENT then
+      error "a read found its block not resident after its hit check";
+    end;
+    if step_level(context[c].step) = 1 & !is_oldest(c) then
+      error "a younger context read a leaf coordinate";
+    end;
+    read_bank := k / BANK_SLOTS;
+    context[c].step := context[c].step + 1;
+    context[c].in_pipe := false;
+  end;
+
+  -- landing write, after the read of the same bank
+  if !isundefined(landing.slot) & landing.slot / BANK_SLOTS != read_bank then
+    k := landing.slot;
+    if slot[k].valid & slot[k].state[landing.block] = OUTSTANDING then
+      if slot[k].group != landing.group then
+        error "a response landed data of another group as resident";
+      end;
+      slot[k].state[landing.block] := RESIDENT;
+    end;
+    undefine landing;
+  end;
+
+  -- stage 3, hit check
+  go := false;
+  if !isundefined(pipe[3]) then
+    c := pipe[3];
+    go := hit_check(c);
+    if !go then
+      context[c].in_pipe := false;
+    end;
+  end;
+
+  -- advance
+  if go then
+    pipe[4] := pipe[3];
+  else
+    undefine pipe[4];
+  end;
+  for t : stage_t do
+    if t >= 1 & t <= 3 then
+      if isundefined(pipe[3 - t]) then
+        undefine pipe[4 - t];
+      else
+        pipe[4 - t] := pipe[3 - t];
+      end;
+    end;
+  end;
+  undefine pipe[0];
+
+  -- retire the oldest context after its last read or its error
+  if used > 0 then
+    if context[head].step = STEPS & !context[head].in_pipe then
+      release_all(head);
+      undefine context[head];
+      context[head].active := false;
+      head := (head + 1) % CONTEXTS;
+      used := used - 1;
+    end;
+  end;
+
+  free_slots_now();
+end;
+end;
+
+-- PROPERTIES
+invariant "a group is held by one slot at most"
+  forall s : slot_t do forall t : slot_t do
+    (s < t & slot[s].valid & slot[t].valid)
+    -> !(slot[s].level = slot[t].level & slot[s].group = slot[t].group)
+  endforall endforall;
+
+invariant "a context holds slots only while active"
+  forall s : slot_t do forall c : context_t do
+    (slot[s].valid & slot[s].hold[c]) -> context[c].active
+  endforall endforall;
