@@ -5,8 +5,8 @@ package fit_pkg;
   localparam int CONTEXTS        = 8;   // in-flight fiber contexts per partition, 4 to 12
   localparam int PARTITIONS      = 8;
   localparam int LEVELS          = 4;
-  localparam int SCAN_SEGMENTS   = 64;  // chain segments per partition
-  localparam int SCAN_TOP_CHAINS = 5;   // chains of the top's own flops
+  localparam int SCAN_SEGMENTS   = 96;  // chain segments per partition
+  localparam int SCAN_TOP_CHAINS = 7;   // chains of the top's own flops
   localparam int SCAN_CHAINS     = SCAN_SEGMENTS + SCAN_TOP_CHAINS;
 
   // LINK WIDTHS
