@@ -79,7 +79,8 @@
   "model": "model/refmodel.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fit_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -99,13 +99,13 @@ Every input and output of ``fit_top`` except the clocks, resets and static test 
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
-     - 69
+     - 103
      - west
      - ``core_clk`` in ``shift``, 4 ns
-     - chain inputs: 0 to 63 through the partitions, 64 to 68 through the top
+     - chain inputs: 0 to 95 through the partitions, 96 to 102 through the top
    * - ``scan_out``
      - out
-     - 69
+     - 103
      - east
      - ``core_clk`` in ``shift``, 4 ns
      - chain outputs
@@ -187,7 +187,7 @@ Partition ports
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 64, 64
+     - 96, 96
      - west, east
      - chain segments
    * - ``bist_mode``
@@ -417,6 +417,8 @@ A write or read starts an access in the target's core domain and returns at once
      -
      - no access since the ring domain left reset
 
+A read starts when byte 1 has arrived and a write when byte 5 has, and the frame's status byte reports the decision. A fetch carries data in bytes 2 to 5 only when the last access was a read that completed with ``OK``; otherwise those bytes pass through unchanged. If a read completes while a fetch is passing, the fetch returns ``BUSY``. While a node is still clearing the handshake after a reset of either domain, a write or read returns ``BUSY`` or ``CORE_RESET`` and is not started.
+
 A fetch changes nothing, so it may be repeated. An access takes at most eight ``ring_clk`` cycles from the frame's byte 0 to completion, so a fetch sent in the frame after the one that started it returns the result. The next access may start as soon as a fetch has returned a status other than ``BUSY``.
 
 Resets and the ring
@@ -427,6 +429,7 @@ Each node crosses into ``core_clk`` by a request and acknowledge handshake. A re
 - A ring reset alone loses the frame in flight and keeps every core register. A write that was in flight when ``ring_rst_n`` fell has either been performed by the third ``core_clk`` cycle after it, or is never performed. It is never performed after the ring leaves reset.
 - A core reset alone clears the core registers. Until the core domain is out of reset and the cancellation has been acknowledged, every write and read returns ``CORE_RESET`` and is not started, and a fetch of an access that the reset cancelled returns ``CORE_RESET``. A cancelled write is never performed after the core leaves reset.
 - While either domain is in reset no frame is taken by that domain.
+- The ring nodes leave reset two ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame that is under way when they leave reset is dropped whole, and a node takes frames again after one idle cycle on its input. A source must therefore leave at least one idle cycle after a ring reset before its next frame.
 
 Partition registers
 ^^^^^^^^^^^^^^^^^^^

@@ -27,3 +27,13 @@ sdc = ["constraints/fit_part/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/fit_part/bist.sdc"]
+
+# PORT BUDGETS
+# Half of each period on either side of the partition edge; the derivation is in the plan, section Port budgets.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"

@@ -1,0 +1,86 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# Runs share the machine, so each takes four threads.
+NUM_CORES = 4
+STAGE = flow/common/stage.sh
+
+.PHONY: all synth-part floorplan-part place-part check-floorplan-part check-floorplan-part-fails \
+        early-part model
+all: place-part
+
+# FIT_PART
+# The platform resets DONT_USE_CELLS, so the list is given on the command line. DFFHQx4 has no
+# scan twin, so flops map to DFFHQN and are swapped for SDFH after synthesis.
+PART_WORK     := build/fit_part
+PART_RESULTS  := $(PART_WORK)/results/asap7/fit_part/base
+PART_REPORTS  := $(PART_WORK)/reports
+PART_STAMPS   := $(PART_WORK)/stamps
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PART_SDC      := $(wildcard constraints/fit_part/*.sdc)
+ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/fit_part/config.mk WORK_HOME=$(CURDIR)/$(PART_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PART_DONT_USE)'
+PART_SYNTH_VARS := VERILOG_FILES SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS ADDER_MAP_FILE \
+  ASAP7_USE_VT CORNER LIB_FILES DONT_USE_CELLS ABC_CLOCK_PERIOD_IN_PS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+PART_FLOORPLAN_FILES := flow/fit_part/config.mk flow/fit_part/pins.tcl flow/fit_part/macros.tcl \
+  flow/fit_part/tapcell.tcl flow/fit_part/pdn.tcl flow/common/scan_swap.tcl $(PART_SDC)
+PART_PLACE_FILES := flow/fit_part/config.mk flow/fit_part/place_repair.tcl flow/common/scan_stitch.tcl $(PART_SDC)
+PART_CHECK_FILES := flow/common/placement_checks.tcl $(PART_SDC)
+
+synth-part:
+	@settings=$$($(ORFS_PART) $(addprefix print-,$(PART_SYNTH_VARS)) | sed 's|$(CURDIR)/||g'); \
+	sources=$$(sed -n 's/^VERILOG_FILES: //p' <<< "$$settings"); \
+	$(STAGE) $(PART_STAMPS)/synth.stamp $$(printf -- '-i %s ' $$sources) -i flow/common/synth.tcl \
+	  -s "$$settings" -r $(PART_RESULTS)/1_synth.odb -r $(PART_RESULTS)/1_2_yosys.v -- \
+	  $(ORFS_PART) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "Chip area|cells$$" $(PART_REPORTS)/asap7/fit_part/base/synth_stat.txt | tail -2
+
+floorplan-part: synth-part
+	@$(STAGE) $(PART_STAMPS)/floorplan.stamp -i $(PART_RESULTS)/1_2_yosys.v \
+	  $(addprefix -i ,$(PART_FLOORPLAN_FILES)) -s "$(NUM_CORES)" -r $(PART_RESULTS)/2_floorplan.odb -- \
+	  $(ORFS_PART) do-floorplan
+
+place-part: floorplan-part
+	@$(STAGE) $(PART_STAMPS)/place.stamp -i $(PART_STAMPS)/floorplan.stamp \
+	  $(addprefix -i ,$(PART_PLACE_FILES)) -s "$(NUM_CORES)" -r $(PART_RESULTS)/3_place.odb -- \
+	  $(ORFS_PART) do-place
+	@cp $(PART_RESULTS)/3_place.odb $(PART_WORK)/placed.odb
+	@$(STAGE) $(PART_STAMPS)/place_checks.stamp -i $(PART_STAMPS)/place.stamp \
+	  $(addprefix -i ,$(PART_CHECK_FILES)) -- $(MAKE) --no-print-directory part-placement-checks
+
+.PHONY: part-placement-checks
+part-placement-checks:
+	@mkdir -p $(PART_WORK)/checks
+	@settings=$$($(ORFS_PART) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF); \
+	for mode in flow func shift bist; do \
+	  CHECK_DB=$(PART_WORK)/placed.odb CHECK_SDC=constraints/fit_part/$$mode.sdc CHECK_MODE=$$mode \
+	  CHECK_OUT=$(PART_WORK)/checks CHECK_SETTINGS="$$settings" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/common/placement_checks.tcl \
+	    > $(PART_WORK)/checks/$$mode.log 2>&1 || { tail -20 $(PART_WORK)/checks/$$mode.log; exit 1; }; \
+	  grep '^check' $(PART_WORK)/checks/$$mode.log; \
+	done
+
+check-floorplan-part:
+	FLOORPLAN_DB=$(PART_WORK)/placed.odb FLOORPLAN_CONFIG=flow/fit_part/config.mk \
+	  openroad -exit -no_init flow/check_floorplan.tcl
+
+# The same check on a routing layer above the partition's must fail.
+check-floorplan-part-fails:
+	@mkdir -p $(PART_WORK)/broken
+	@sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M7/' flow/fit_part/config.mk > $(PART_WORK)/broken/config.mk
+	@if FLOORPLAN_DB=$(PART_WORK)/placed.odb FLOORPLAN_CONFIG=$(PART_WORK)/broken/config.mk \
+	    openroad -exit -no_init flow/check_floorplan.tcl > $(PART_WORK)/broken/check.log 2>&1; then \
+	  echo "check_floorplan passed a broken setting"; exit 1; \
+	else grep FAIL $(PART_WORK)/broken/check.log; echo "check_floorplan failed as it should"; fi
+
+early-part: place-part
+	signoff run signoff/fit_part.toml --early $(PART_WORK)/placed.odb --out build/signoff-early-part
+
+# OTHER LEVELS AND TOOLS
+model:
+	model/run.sh
+
+-include flow/fit_top/top.mk

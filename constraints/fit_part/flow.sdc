@@ -1,0 +1,18 @@
+# CLOCKS
+set core_period 1250
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test_mode, scan_en and bist_mode stay free, so the ring registers see both clocks and the
+# shift paths get hold repair along with the functional ones.
+set ring_clock ring_clk
+source constraints/fit_part/ports.sdc
+
+# RING PORTS IN TEST MODE
+# With test_mode free the ring registers also run on core_clk, which pairs them with the ring
+# ports' ring_clk budgets. No such pair exists, because in test_mode the ring ports are timed on
+# core_clk (shift mode), so these two are cut here and nowhere else.
+set_false_path -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
+set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]

@@ -1,0 +1,128 @@
+set mode $::env(CHECK_MODE)
+set out $::env(CHECK_OUT)
+file mkdir $out
+set failures {}
+
+# LIBRARIES AND DESIGN
+proc setting {name} {
+  if {![regexp -line "^$name: (.*)$" $::env(CHECK_SETTINGS) -> value]} { error "no setting $name" }
+  return $value
+}
+define_corners slow fast
+foreach lib [setting SLOW_LIB_FILES] { read_liberty -corner slow $lib }
+foreach lib [setting FAST_LIB_FILES] { read_liberty -corner fast $lib }
+read_db $::env(CHECK_DB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# CONSTRAINTS
+# Any warning while the SDC is read fails, so a name that matches nothing stops the flow.
+if {[catch {tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]} error]} {
+  lappend failures "sdc: $error"
+} else {
+  foreach line [split $sdc_log \n] {
+    if {[regexp {WARNING|ERROR|Error|Warning} $line]} { lappend failures "sdc: $line" }
+  }
+}
+
+# Only the first lines of each warning are kept, since one can list thousands of pins.
+tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops -generated_clocks}
+set listed 0
+foreach line [split [string trim $setup_log] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![string match " *" $line]} {
+    set listed 0
+  }
+  if {[incr listed] <= 6} { lappend failures "check_setup: $line" }
+}
+
+if {$mode eq "flow"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+
+  # MACROS
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend failures "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend failures "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} break
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend failures "macro $name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[catch {set violations [check_placement -verbose]} error]} {
+    lappend failures "check_placement: $error"
+  } elseif {$violations != 0} {
+    lappend failures "check_placement: $violations violations"
+  }
+  puts "check $mode macros: [llength $macros] placed"
+
+  # SUPPLIES
+  set open_pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_pins }
+    }
+  }
+  if {$open_pins} {
+    lappend failures "supply: $open_pins supply pins on no net"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} error]} {
+      lappend failures "supply: $net: $error"
+    }
+  }
+  puts "check $mode supplies: $open_pins open supply pins"
+}
+
+# TIMING
+estimate_parasitics -placement
+set summary [open $out/$mode.summary.txt w]
+foreach corner {slow fast} {
+  set setup_wns [worst_slack -corner $corner -max]
+  set setup_tns [total_negative_slack -corner $corner -max]
+  set hold_wns [worst_slack -corner $corner -min]
+  puts $summary [format "%-6s %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps (ideal clocks)" \
+    $mode $corner $setup_wns $setup_tns $hold_wns]
+}
+
+# SRAM PATHS
+foreach inst [get_cells -hierarchical -filter "is_memory"] {
+  set name [get_full_name $inst]
+  # Each search frees the paths of the one before, so a slack is read before the next search.
+  set paths [find_timing_paths -to [get_pins $name/*_in*] -path_delay max -corner slow]
+  set input_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+  set paths [find_timing_paths -through [get_pins $name/rd_out*] -path_delay max -corner slow]
+  set output_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+  puts $summary [format "%-6s SRAM %-24s input slack %8.1f ps  output slack %8.1f ps" $mode $name $input_slack $output_slack]
+}
+close $summary
+puts [exec cat $out/$mode.summary.txt]
+
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $out/$mode.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/$mode.hold.rpt
+
+# VERDICT
+foreach failure $failures {
+  puts "FAIL $mode $failure"
+}
+puts "check $mode: [llength $failures] failures"
+exit [expr {[llength $failures] > 0}]

@@ -1,0 +1,44 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# COARSE SYNTHESIS
+# Modules above SYNTH_MINIMUM_KEEP_SIZE keep their boundary, so cells keep their unit's name.
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -run :fine
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# LATCHES AND CLOCK GATES
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Inferred gates get their test enable tied low here, and the scan swap moves it to scan_en.
+# Enables of fewer than four flops keep their mux, since a gate would cost more area than it saves.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+opt_clean
+
+# FLOPS
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# LOGIC
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS AND NETLIST
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

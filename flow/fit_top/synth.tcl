@@ -1,0 +1,62 @@
+yosys -import
+
+set out $::env(TOP_SYNTH_DIR)
+file mkdir $out
+
+# LIBRARIES
+# The partition is a black box from its own timing view, so the netlist names its pins exactly as the abstract does.
+set cell_libs [lsearch -all -inline -not -exact $::env(LIB_FILES) $::env(PART_LIB_SLOW)]
+foreach lib $cell_libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+read_liberty -overwrite -setattr liberty_cell -lib $::env(PART_LIB_SLOW)
+
+# DESIGN
+read_slang --top fit_top -D SYNTHESIS --ignore-assertions --compat=vcs {*}$::env(TOP_RTL)
+setattr -unset init
+hierarchy -check -top fit_top
+
+# GENERIC SYNTHESIS
+synth -top fit_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# CLOCK GATES
+# Register groups that share an enable get a clock gate, with its test enable tied low until the scan swap moves it
+# to scan_en. Enables of fewer than four flops keep their mux.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+opt_clean
+
+# MAPPING
+# SLVT is kept for timing repair, so that its share stays under the limit.
+set dont_use {}
+foreach cell [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL] {
+  lappend dont_use -dont_use $cell
+}
+set lib_args {}
+foreach lib $cell_libs {
+  lappend lib_args -liberty $lib
+}
+
+# Flops come from the first threshold voltage only, like the clock buffers.
+dfflibmap -liberty [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0] {*}$dont_use
+opt
+
+setundef -zero
+
+set constr [open $out/abc.constr w]
+puts $constr "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $constr "set_load $::env(ABC_LOAD_IN_FF)"
+close $constr
+abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$lib_args {*}$dont_use \
+  -constr $out/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS AND NETLIST
+tee -o $out/check.txt check
+check -assert -mapped
+tee -o $out/stat.txt stat {*}$lib_args -liberty $::env(PART_LIB_SLOW)
+write_verilog -noattr -noexpr -nohex -nodec $out/fit_top.v

@@ -1,0 +1,70 @@
+# FIT_TOP
+TOP_BUILD      := $(CURDIR)/build/fit_top
+TOP_RESULTS    := $(TOP_BUILD)/results/asap7/fit_top/base
+TOP_STAMPS     := $(TOP_BUILD)/stamps
+TOP_STAGE      := flow/common/stage.sh
+TOP_PART_VIEWS ?= $(CURDIR)/build/fit_part/views
+TOP_CORES      ?= $(if $(NUM_CORES),$(NUM_CORES),4)
+
+# A wrapper with a cell-level model under flow/cells is read from there instead of rtl/.
+TOP_MODULES := fit_top desc_steer refill_arb resp_fanout lane_merge top_regs bist_ctrl ring_node \
+               clock_gate clock_mux reset_sync sync_2ff
+TOP_RTL     ?= $(CURDIR)/rtl/fit_pkg.sv \
+               $(foreach m,$(TOP_MODULES),$(firstword $(wildcard $(CURDIR)/flow/cells/$(m).v) $(CURDIR)/rtl/$(m).sv))
+
+# The platform overwrites DONT_USE_CELLS from its own config, so the list goes on the command line.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH after synthesis.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_VIEWS := $(TOP_PART_VIEWS)/fit_part.lef $(TOP_PART_VIEWS)/fit_part_slow.lib $(TOP_PART_VIEWS)/fit_part_fast.lib
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/fit_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' TOP_SYNTH_DIR=$(TOP_BUILD)/synth \
+  PART_LEF=$(word 1,$(TOP_VIEWS)) PART_LIB_SLOW=$(word 2,$(TOP_VIEWS)) PART_LIB_FAST=$(word 3,$(TOP_VIEWS))
+
+TOP_FLOORPLAN_FILES := flow/fit_top/config.mk flow/fit_top/floorplan.tcl flow/fit_top/pins.tcl \
+  flow/fit_top/tapcell.tcl flow/fit_top/pdn.tcl flow/common/scan_swap.tcl constraints/fit_top/flow.sdc
+TOP_PLACE_FILES := flow/fit_top/place.tcl
+
+.PHONY: synth-top floorplan-top place-top power-sources-top early-top check-floorplan-top check-floorplan-top-fails
+
+synth-top:
+	@mkdir -p $(TOP_BUILD)/logs
+	@$(TOP_STAGE) $(TOP_STAMPS)/synth.stamp $(addprefix -i ,$(TOP_RTL) $(word 2,$(TOP_VIEWS))) \
+	  -i flow/fit_top/synth.tcl -s "$(TOP_DONT_USE)" -r $(TOP_BUILD)/synth/fit_top.v -- \
+	  bash -c "$(TOP_ORFS) run-yosys RUN_YOSYS_ARGS='-c $(CURDIR)/flow/fit_top/synth.tcl' \
+	    > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }"
+	@grep -E "cells$$|Chip area" $(TOP_BUILD)/synth/stat.txt
+
+# The netlist enters the flow through SYNTH_NETLIST_FILES, which the flow copies in as its own synthesis.
+floorplan-top: synth-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/floorplan.stamp -i $(TOP_BUILD)/synth/fit_top.v $(addprefix -i ,$(TOP_VIEWS)) \
+	  $(addprefix -i ,$(TOP_FLOORPLAN_FILES)) -s "$(TOP_CORES)" -r $(TOP_RESULTS)/2_floorplan.odb -- \
+	  $(TOP_ORFS) do-yosys do-1_synth do-floorplan
+
+place-top: floorplan-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/place.stamp -i $(TOP_STAMPS)/floorplan.stamp \
+	  $(addprefix -i ,$(TOP_PLACE_FILES)) -s "$(TOP_CORES)" -r $(TOP_RESULTS)/3_place.odb -- \
+	  $(TOP_ORFS) do-place
+	@cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
+
+# The generated list is committed with its generator. Rerun it after a change of outline or grid.
+power-sources-top: floorplan-top
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fit_top/power_sources.tcl \
+	  TOP_POWER_SOURCES=$(CURDIR)/flow/fit_top/power_sources.toml
+
+early-top: place-top
+	signoff run signoff/fit_top.toml --early $(TOP_BUILD)/placed.odb
+
+check-floorplan-top:
+	FLOORPLAN_DB=$(TOP_BUILD)/placed.odb FLOORPLAN_CONFIG=flow/fit_top/config.mk \
+	  openroad -exit -no_init -no_splash flow/fit_top/check_floorplan.tcl
+
+# The same check on signal routing up to M8 must fail.
+check-floorplan-top-fails:
+	@mkdir -p $(TOP_BUILD)/broken
+	@sed 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M8/' flow/fit_top/config.mk > $(TOP_BUILD)/broken/config.mk
+	@if FLOORPLAN_DB=$(TOP_BUILD)/placed.odb FLOORPLAN_CONFIG=$(TOP_BUILD)/broken/config.mk \
+	    openroad -exit -no_init -no_splash flow/fit_top/check_floorplan.tcl > $(TOP_BUILD)/broken/check.log 2>&1; then \
+	  echo "check_floorplan passed a broken setting"; exit 1; \
+	else grep FAIL $(TOP_BUILD)/broken/check.log; echo "check_floorplan failed as it should"; fi

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+broken=0
+if [[ ${1:-} == --broken ]]; then
+  broken=1
+elif [[ $# -gt 0 ]]; then
+  echo "usage: $0 [--broken]" >&2
+  exit 2
+fi
+
+work=build/scan/xcheck
+[[ $broken == 1 ]] && work=${work}_broken
+rm -rf "$work"
+mkdir -p "$work"
+
+sources=(rtl/fit_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/fit_pkg.sv$'))
+macros=(tb/sram_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv)
+for file in "${sources[@]}" "${macros[@]}"; do
+  [[ -s $file ]] || { echo "reset xcheck: FAIL, $file is missing"; exit 1; }
+done
+
+# ELABORATION
+# Icarus does not read every construct of the RTL, so yosys elaborates it and writes it back
+# as plain Verilog. Registers keep their resets, and a register without one starts unknown.
+# The broken run gives the registers of desc_steer an active-high reset, as if the unit's
+# reset were wired with the wrong polarity, so desc_ready must be unknown while in reset.
+mutation=""
+if [[ $broken == 1 ]]; then
+  mutation='setparam -set ALOAD_POLARITY 1 w:u_desc_steer.* %ci1 t:$aldff %i'
+fi
+cat > "$work/elaborate.ys" <<EOF
+read_slang --ignore-assertions --top fit_top --blackboxed-module fakeram_256x64 --blackboxed-module fakeram7_128x64 ${macros[*]} ${sources[*]}
+hierarchy -top fit_top
+proc
+opt_clean
+memory_collect
+bwmuxmap
+demuxmap
+opt_clean
+$mutation
+write_verilog -noattr $work/fit_top_rtl.v
+EOF
+timeout 900 yosys -q -l "$work/elaborate.log" "$work/elaborate.ys" > /dev/null \
+  || { tail -20 "$work/elaborate.log"; echo "reset xcheck: FAIL, elaboration"; exit 1; }
+
+# SIMULATION
+iverilog -g2012 -o "$work/xcheck.vvp" -s reset_xcheck_tb tests/xcheck/reset_xcheck_tb.sv \
+  "${macros[@]}" "$work/fit_top_rtl.v" > "$work/compile.log" 2>&1 \
+  || { tail -20 "$work/compile.log"; echo "reset xcheck: FAIL, compile error"; exit 1; }
+
+status=0
+timeout 600 vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1 || status=$?
+grep '^reset xcheck' "$work/xcheck.log" | head -15
+
+passed=0
+[[ $status == 0 ]] && grep -qx 'reset xcheck: PASS' "$work/xcheck.log" && passed=1
+if [[ $broken == 1 ]]; then
+  if [[ $passed == 1 ]]; then
+    echo "reset xcheck: FAIL, the broken run passed"
+    exit 1
+  fi
+  echo "reset xcheck: the broken run failed, as it must"
+  exit 0
+fi
+if [[ $passed != 1 ]]; then
+  [[ $status == 124 ]] && echo "reset xcheck: FAIL, timeout"
+  echo "reset xcheck: FAIL"
+  exit 1
+fi
