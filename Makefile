@@ -84,3 +84,37 @@ model:
 	model/run.sh
 
 -include flow/fit_top/top.mk
+
+# PARTITION VIEWS
+# The top reads the partition through an abstract and a timing view for each corner, written
+# from the placed database and an SDC without set_driving_cell, each corner in its own session.
+PART_VIEWS := $(PART_WORK)/views
+views-part: place-part
+	@mkdir -p $(PART_VIEWS)/sdc
+	@sed '/set_driving_cell/d' constraints/fit_part/ports.sdc > $(PART_VIEWS)/sdc/ports.sdc
+	@sed 's|constraints/fit_part/ports.sdc|$(PART_VIEWS)/sdc/ports.sdc|' constraints/fit_part/flow.sdc > $(PART_VIEWS)/sdc/flow.sdc
+	@$(STAGE) $(PART_STAMPS)/views.stamp -i $(PART_WORK)/placed.odb -i flow/fit_part/views.tcl \
+	  -i $(PART_VIEWS)/sdc/flow.sdc -i $(PART_VIEWS)/sdc/ports.sdc \
+	  -r $(PART_VIEWS)/fit_part.lef -r $(PART_VIEWS)/fit_part_slow.lib -r $(PART_VIEWS)/fit_part_fast.lib -- \
+	  bash -c 'for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(PART_WORK)/placed.odb VIEW_OUT=$(PART_VIEWS) \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/fit_part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; done'
+.PHONY: views-part
+
+# CONTINUOUS INTEGRATION
+# Function checks of both levels, the partition through placement with its checks, and the
+# early sign-off of each level. Each signoff run gets its own folder, since a run empties it.
+CI_OUT := build/ci
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/fit_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/fit_part
+	signoff run signoff/fit_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fit_top
+
+ci-layout: place-part
+	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-part-fails
+	signoff run signoff/fit_part.toml --early $(PART_WORK)/placed.odb --out $(CI_OUT)/fit_part-early
+	$(MAKE) --no-print-directory views-part synth-top
+	signoff run signoff/fit_top.toml --early build/fit_top/synth/fit_top.v --out $(CI_OUT)/fit_top-early

@@ -1,4 +1,4 @@
-include = "signoff/fit_top.limits.toml"
+include = ["signoff/fit_top.limits.toml", "flow/fit_top/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -33,3 +33,13 @@ sdc = ["constraints/fit_top/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/fit_top/bist.sdc"]
+
+# PORT BUDGETS
+# Clocks, resets and static test controls carry no budget of their own; the locked entries
+# above bind every data port.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

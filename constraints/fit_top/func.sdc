@@ -65,10 +65,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # SCAN
-# Chains carry data only in shift. Here scan_en is held low, so the partitions' segments and the chain ends at the
-# ports are not read, and their ports are cut.
-set_input_delay 0 -clock core_clk [get_ports {scan_in[*]}]
-set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
+# Chains carry data only in shift. scan_en is held low here, so the partitions' segments and the top's chains are
+# not read, and their ports are cut. The delays are the shift budget scaled to the core period, as in the flow.
+set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 

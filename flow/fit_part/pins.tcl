@@ -45,16 +45,18 @@ foreach group $south_groups {
 
 # WEST AND EAST EDGES
 # Ring and scan pins take the same heights on both edges, so ring and chains cross the
-# channel to the next partition in straight lines.
+# channel to the next partition in straight lines. Every eighth M4 track leaves the router
+# room to turn each pin inward.
+set side_pitch 0.384
 set band_start 3.0
 set y $band_start
 foreach name [port_names {ring_in_valid ring_in_data* scan_in*}] {
   place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size [list $pin_length 0.024] -force_to_die_boundary
-  set y [expr {$y + $pin_pitch}]
+  set y [expr {$y + $side_pitch}]
 }
 
 set y $band_start
 foreach name [port_names {ring_out_valid ring_out_data* scan_out*}] {
   place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size [list $pin_length 0.024] -force_to_die_boundary
-  set y [expr {$y + $pin_pitch}]
+  set y [expr {$y + $side_pitch}]
 }

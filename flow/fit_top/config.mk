@@ -53,6 +53,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# The top's own chains are stitched by location once the cells have their places. The partition segments pass
+# through the partitions and are wired in the RTL.
+export POST_GLOBAL_PLACE_TCL  = $(TOP_COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/place.tcl
 export PLACE_DENSITY          = 0.45
 export NUM_CORES             ?= 4

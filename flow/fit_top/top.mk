@@ -24,7 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOORPLAN_FILES := flow/fit_top/config.mk flow/fit_top/floorplan.tcl flow/fit_top/pins.tcl \
   flow/fit_top/tapcell.tcl flow/fit_top/pdn.tcl flow/common/scan_swap.tcl constraints/fit_top/flow.sdc
-TOP_PLACE_FILES := flow/fit_top/place.tcl
+TOP_PLACE_FILES := flow/fit_top/place.tcl flow/common/scan_stitch.tcl
 
 .PHONY: synth-top floorplan-top place-top power-sources-top early-top check-floorplan-top check-floorplan-top-fails
 
