@@ -42,12 +42,20 @@ module refill_arb
 
   // PARTITION HOLD REGISTERS
   // One entry per partition with a registered ready, so the strip never
-  // carries a grant back to a partition in the cycle it is made. A partition
-  // can send every other cycle, which is well above its share of the link.
+  // carries a grant back to a partition in the cycle it is made.
+  //
+  // A partition's requests are taken at most one every REQUEST_SPACING cycles,
+  // about the rate at which its landing buffer writes blocks while its stream
+  // reads the same bank. A faster burst comes back as a burst of responses that
+  // fills the shared response buffer and holds every credit until that one
+  // partition has landed it, which stalls every lane.
+  localparam int REQUEST_SPACING = 6;
+
   for (genvar part = 0; part < PARTITIONS; part++) begin : gen_hold
 
-    logic accept;
-    logic hold_next;
+    logic       accept;
+    logic       hold_next;
+    logic [2:0] spacing_count;
 
     assign accept    = part_req_valid[part] && hold_ready[part];
     assign hold_next = hold_valid[part] ? !hold_grant[part] : accept;
@@ -58,9 +66,14 @@ module refill_arb
         hold_ready[part] <= 1'b0;
         hold_addr[part]  <= '0;
         hold_tag[part]   <= '0;
+        spacing_count    <= '0;
       end else begin
+        if (accept)
+          spacing_count <= 3'(REQUEST_SPACING - 1);
+        else if (spacing_count != '0)
+          spacing_count <= spacing_count - 3'd1;
         hold_valid[part] <= hold_next;
-        hold_ready[part] <= !hold_next && !bist_mode;
+        hold_ready[part] <= !hold_next && !bist_mode && (spacing_count <= 3'd1);
         if (accept) begin
           hold_addr[part] <= part_req_addr[part*ADDR_BITS +: ADDR_BITS];
           hold_tag[part]  <= part_req_tag[part*PART_TAG_BITS +: PART_TAG_BITS];
