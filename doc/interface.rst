@@ -351,7 +351,7 @@ The response link carries eight credits. The fabric holds a count of credits, ad
 
 Integration rule: ``core_rst_n`` resets both refill links. The fabric port that serves the walker must be reset with it. It then clears its credit count and discards every request that it has taken and every response not yet sent. A partition reuses tags after a reset, so a response that outlives a reset would land old data in a new block. The fabric port may leave reset up to seven cycles after the walker and still sees every grant.
 
-A response whose tag names a slot above 39, or that arrives while the top's core domain is in reset, is discarded by the top, uses no buffer entry, returns its credit at once, and is counted in ``RESP_DROP_COUNT``. A response whose tag names a block that its partition does not have outstanding is discarded by the partition and counted in its ``STALE_COUNT``.
+A response whose tag names a slot above 39 is discarded by the top, uses no buffer entry, returns its credit at once, and is counted in ``RESP_DROP_COUNT``. A response that arrives while the top's core domain is in reset is discarded and not counted, since the counter is held in reset too. A response whose tag names a block that its partition does not have outstanding is discarded by the partition and counted in its ``STALE_COUNT``.
 
 The top sends the oldest buffered response whose partition can take it, so responses for one partition keep their order and responses for different partitions may pass each other. The request arbiter is round robin, first within each half of the row (``u_part0`` to ``u_part3``, ``u_part4`` to ``u_part7``) and then between the halves.
 
@@ -585,7 +585,7 @@ Where requests meet
    * - case
      - outcome
    * - a landing write and a walk read on one SRAM in one cycle
-     - the read goes first; the landing waits in the landing buffer, which then holds ``resp_ready`` low once both entries are full
+     - the read goes first, unless the walk is waiting for a missing block or its read could not issue in the cycle before, in which case the landing goes first; a waiting landing stays in the landing buffer, which holds ``resp_ready`` low once both entries are full
    * - two responses for one partition in successive cycles
      - both are taken while the landing buffer has room; otherwise the second waits in the top's buffer
    * - two responses for one block

@@ -1,0 +1,1108 @@
+Bernau-FIT plan
+===============
+
+Bernau-FIT is the fiber walker of one cluster of the sparse accelerator. It takes 128-bit fiber descriptors, walks up to four nested levels of a compressed tensor in fabric memory, and sends the coordinates to the cluster's intersect unit on eight lanes. It is built in ASAP7 for 800 MHz as eight copies of one hardened partition, ``fit_part``, standing in a row under the top level ``fit_top``. Each partition serves one lane and holds its own six SRAMs, 48 in the block. The top holds what the partitions share: the refill arbiter, the response fan-out, the lane merge, the head of the register ring and the BIST controller.
+
+Ports, formats and registers are specified in the Bernau-FIT interface note and are not repeated here.
+
+Walk
+----
+
+A descriptor names its lane, the number of levels, the root position range and a fiber identifier. Each level is compressed, bitmap or dense, as its level registers say, and the partition walks the tensor depth first. Every element gives a coordinate token and is followed by its children before its next sibling. A fiber below the root ends with a stop token of its own level, the root fiber with a stop token of level 0, and the descriptor with a done token that carries the fiber identifier. The field layouts and the exact token sequence are in the interface note, sections Descriptor, Walk and Tokens.
+
+The memory read at each level depends on its format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - read for each parent
+     - read for each child
+     - unit
+   * - compressed
+     - the pair ``pos[p]``, ``pos[p+1]``
+     - one coordinate entry
+     - ``ptr_bounds``, ``crd_reader``
+   * - bitmap
+     - the entry ``pos[p]`` and one 64-bit mask
+     - nothing
+     - ``ptr_bounds``, ``bitmap_pop``
+   * - dense
+     - nothing
+     - nothing
+     - ``level_seq`` (the product ``p*dim``)
+
+Level 0 has no parent. Its positions come from the descriptor, and it reads coordinates only when it is compressed.
+
+Tokens on a lane follow the order in which the lane's descriptors were accepted, and the tokens of one descriptor are never interleaved with another's. Both hold because a partition has one walker, which queues the commands of one context after those of the context before, and every token passes through one command queue and one streamer. Every accepted descriptor ends with exactly one terminal token, done or error (section Errors).
+
+Partition
+---------
+
+A partition walks the descriptors of its lane in the order in which they were accepted. One walker in ``level_seq`` reads the levels above the leaf itself and hands each leaf fiber to ``crd_reader`` as a single command. ``crd_reader`` turns leaf commands into coordinate tokens at one a cycle, passes the walker's own tokens through in order, and feeds ``out_pack``. The walker therefore runs ahead of the lane by the depth of the command queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - SRAMs
+   * - ``desc_intake``
+     - takes a descriptor, makes the intake checks, writes the context and its root state, keeps the context queue
+     -
+   * - ``level_seq``
+     - the walker of the levels above the leaf, the slot pool, the refill request port, the landing buffer and the stack
+     - ``u_stack`` (128x64)
+   * - ``ptr_bounds``
+     - the pointer SRAM port and the one-cycle pointer-pair-to-bounds stage
+     - ``u_ptr0``, ``u_ptr1`` (256x64)
+   * - ``crd_reader``
+     - the command queue and the leaf streamer, one token a cycle
+     - ``u_crd0``, ``u_crd1`` (256x64)
+   * - ``bitmap_pop``
+     - the mask SRAM port, the mask cut to ``dim``, the popcount and the next set bit
+     - ``u_bmp`` (256x64)
+   * - ``out_pack``
+     - four tokens of buffer behind the lane register, and the release of the oldest context
+     -
+
+Beside them stand ``ring_node`` (ring domain) with ``part_regs`` (core domain), one collar for each SRAM inside the wrappers ``sram_256x64`` and ``sram_128x64``, and the wrappers ``clock_gate``, ``sync_2ff``, ``reset_sync`` and ``clock_mux``. No SRAM, clock gate or synchronizer is instantiated outside its wrapper.
+
+Contexts
+^^^^^^^^
+
+A partition keeps ``CONTEXTS`` contexts in a circular queue. The head (the oldest context) and the tail are kept in ``desc_intake``, and the walk pointer in ``level_seq``. ``desc_intake`` takes a descriptor into a one-entry register, checks it in the next cycle, writes the context's fields and its root state, and advances the tail. ``desc_ready`` is registered and stays high while a context is free, counting the one in the intake register, so descriptors can be taken back to back. A context is released one cycle after its terminal token leaves the lane register, and the head then moves on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - context state
+     - kept in
+     - bits
+   * - loaded
+     - ``desc_intake``, flop
+     - 1
+   * - levels less one, intake error code, ``fiber_id``
+     - ``desc_intake``, written once on the context's own gated clock
+     - 2, 3, 32
+   * - walked
+     - ``level_seq``, flop
+     - 1
+   * - pending level states
+     - stack words ``8c + 2l`` and ``8c + 2l + 1`` for context ``c`` and level ``l``
+     - 128 a level
+
+The root state ``{root_hi, root_lo}`` is the first word of level 0, written by ``desc_intake``. Eight words a context fit twelve contexts in the 128-word stack. A context that fails the intake checks holds only its code, and the walker queues its error token when it reaches it, without reading the stack.
+
+The walker starts the next context as soon as the last command of the current one is queued, and the prefetch cursor fetches each context's first leaf blocks in descriptor order, within the quotas of a younger context (section Allocation). The tokens of a younger context wait in the command queue behind those of the older ones, so a descriptor change costs no more than a fiber change and no token is ever sent out of order.
+
+Walker
+^^^^^^
+
+The walker keeps the state of its current level in flops. When it descends to a child that is not a leaf, it pushes the parent's state onto the context's stack words. A level state is two words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - word 0
+     - word 1
+   * - compressed
+     - ``{hi, q}``
+     - byte address of ``crd[q]``
+   * - dense
+     - ``{limit, i}``
+     - base ``p*dim``, 33 bits, saturated at 2^32
+   * - bitmap
+     - position counter, 33 bits
+     - remaining mask, already cut to ``dim``
+
+The state is advanced past the element before it is pushed, so a pop resumes at the next sibling. Pushes go through a two-word write buffer while the walker carries on. A pop waits until that buffer is empty and then reads both words, whose data return two cycles after the grant. The first word goes straight into the walker's ``q`` and ``hi`` (or the bitmap counter), and the second into the coordinate address, the mask or the dense base.
+
+A compressed level keeps its coordinate address in the second word, so a pop restores it without an adder. Only the root forms it, as ``crd_base + 4*root_lo`` in ``S_RESTORE``. The address moves on by one word in the cycle after an element is taken, since every compressed element above the leaf is followed by its descent. The group part of that step uses two 20-bit halves incremented a cycle ahead, so the step has no 46-bit carry. The position of a dense element, ``base + i``, has its own register and counts up with ``i``.
+
+The walker reads the level registers through views that are registered every cycle: the format of the current level, the format, leaf flag, dimension and three bases of the child level, and the format of level 0. A descent in ``S_ACT`` loads the views of the new level ahead of time, and every other change of level is followed by ``S_RESTORE``, so the views are current in every state that uses them.
+
+For each element the walker queues its coordinate token and then either descends or queues one leaf command. A bitmap level needs no popcount to find positions, because its counter starts at ``pos[p]`` and counts the set bits taken. ``bitmap_pop`` still gives the popcount of the masked word, which is used only for the overflow check of a bitmap leaf.
+
+A dense product ``p*dim`` matters only up to 2^32. When the leading zeros of ``p`` and ``dim`` add up to 31 or more the product fits in 33 bits, and one factor is then below 2^16. Only the low 33 bits are built, with one 32 x 16 multiplier whose narrow factor is ``dim`` when it is below 2^16 and ``p`` otherwise, in the first cycle. The second cycle saturates, and the rest is judged from the leading-zero counts.
+
+Descent pipeline
+^^^^^^^^^^^^^^^^
+
+The addresses of an element are formed in the cycle before it is accepted. The coordinate address of a compressed element is kept incrementally, and one adder on the registered base view gives the pointer address ``pos_base + 4p`` and the next word. Whether the pair continues the held one is decided in the same cycle, so cycle 0 starts from registers. For resident data the descent of a compressed leaf takes five cycles from the parent's acceptance to the first child coordinate read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - walker state
+     - work
+   * - 0
+     - ``S_DESCEND``
+     - parent accepted, pointer hit check, pointer address flop loaded (and the mask address for a bitmap child)
+   * - 1
+     - ``S_SECOND`` or ``S_PINS``
+     - address at the SRAM, and for a pair that straddles two words the hit check and address of the second word
+   * - 2
+     - ``S_FLIGHT``
+     - first word returns and is registered in ``ptr_bounds``
+   * - 3
+     - ``S_BOUNDS``
+     - pair to ``[lo, hi)``, ``hi < lo`` and empty checks, coordinate address of ``lo``, all registered
+   * - 4
+     - ``S_ACT``
+     - leaf command pushed, taken by ``crd_reader`` through the queue bypass, block looked up and SRAM address flop loaded, and the address of ``hi`` for the prefetch range formed from the registered ``hi``
+   * - 5
+     -
+     - first child coordinate read at the SRAM
+
+The bounds stage is one cycle from flops to flops. A straddling pair takes no extra cycle. Its second word returns in cycle 3 and goes from the SRAM output straight to the ``hi`` compare, while ``lo`` and the address adders use the registered first word. This 32-bit compare is the one place where SRAM read data meets logic before a flop.
+
+The block hit check of a leaf fiber is made by the streamer when it takes the leaf command, not in the bounds cycle. With the queue bypass this keeps the first child read in cycle 5. For a compressed child that is not a leaf, the walker reads the first child coordinate itself. It loads its registered coordinate request in cycle 5, and ``crd_reader`` gives that request the SRAM in cycle 6. A dense child takes ``S_PRODUCT`` and ``S_SUM`` in place of the pointer read.
+
+A pair that continues the previous one (sequential siblings) reuses ``hi`` as the next ``lo``. The walker keeps the last ``hi`` with its level and index and reads only the word of the new ``hi``. The held pointer is dropped at the end of each context's walk, since the level registers may change between descriptors.
+
+While the streamer sends one leaf fiber, the walker already reads the next sibling's pointer pair and queues its leaf command, so a fiber change costs no lane cycle beyond the tokens that mark it (design review, fault 11). A miss parks the walker until its block is resident, while the streamer goes on with the commands already queued.
+
+Command queue and streamer
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The command queue in ``crd_reader`` has four entries and is first-word-fall-through for leaf commands, so a leaf command pushed into an empty queue reaches the streamer in the same cycle. It is pushed in ``S_ACT`` from the registered bounds and level views on its own fields, so no lookup of the walker reaches the streamer's lookup in one cycle. Tokens always pass through a queue entry and are issued from it a cycle later, which costs nothing while the walker runs ahead. A command is a token (kind, level, coordinate, reference) or a leaf (format, level, context and three operand fields: ``lo``, ``hi`` and the byte address of ``crd[lo]``, or ``i``, ``limit`` and the base, or the position and the mask). The coordinate token of a compressed element is pushed in the cycle of its read request with its coordinate marked pending, and the returning word fills it two cycles later. A pending entry is never popped.
+
+The streamer issues one token a cycle into a three-stage pipeline (issue, SRAM, data), then a token register, then ``out_pack``. Compressed leaves read the coordinate SRAMs, and dense and bitmap leaves are generated from the command alone. A coordinate word holds two coordinates, so a read is made only for a word not already held. Every issue makes its own lookup of the coordinate slot, so crossing into a new group costs no cycle. The stop token of a leaf and the walker's own tokens take the same pipeline, which keeps them in order with the coordinates.
+
+Issue waits for room. ``out_pack`` holds five tokens (four in its buffer and the lane register), and the streamer counts the tokens in its own stages, so nothing is issued that the lane cannot hold. A token that finds ``out_pack`` empty goes straight to the lane register. While ``lane_ready`` is low the queue fills and the walker stops at its next push.
+
+Streams and slots
+^^^^^^^^^^^^^^^^^
+
+A stream is the sequence of entries that one context reads from one array at one level. In a well-formed tensor every stream moves forward over consecutive positions, since the children of consecutive parents are consecutive. A malformed tensor costs refills, never correctness.
+
+Each of the three buffer arrays is a pool of slots:
+
+- 16 position slots in the two pointer SRAMs (bank A slots 0 to 7, bank B slots 8 to 15)
+- 16 coordinate slots in the two coordinate SRAMs, banked the same way
+- 8 mask slots in the mask SRAM
+
+A slot is 32 SRAM words and holds one aligned group of eight 32-byte blocks (256 bytes of memory). The pool's size does not depend on ``CONTEXTS``. Each slot has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - valid
+     - 1
+   * - level
+     - 2
+   * - group, byte address ``[35:8]``
+     - 28
+   * - resident and outstanding, one of each a block
+     - 8 + 8
+   * - hold, one a context
+     - ``CONTEXTS``
+   * - stale
+     - 1
+
+Only the valid bits are reset. Every other field is written whole when a slot is allocated and is not read while the slot is invalid.
+
+The tag keeps 28 bits of the group. Every stream of one array and level lies in the 2^35 bytes above its level base (8-byte masks at up to 2^32 positions), and two groups in such a window cannot agree in bits ``[35:8]``, so the 28 bits tell its groups apart as the full 40 would while the level registers stand. The level registers change only while the partition holds no descriptor, and a slot can outlive that only with a block outstanding from an error exit. Every valid slot is therefore marked stale in any cycle in which no context is loaded. A stale slot is never hit, still lands its blocks, and is freed when the last one has landed. A descriptor that follows an error exit may therefore fetch again a block that an earlier descriptor still had outstanding.
+
+A slot is valid exactly while some context holds it or one of its blocks is outstanding. A block is read only when it is resident, and a block whose slot has it outstanding is a wait, not a miss, so no second request is made. A lookup compares the group and level of every valid slot of one array that is not stale, whichever context holds it, so a block that two adjacent fibers share is fetched once (design review, fault 3). A group is held by one slot at most, so a match is one-hot and the slot number and block bits are OR-reduced. There are four lookup units: the walker's pointer unit and data unit (coordinate or mask tags), the streamer's, and the request port's, which compares all 40 slots at once.
+
+Holds are set and cleared as follows:
+
+- The request port sets the requester's hold on a hit or an allocation, so a prefetch that finds its group already in a slot holds it as a read would.
+- Every walker read holds its slot and lets go of the slot that the same stream (array and level) read before. A walker miss lets go of the stream's old slot before it asks for a new one, so a stream never needs more than its quota to move on.
+- Every streamer read holds its slot. When the streamer reads a different slot or for a different context, the previous slot's hold is cleared.
+- When the walk of a context ends, its holds are cleared except those on leaf coordinate slots, and when the context is released all of them are.
+
+Walker and streamer holds and releases reach the table a cycle after their read, from registers, so no lookup feeds the table in the same cycle. A slot is freed from its registered bits one cycle after its last hold clears and its last block lands, and a hold or a commit on its way to the slot in that cycle keeps it. A read can therefore meet a slot in the cycle in which it is freed. Its data are still correct, since a new allocation cannot land data for several cycles, and the stream's next lookup misses and asks again. A slot is never freed with a block outstanding, also after an error exit (design review, second review, case 2).
+
+Allocation
+^^^^^^^^^^
+
+At level ``l`` a compressed format needs a position stream (for ``l`` of 1 or more) and a coordinate stream, a bitmap format a position stream and a mask stream, and a dense format none. From the four format registers each array has a guarantee ``G`` for the oldest context: two position slots for each pointer level (a pair may straddle two groups), one coordinate slot for each compressed level and one mask slot for each bitmap level. ``G`` is at most 6 of the 16 position slots, 4 of the 16 coordinate slots and 3 of the 8 mask slots.
+
+- The oldest context may always allocate for a stream that holds fewer slots than its share (one, or two for a position stream).
+- Every other allocation needs the array's free count to stay at or above what the oldest context lacks of its guarantee afterwards, summed over its streams. The oldest context's lack and the free count of each array are counted from the slot table into registers every cycle, a cycle ahead of the request that uses them, and the free count is corrected for an allocation made in the cycle in which it was counted. Allocations that rely on the reserve are held off for two cycles after the head changes, since the registered reserve was computed for the old head.
+- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A younger context may hold one slot for each stream above its leaf and two for each leaf stream, and they allocate in descriptor order.
+- A stream takes its groups in walk order. A prefetch never allocates a later group of a stream before the stream holds every earlier group that it still has to read.
+- When no slot is free, the oldest context may take, within its share, a slot that it does not hold and that has nothing outstanding. The younger holders lose their hold. A younger walker stream misses and asks again, and a younger leaf stream is served by the streamer's demand path when it reaches the block.
+- A younger context's hit on a slot that another context holds sets its hold without a quota check. It can at worst pin slots until it becomes the oldest, which the reserve and the take rule allow for.
+
+The take rule is needed because the reserve alone can hang the oldest context. The reserve counts a slot that the oldest holds toward its guarantee, but the slot that it gives up when it moves to its next group is not always freed. A younger context may hold the same group, since a later descriptor may read any root range, or an error exit may have left a block outstanding in it. The oldest then lacks a slot with none free while every younger context waits for it. The ``level_seq`` model found this case with two descriptors on one lane (section Protocol models). With the take rule the oldest context can always make progress, a descent or a return always finds a slot, and a parked context always wakes (design review, fault 2, and second review, case 1).
+
+Refill requests
+^^^^^^^^^^^^^^^
+
+Three clients ask for blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - client
+     - asks for
+   * - walker
+     - the missing block, then the following blocks of the same group that the current fiber still reads (for a compressed or dense parent, its remaining elements and one pointer)
+   * - prefetch cursor
+     - every block of each compressed leaf fiber, in the order in which the walker pushed the fibers' ranges with their leaf commands (three ranges)
+   * - streamer demand
+     - a block that the streamer needs and finds neither resident nor outstanding, because its slot was taken by the oldest context or freed before this context held it
+
+No request is made for data that the walk will not read, and short fibers cost no extra traffic. The request port serves the clients round robin, one request every two cycles. In the first cycle the lookup, the free-slot search, the quota counts and the reserve are computed from registered state into a stage register, and in the second the request commits. Only the commit allocates or makes a block outstanding, and it checks again that a hit slot is still valid, so the free slot and the need for a request found in the first cycle still stand. The allocation is then in the table before the next lookup, and no bypass is needed. The walker client registers the number of entries that the fiber still reads with its first block and works out its last block from that register, and a fill of more than 64 entries runs to the end of the group. A miss is placed in the bank away from the array's previous allocation when a slot is free there, and otherwise in either bank. Each request carries the tag of the slot and block that reserve its landing place, so a partition can always land what it asks for, and leaves through a two-entry queue in the order of commit.
+
+One request every two cycles is 0.5 blocks a cycle, four coordinates a cycle, against the one block every eight cycles that a partition's share of the refill link gives it.
+
+Landing
+^^^^^^^
+
+The landing buffer has two entries, each on its own gated clock. ``resp_ready`` is registered and is high while an entry will be free. A response is taken into the older free entry, and entries land in order. In its first cycle an entry is checked, and a block that is not outstanding, or whose slot is gone, is discarded and counted in ``STALE_COUNT``. Otherwise the entry offers its four words, one a cycle, to the unit that owns the SRAM, which grants when it makes no read of that SRAM in the cycle. The grant of the fourth word updates the table a cycle later from a register, so the block becomes resident two cycles after that grant, and a read that finds it resident reaches the SRAM after the write. A response for the same block that is checked in the cycle right after the grant is stale.
+
+SRAM ports
+^^^^^^^^^^
+
+Every SRAM's chip enable, write enable and address come from flops in the unit that owns it. Each cycle the next access is chosen in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - first
+     - second
+     - third
+   * - ``u_ptr0``, ``u_ptr1``
+     - walker pointer read
+     - landing
+     -
+   * - ``u_crd0``, ``u_crd1``
+     - walker coordinate read, registered a cycle earlier
+     - streamer read
+     - landing
+   * - ``u_bmp``
+     - walker mask read
+     - landing
+     -
+   * - ``u_stack``
+     - intake root write
+     - walker push
+     - walker read, only with no push waiting
+
+The walker's coordinate request is registered before it reaches ``crd_reader``, so the streamer sees a settled conflict and stalls for that cycle if it wanted the same bank. The streamer reads a bank at most every other cycle while it streams, so landings find free cycles.
+
+No landing grant waits for a lookup, and two readers let a landing go first to avoid waiting on themselves:
+
+- The walker holds the pointer and mask landings off in the first cycle of ``S_DESCEND`` and ``S_SECOND``, where it may read. A walker that waits there on a miss reads only in a cycle without a landing grant, since it may be waiting for that landing.
+- A coordinate landing waits while the streamer may read its bank: the bank of the stream's last read while the stream stays in its group, and either bank when it starts a leaf or enters a new group. A streamer that could not issue in the last cycle lets the landing go first, and stalls if the landing took the bank that its lookup found.
+
+In every other cycle the read goes first, as the interface note states for a landing and a walk read that meet. The exceptions show only in the timing of ``resp_ready`` and of the tokens, never in their order or content.
+
+Stalls and bypasses
+^^^^^^^^^^^^^^^^^^^
+
+These are the only stalls and bypasses of the partition's pipeline:
+
+- The walker waits until its block is resident. Its miss starts a refill through the walker client, which may go on filling the group while the walker proceeds.
+- The walker waits for queue room before a push, and for a free range entry before a compressed leaf command.
+- The streamer waits for a block that is not resident, for the walker's read of the same bank, and for room in ``out_pack``.
+- The command queue passes a leaf command straight to the streamer when it is empty, ``out_pack`` passes a token straight to the lane register when it is empty, and the second word of a straddling pair goes straight from the SRAM to the ``hi`` compare.
+
+Assertions in the RTL check that the bounds result is valid exactly one cycle after the bounds stage, that the first child coordinate read follows the parent's acceptance within five cycles when the data are resident and nothing ahead holds the streamer, that a slot is never freed with a block outstanding, and that every landing write is for a block outstanding in a valid slot.
+
+Pipelining for 1.25 ns
+^^^^^^^^^^^^^^^^^^^^^^
+
+The first version of the RTL was 1,749 ps short of the period at global placement, with about 60 logic levels on its worst paths. They ran from a walker lookup through the queue bypass into the streamer's lookup, and on into the slot table through the streamer's hold and the landing grant. Every path that crossed between ``level_seq`` and ``crd_reader`` in one cycle, and every path from a lookup into the slot table, was cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cut
+     - cost
+   * - walker lookup to the streamer's lookup through the queue bypass
+     - only leaf commands pass the queue, on their own fields from the registered bounds
+     - a token issues a cycle after its push
+   * - walker or streamer lookup to the slot table through holds and releases
+     - holds and releases registered, slot freed from registered bits
+     - a hold and a free take effect a cycle later
+   * - lookup to the landing grant and on into the table
+     - landing grant judged from registered state, fourth word registered
+     - a block becomes resident a cycle later
+   * - request port reserve and quotas
+     - the oldest context's lack and the free counts registered a cycle ahead
+     - reserve allocations wait two cycles after a head change
+   * - level register fields to every walker adder
+     - views of the current and child level registered
+     - none
+   * - coordinate address step, pop restore and dense position adders
+     - address stepped a cycle later in two halves, kept on the stack, position counted
+     - none
+
+The descent still takes five cycles, the bounds stage one cycle, and a fiber change no lane cycle beyond its stop token. Every SRAM input comes from a flop through the collar mux only. SRAM read data meet logic before a flop only at the ``hi`` compare of a straddling pair, a mask AND in ``bitmap_pop``, and the stack words into the walker's state.
+
+Only control state has a reset. The slot table resets its valid bits alone, and every datapath register is plain, so it needs no scan mux and is written before it is read.
+
+Top
+---
+
+The top connects the eight partitions to the block's pins and holds the units that they share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``desc_steer``
+     - registers a descriptor and offers it to the partition that its ``lane`` field names
+   * - ``refill_arb``
+     - round robin over the eight request ports, one arbiter for each half of the row and one near the ``req_`` pins, which adds the partition index as tag bits ``[11:9]``
+   * - ``resp_fanout``
+     - eight-entry response buffer, one ``resp_credit`` pulse for each entry freed, a registered broadcast along the strip to the partition that tag ``[11:9]`` names
+   * - ``lane_merge``
+     - registers each partition's token near the pins of its fields
+   * - ``ring_node``, ``top_regs``
+     - head of the ring (hop 0): BIST control, arbiter enables, identification, response counters
+   * - ``bist_ctrl``
+     - one March C- sequencer for all 48 macros at core speed
+
+Every top port except the clocks, resets and static test controls is registered inside the top, next to its pin.
+
+Requests and responses
+^^^^^^^^^^^^^^^^^^^^^^
+
+A request is first taken into a hold register for its partition, whose ready is registered, so no grant has to travel back along the strip in the cycle in which it is made. A partition can therefore send a request every other cycle, well above its share of the link. Each half of the row has its own round-robin arbiter, placed in the strip under the middle of its half, and feeds a two-entry queue near the ``req_`` pins, where a third arbiter alternates between the halves. A cleared bit of ``ARB_ENABLE`` holds that partition's requests at its half arbiter. Each partition's requests leave in the order it made them.
+
+``resp_fanout`` keeps up to eight responses and sends the oldest whose partition can take it, so responses for one partition keep their order while responses for different partitions may pass each other. A response travels along the strip as one registered broadcast, and only the named partition's ``resp_valid`` is raised. A partition is not offered a second response in the cycle after the broadcast register has held one for it, which gives its landing buffer a cycle to lower its ready. The buffer entry is freed when its response is sent, and a credit pulse follows for it. A response that finds every entry full breaks the credit rule. It is discarded and counted, and earns no credit, so the fabric's count is not inflated.
+
+Eight credits keep the link at one response a cycle as long as the loop from a stored response, through the credit that its departure earns, to the next response lasts at most eight cycles. The top takes three of them (the buffer entry, the credit count and the credit register), which leaves five for the fabric to turn a credit into a response.
+
+Descriptors and lanes
+^^^^^^^^^^^^^^^^^^^^^
+
+``desc_steer`` has an offer register and a skid register behind a registered ``desc_ready``. It offers the descriptor to the named partition until that partition accepts it, and a held descriptor always goes before a new one, so the link keeps its order. Within the source rule of the interface note (at most ``CONTEXTS`` descriptors outstanding a lane) a descriptor waits there at most two cycles. ``lane_merge`` puts each partition's token into registers near the pins of its six fields, so the lane bus crosses itself once in the strip and not at the pins.
+
+Register ring
+-------------
+
+The ring's frame format, commands, status codes and register map are in the interface note, section Register ring. Each level has one ``ring_node`` on ``ring_clk`` and its registers (``top_regs`` or ``part_regs``) on ``core_clk``. A node passes every byte on one ``ring_clk`` cycle after it arrives, decrements the hop of a frame addressed further on, and marks a frame that it takes with hop ``0xF``.
+
+The target node keeps the command, address and write data of the frame in registers and raises a request level to its core side through ``sync_2ff``. The core side performs the access in one cycle, stores the status and read data in registers, and raises an acknowledge level back through ``sync_2ff``. The held address and data need no synchronizer, because they are stable from before the request rises until the acknowledge is seen. Each side lowers its half only while the handshake is idle, and acts on the other half only while the other domain's synchronized reset flag shows it out of reset.
+
+An access finishes within eight ``ring_clk`` cycles of the frame's byte 0. For a write, byte 5 arrives in cycle 5 and the request rises in cycle 6. The two ``core_clk`` synchronizer flops, the access and the acknowledge register take at most 5 ns, inside the same ring cycle, and two ``ring_clk`` flops bring the acknowledge back by cycle 8. A read starts at its address byte and finishes earlier. A fetch sends read data from byte 2 and the status in byte 6, so a read that completes between them is reported as ``BUSY``, because its data missed the frame. The next frame to reach the node starts in cycle 7 at the earliest and returns its status in byte 6, so a fetch sent in the frame after the one that started the access always finds it complete.
+
+Throughput
+----------
+
+The peak is one coordinate a cycle on each lane, eight a cycle in all. At 4 bytes a coordinate and 800 MHz this is 25.6 GB/s, exactly one 32-byte response a cycle, so the refill link matches the peak with no room for position entries or ancestor coordinates. The target is 7.2 coordinate tokens a cycle over all lanes in the sustained workload: two-level compressed walks on all eight lanes, leaf fibers of 64 to 512 coordinates, a fabric round trip of 100 cycles, and coordinate tokens counted from the first to the last.
+
+Lane cycles. A leaf fiber of ``n`` coordinates gives ``n`` leaf tokens, its parent's coordinate token and its stop token. We allow one more cycle for the fiber change, which the streamer normally does not need, so a lane sends at least ``(n+1)/(n+3)`` coordinate tokens a cycle. A descriptor adds its stop token of level 0 and its done token, so the worst case is a descriptor with a single leaf fiber of 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - coordinate tokens
+     - lane cycles
+     - all lanes, a cycle
+   * - leaf fiber of 512 in a long descriptor
+     - 513
+     - 515
+     - 7.97
+   * - leaf fiber of 64 in a long descriptor
+     - 65
+     - 67
+     - 7.76
+   * - one-leaf descriptor, fiber of 64
+     - 65
+     - 69
+     - 7.54
+
+Refill blocks. A block carries eight coordinates. A leaf fiber of 64 costs eight blocks of coordinates (its boundary blocks are shared with its neighbours through the hit check), an eighth of a position block and an eighth of a root coordinate block, so about 8.25 blocks for 65 coordinate tokens. The link can then carry 7.9 coordinate tokens a cycle, above the 7.54 that the lanes can send in the worst case. The link runs at about 95% in that case, which is why refill requests are made for known ranges only.
+
+Latency. A leaf fiber's blocks are requested by the prefetch cursor as soon as the walker queues its leaf command. Inside a descriptor the queue holds the parent token and leaf command of the next two fibers, so the first block of a fiber is requested while the two fibers before it stream, at least 128 cycles ahead at the shortest fibers of the workload. It needs the 100-cycle round trip, its turn at the partition's request port (two cycles) and at the arbiter (at most eight cycles while all partitions stream), so about 110 cycles, which leaves about 18 cycles at the worst. Longer fibers run into the oldest context's quota of four leaf slots, 256 coordinates, which still leaves the group three slots ahead 192 cycles to arrive.
+
+At a descriptor change the queue also holds the stop token of level 0 and the done token, so the next descriptor's first leaf command is queued about when the last fiber of the descriptor before it starts to stream. Its time ahead is the streaming time of that fiber, and a fiber shorter than about 110 coordinates there costs the lane about 110 cycles less its length. A descriptor whose ancestor blocks miss adds one round trip for each of them before its leaf command can be queued. With leaf fibers spread over 64 to 512 coordinates, the last fiber of a descriptor is under 110 coordinates in about one descriptor in ten, so the loss in the workload is well under 1%. A stream of one-leaf descriptors of 64 coordinates, by contrast, would wait about 45 cycles each and run at about 0.6 coordinates a cycle a lane. The four-entry command queue sets this time ahead, and the workload run with one-leaf descriptors measures it (design review, second review, case 3).
+
+Contexts. ``CONTEXTS`` sets how many descriptors a source can keep outstanding on a lane and how many contexts can hold slots, but with one walker that runs one queue depth ahead, a younger context only starts its walk when the one before it is fully queued. More contexts therefore add little to the sustained rate beyond the first two or three, and ``CONTEXTS`` can be chosen mainly for area. The long-fiber run at ``CONTEXTS`` = 4 and 12 checks this, and the workload run at the chosen value gives ``lane_coords_per_cycle`` (measured by the workload run: see runs/).
+
+Errors
+------
+
+The intake checks are made in the interface note's code order, and the first that fails is reported. A walk error stops the walk where it is found. In both cases the error token carries the fiber identifier and the code, ``ERROR_COUNT`` counts it, and ``LAST_ERROR`` keeps its code and level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - found by
+     - outcome
+   * - ``BAD_DESC``, ``EMPTY_RANGE``, ``BAD_FORMAT``, ``BAD_DIM``
+     - ``desc_intake``, from the descriptor and the level registers that stand at acceptance
+     - the context holds only the code and takes no slot, and the walker queues the error token, with level 0, when it reaches the context
+   * - ``BAD_POINTERS``
+     - ``ptr_bounds`` in the bounds stage, acted on by the walker in ``S_ACT``
+     - the error token, with the level of the child fiber that could not be formed, follows the parent's coordinate token
+   * - ``POS_OVERFLOW`` above the leaf
+     - the walker, when it takes the element whose position reaches 2^32
+     - the error token, with that element's level, takes the element's place
+   * - ``POS_OVERFLOW`` at a dense or bitmap leaf
+     - the walker in ``S_ACT``, from ``base + dim`` or ``pos[p]`` plus the popcount of the masked word
+     - the leaf command is queued and the walk ends, and the streamer sends the leaf's tokens up to the overflowing child and then the error token in place of the stop token
+
+When the walk stops, the tokens already sent stand and no stop token follows for the open fibers. The walker ends the context, and the walker's own streams let go of their slots at once. The leaf coordinate holds stay until the terminal token leaves the lane, because leaf commands queued before the error may still be streaming. Outstanding blocks still land, their slots are then freed, and the lane goes on with its next descriptor. Since a younger context's tokens wait in the command queue, the lane sees the same tokens whether the error was found early or late.
+
+The other failed requests have outcomes of their own, none of which stops a walk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a response for a block that its partition does not have outstanding
+     - discarded by the partition, counted in ``STALE_COUNT``
+   * - a response whose tag names a slot above 39
+     - discarded by the top, credit returned at once, counted in ``RESP_DROP_COUNT``
+   * - a response while the top's core domain is in reset
+     - discarded by the top, and not counted, because the counter is held in reset with the rest of the domain
+   * - a level register write while the lane holds a descriptor, or while ``bist_mode`` is high
+     - refused, the register keeps its value, a fetch returns ``REFUSED``
+   * - a ring access that names no register, or writes a read-only one
+     - no effect, a fetch returns ``BAD_ADDRESS``
+   * - a write or read while the node's last access is in progress
+     - nothing started, status ``BUSY``
+   * - a write or read while the node's core side is in reset or has not acknowledged a reset
+     - nothing started, status ``CORE_RESET``
+   * - a frame whose hop reaches no node
+     - returned at ``ring_out`` with a hop other than ``0xF``
+   * - a BIST mismatch
+     - the collar's sticky fail flag and first failing address are set, ``bist_fail`` rises at the end of the run
+
+Protocol models
+---------------
+
+The refill protocol and the sequencer's block states are model-checked in Murphi. ``make model`` builds each model with Rumur and ``gcc -O2 -mcx16``, runs the design, and then runs each configuration with one fix removed, which must fail. It fails on any error, on a model with no verdict within 300 s, and on a broken configuration that passes. It runs outside CI.
+
+Both models check ownership (a block is written only by the response to its own request), data (a landed block holds the group of its slot's tag), order (requests and reads follow the walk) and deadlock, where a state in which every rule is disabled or changes nothing counts as a deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - configuration
+     - verdict
+   * - ``refill``
+     - design
+     - no error, 67,410 states
+   * - ``refill``
+     - fabric port ignores ``core_rst_n``
+     - credits not conserved
+   * - ``refill``
+     - top grants before the fabric leaves reset
+     - credits not conserved
+   * - ``refill``
+     - slot freed with a block outstanding
+     - old data landed as resident
+   * - ``level_seq``
+     - design
+     - no error, 14,199,334 states
+   * - ``level_seq``
+     - no reserve and no taking of younger slots
+     - deadlock
+   * - ``level_seq``
+     - slot freed with a block outstanding
+     - old data landed as resident
+   * - ``level_seq``
+     - reserve alone, without taking younger slots
+     - deadlock
+
+The ``level_seq`` design run takes about 150 s on 15 threads, and every other run a few seconds. A broken configuration stops at its first error, after a number of states that varies from run to run because the search is multi-threaded.
+
+Refill model. Two partitions share the top's buffer, so their responses meet there. Each partition has one slot of two blocks that can be tagged with either of two groups, requests its blocks one at a time, lands responses through a one-entry landing buffer and frees the slot when nothing is outstanding. The top has two credits and two buffer entries, and the fabric holds up to four requests and answers them in any order while it has a credit. ``core_rst_n`` is asserted once at any point, clears every level and the fabric port, and each level leaves reset on its own in any order. The model checks that every outstanding block has its request or response in flight, that no landing writes another group's data, that no response reaches a block that is not outstanding, that credits are conserved once every level is out of reset, that no response meets a full buffer, and that the links can always drain. It leaves out the arbiter's order, the top's tag bits, the check of a slot above 39 and the cycle counts of the credit grant. It lets the top grant only after the fabric has left reset, which the eighth-cycle start and the seven-cycle limit guarantee.
+
+``level_seq`` model. One buffer array, the coordinate array of a two-level compressed walk, with the ancestor and leaf streams drawing on one pool. One rule firing is one cycle of a five-stage pipeline, in which a context is picked, its hit check and any allocation are made in stage 3, and its read in stage 4, while one response may arrive and the landing buffer writes unless the read takes the same bank. Its tables are the context queue, the slot table, the landing buffer and the responses in flight. This is the pipeline of the plan before the RTL was written. The RTL moves the leaf hit check into the streamer and makes allocations in a two-cycle request port, so the model stands for the allocation and freeing rules and the block states, not for the RTL's exact cycles. Each descriptor reads five blocks in walk order (a row coordinate, two leaf blocks, the next row coordinate and its first leaf block), picks its groups freely so that descriptors can share any group, and may carry a bad pointer pair in its second row. The model checks that a read finds its slot and its block resident, that no landing writes another group's data, that a group is held by one slot at most and only by active contexts, that no younger context reads a leaf coordinate, and that nothing deadlocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - ``refill`` model
+     - ``level_seq`` model
+   * - partitions
+     - 8
+     - 2
+     - 1
+   * - contexts
+     - 4 to 12
+     -
+     - 2
+   * - slots of an array, blocks a slot
+     - 16, 8
+     - 1, 2
+     - 3 (two in bank A, one in bank B), 2
+   * - groups a level
+     - 2^40
+     - 2
+     - 2
+   * - leaf slots of the oldest context
+     - 4
+     -
+     - 2
+   * - credits and top buffer entries
+     - 8
+     - 2
+     -
+   * - landing buffer entries, write cycles
+     - 2, 4
+     - 1, 1
+     - 1, 1
+
+The ``level_seq`` model leaves out the position and mask arrays, which are taken to hit (their rules are the same, with a share of two slots for a position stream), walks of three and four levels, dense and bitmap levels, more than one younger context (so the descriptor order among younger contexts is not exercised), the stack SRAM and the token path. Its pool is cut to three slots, because with four the two groups of each level always fit and the contexts never compete.
+
+Each counterexample is a bench case, which passes when every descriptor's tokens match the reference model and the named counters are as stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - stimulus
+     - pass condition
+   * - fabric that ignores reset
+     - ``core_reset``
+     - ``core_rst_n`` asserted with requests and responses in flight, the fabric model following the integration rule, traffic continued after the release
+     - exactly eight ``resp_credit`` pulses before the first response after the release, ``STALE_COUNT`` and ``RESP_DROP_COUNT`` unchanged
+   * - late fabric release
+     - ``core_reset``
+     - the fabric model released seven cycles after the walker, traffic that keeps all eight credits in use
+     - the fabric model counts eight credits and the traffic completes
+   * - late response after an error exit
+     - ``errors``
+     - a descriptor whose second root row has ``pos[p+1] < pos[p]`` after its row block was requested, that response held 200 cycles, the next descriptor sent meanwhile
+     - no ``req_tag`` reissued while outstanding, the error token first, the next descriptor correct, ``STALE_COUNT`` zero
+   * - younger contexts fill the pool
+     - ``limits``
+     - on one lane, a two-level walk whose leaf fibers span two or more coordinate groups, then ``CONTEXTS`` - 1 descriptors that prefetch before the first descends into its next row
+     - every descriptor completes, and the lane never waits more than one round trip for a resident block
+   * - oldest leaves a group that a younger context holds
+     - ``limits``
+     - D0 with root rows 62 to 65 (across a 64-entry group) and long leaf fibers, then ``CONTEXTS`` - 1 descriptors with root rows in 0 to 61 whose leaf fibers take the other coordinate slots
+     - D0 completes after it moves to row 64, and so does every later descriptor
+
+Clocks and resets
+-----------------
+
+Clocks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - ``bist``
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - 1.25 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - not used, the ring domain runs on ``core_clk``
+     - 10 ns, asynchronous to ``core_clk``
+
+Each level has one ``clock_mux`` that gives its ring-domain flops ``ring_clk``, or ``core_clk`` while ``test_mode`` is high, so every chain shifts on one clock. The mux is a static select and is not glitch free, so ``test_mode`` is set before the resets are released and changes only while both are asserted.
+
+``core_clk`` enters on the west edge of the top and runs as a trunk along the strip, with one tap for each partition's clock pin and leaf clusters for the strip's registers. The strip's leaves are balanced to the partitions' insertion delay as their timing views give it. ``ring_clk`` has a small tree of its own, since its 10 ns period leaves a wide margin.
+
+In ``func`` and ``bist`` the two clocks meet only in the ring handshake and in the reset flags. Each request, acknowledge and reset flag crosses through ``sync_2ff``. The held address, data and status registers of the handshake are read across the boundary without a synchronizer. Every path between the domains, synchronizer inputs and held registers alike, is bounded by a maximum delay of one ``core_clk`` period with the clock latencies ignored and no hold check. A held register must settle before the earliest synchronized use, two destination edges after the request or acknowledge, and one period does that with margin. These bounds are the only timing exceptions between the domains. ``bist_start`` is asynchronous and is synchronized into the core domain.
+
+In ``shift`` the constraints set ``test_mode`` = 1 only and leave ``scan_en`` free. The ring and core registers are then on one clock, and the paths between them are timed as synchronous paths at 10 ns for setup and hold at both corners, for shift and capture alike (design review, second review, case 4).
+
+Resets
+^^^^^^
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` for each domain in each level, two in the top and two in every partition. In ``test_mode`` each ``reset_sync`` passes its reset pin straight through, the tester holds both resets released during shift, and the synchronizer flops stay on the chains (design review, fault 9).
+
+Because each level synchronizes the same pin, two levels can leave reset one cycle apart. This is harmless, since every link between the levels is valid/ready and a level in reset raises neither. While the logic behind a port is in reset the port takes nothing: ``desc_ready``, ``req_valid``, ``lane_valid``, ``resp_credit`` and a partition's ``resp_ready`` are low, and a node in reset takes no frame. The top grants its eight credits one a cycle from the eighth cycle after its own release, when every partition is out of reset and a fabric port released up to seven cycles later still sees every grant.
+
+A core reset alone does the following:
+
+- Every core control flop of both levels is cleared: contexts, slot valid bits, landing and response buffers, arbiters, counters, the level registers (to 0), ``ARB_ENABLE`` (to ``0xFF``), the BIST controller and every collar's flags. Datapath registers have no reset and are written before they are read.
+- The SRAMs keep their contents, but no slot is valid, so none of it is read again.
+- Descriptors held by the partitions are lost without a terminal token. The source must treat every outstanding descriptor as lost, write the level registers again and send the descriptors again.
+- The fabric port is reset with the walker and discards what it holds (the interface note's integration rule), so no response outlives the reset and reused tags are safe.
+- The ring keeps running and frames pass every node. Until a node's core side is out of reset and has acknowledged the cancellation, a write or read to it returns ``CORE_RESET``, and a fetch of an access that the reset cancelled returns ``CORE_RESET``. A cancelled write is never performed later.
+- ``bist_done`` falls and a BIST run in progress stops. This is also the only time at which ``bist_mode`` may change.
+
+A ring reset alone does the following:
+
+- Every ring flop of both levels is cleared, including each node's half of the handshake. The frame in flight is lost and ``ring_out_valid`` stays low until the release.
+- Core registers and the walk are untouched, and the lanes keep flowing.
+- A write in flight when ``ring_rst_n`` fell is performed by the third ``core_clk`` cycle after the fall, or never. It is never performed after the ring leaves reset.
+- A frame that is already running when the reset ends is dropped whole, so its tail is never taken for a new frame.
+- After the release the first fetch of each node returns ``NOTHING``.
+
+The bench runs ``core_reset`` and ``ring_reset`` assert each reset alone in mid-traffic and at every phase of the handshake, and make an access in the first cycle after each reset ends.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+     - ``core_clk``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 1.25 ns
+     - walking
+   * - ``shift``
+     - 1
+     - 1 in shift, 0 in capture
+     - 0
+     - 10 ns
+     - scan test
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 1.25 ns
+     - March C- on every macro
+
+``test_mode`` and ``bist_mode`` are static. ``bist_mode`` changes only while ``core_rst_n`` is asserted, and while it is high no functional port takes a transfer (``desc_ready``, ``req_valid``, ``lane_valid`` and ``resp_credit`` stay low) and level register writes are refused. BIST commands and functional accesses therefore never meet on an SRAM. The ring works in every mode except ``shift``, so BIST results are read while ``bist_mode`` is still high.
+
+Test
+----
+
+Scan
+^^^^
+
+Every flop is on a scan chain. Each ``clock_gate`` takes ``scan_en`` as its test enable, so gated flops shift, and in capture the gates work as in function and are tested with the rest. The ``clock_mux`` and ``reset_sync`` bypasses of ``test_mode`` (section Clocks and resets) put every flop on ``core_clk`` and keep resets released during shift.
+
+Each partition has ``S`` segments of equal length. Top chain ``k`` below ``S`` enters at ``scan_in[k]`` on the west edge, runs through ``u_part0`` to ``u_part7`` across the channels, and leaves at ``scan_out[k]`` on the east edge. The top's own flops form ``T`` chains along the strip, on ``scan_in`` and ``scan_out`` bits ``S`` to ``S+T-1``. The RTL has ``S`` = 96 and ``T`` = 7 (103 scan ports), derived in section Scan chains. The top's own flops are stitched by location after global placement, west to east in bands of the strip.
+
+- A lockup latch, transparent while the clock is low, ends each segment at the partition's ``scan_out``. It gives half a shift cycle of hold margin where the chain crosses to a level with a different clock arrival.
+- No chain ends on the first stage of a synchronizer. A chain end drives a long wire to the next partition or to a pin, and the first stage's output must drive only its second stage to keep its resolution time.
+- Lockup latches are not counted as flops of a chain.
+
+The SRAM macros are not on the chains and are tested by BIST. In ``test_mode`` each wrapper replaces the macro's read data by a register loaded from its write data, so the logic on both sides of every macro is controllable and observable in scan.
+
+BIST
+^^^^
+
+``bist_ctrl`` in the strip runs March C- on all 48 macros in parallel at core speed. It sends one command a cycle (``bist_valid``, ``bist_op``, ``bist_addr``, ``bist_invert``, ``bist_checker``). The command passes through one register for each pair of partitions along the strip, each pair a stage further east than the one before, and through a register at each partition's south pins to the six collars. A command is self-contained. It gives the operation, the address and the data background, and the expected data of a read is formed from the command at the collar. Partitions at different pipeline depths therefore need no alignment.
+
+A run is a clear command, then the six March elements with the solid background and again with the checkerboard, then 16 cycles for the deepest pipeline to drain before ``bist_done`` rises. The drain covers the strip stages, the partition's input register, the macro read, the compare, the sticky flag and the partition's fail register, with one register to spare. A run starts on a rising edge of ``bist_start`` or on a write of ``BIST_CTRL[0]``, both only while ``bist_mode`` is high, and ``BIST_STATUS`` records its length in core cycles.
+
+Each collar sits inside its SRAM wrapper. While ``bist_mode`` is high it drives the macro's chip enable, write enable, address and data from the command, and it compares the read data with the expected pattern in the cycle after the read. On the first mismatch it sets its sticky fail flag and keeps the failing address. A clear command travels through the same stages as a compare, so it never overtakes the result of an earlier read. A collar of a 128-word macro ignores commands with ``bist_addr[7]`` set. A partition's ``bist_fail`` is the OR of its six flags, and ``bist_fail`` at the pin is the OR of the eight partitions'. Each macro's flag, compare flag and first failing address are read over the ring from ``BIST_RESULT_m`` of its partition.
+
+The collar muxes sit in the SRAM address, data and read paths that the descent loop uses. Section SRAM paths gives their margin.
+
+Floorplan
+---------
+
+Top
+^^^
+
+The top is 948.4 x 266.16 um (3.56:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 10.232 um between them. The top logic fills a strip 48 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
+
+The channels hold no cells. Their rows are removed before the taps go in, since a row 10 um long is shorter than the 14 um that a tap needs beside a macro. A channel carries only the ring hop, the scan segments and the supply straps between two neighbours, and ``ring_out`` and ``scan_out`` of one partition face ``ring_in`` and ``scan_in`` of the next at the same height. The ring enters the top's node in the strip, runs through the partitions west to east, and returns along the strip to ``ring_out`` on the west edge.
+
+The pins are placed by script in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer and pitch
+   * - south, west to east
+     - the descriptor, refill request and refill response links in port order, then ``lane_valid``, ``lane_ready``, ``lane_kind``, ``lane_level``, ``lane_crd``, ``lane_ref``, each with bit 0 to the west
+     - M5, 1,022 pins at 0.912 um
+   * - west, beside the strip, south to north
+     - ``ring_out_valid``, ``ring_out_data``, ``ring_in_valid``, ``ring_in_data``, ``core_rst_n``, ``ring_rst_n``, ``core_clk``, ``ring_clk``, ``test_mode``, ``scan_en``, ``bist_mode``, ``bist_start``, ``bist_done``, ``bist_fail``, the top's own chain inputs ``scan_in[S]`` to ``scan_in[S+T-1]``
+     - M4, at 1.344 um
+   * - west, beside ``u_part0``
+     - ``scan_in[0]`` to ``scan_in[S-1]``, each level with the partition's ``scan_in`` pin of the same index
+     - the partition pin's layer
+   * - east, beside the strip
+     - ``scan_out[S]`` to ``scan_out[S+T-1]``
+     - M4
+   * - east, beside ``u_part7``
+     - ``scan_out[0]`` to ``scan_out[S-1]``, level with the partition's ``scan_out`` pins
+     - the partition pin's layer
+
+The partition chains therefore enter and leave the row in straight wires across the edge margins.
+
+Cells are placed only in the strip, timing driven at both corners. The placement density is set to 0.45 to spread the registers along the buses they serve, and taps stand every 25 um in a checkerboard, inside the kit's 30 um.
+
+Partition
+^^^^^^^^^
+
+The partition is 109 x 216 um (1:2), derived in section Partition outline. The pointer SRAMs and the mask SRAM stand in a column against the west and north edges, mirrored so that their pins (all on one edge, M4) face east. The coordinate SRAMs and the stack stand in a column against the east and north edges with pins facing west. The logic fills the column between them and the band along the south edge, where the wide pins are. The placement follows the descent loop: ``level_seq`` in the middle, ``ptr_bounds`` and ``bitmap_pop`` against the west column, ``crd_reader`` against the east column, and ``desc_intake``, the landing buffer and ``out_pack`` in the south band.
+
+Wide links, clocks, resets, test and BIST controls face south. ``ring_in`` and ``scan_in`` are on the west edge and ``ring_out`` and ``scan_out`` on the east edge, in the south band below the SRAM columns.
+
+Layers
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - power
+   * - ``fit_part``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - ``fit_top``
+     - M2 to M7
+     - M1 and M2 rails in the strip, M7 straps over the whole core, M8 and M9
+
+Power grid
+^^^^^^^^^^
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the SRAMs that reach their M4 pins. Its M6 straps, at a 5.4 um pitch, are its supply pins.
+
+The top grid is a mesh over the whole core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of one rail
+     - VDD centre lines
+   * - M7
+     - vertical
+     - 0.544 um
+     - 8 um
+     - x = 9 + 8k um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 8 um
+     - y = 7 + 8k um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 8 um
+     - x = 9 + 8k um
+
+VSS straps lie 4 um beside the VDD straps of the same layer. The M7 straps cross the partitions' M6 pins and join them with V6 arrays at a cut pitch of 78 nm, because the default of 66 nm breaks the V6 spacing rule. V8 arrays use a cut pitch of 114 nm for the same reason. In the strip, via stacks join the M2 rails to the M7 straps.
+
+The top is fed like the chip that contains it. Each rail has bumps on a 40 um pitch, 138 for VDD and 138 for VSS, with the VSS bumps offset by 20 um in both directions. Every bump is a 16 um pad over the M9 straps of its own rail, and sign-off takes it as source points on three straps under the pad. The list of source points is generated from the floorplan by ``make power-sources-top`` and committed with its generator.
+
+Sizes and margins
+-----------------
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+Utilization is standard-cell area (taps, buffers and clock cells in, fill and decap out) over the core less the SRAMs and their 2 um keep-out, and must be 52% on the final partition. The first outline comes from the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area
+   * - scan flops at 0.365 um2
+     - 6,000
+     - 2,190 um2
+   * - other cells at 0.09 um2
+     - 18,000
+     - 1,620 um2
+   * - clock tree and repair, 10%
+     -
+     - 380 um2
+   * - cells
+     -
+     - 4,190 um2
+   * - placeable area at 52%
+     -
+     - 8,060 um2
+
+The SRAM sizes come from the kit's LEF: ``fakeram_256x64`` is 16.72 x 42.0 um and ``fakeram7_128x64`` 16.72 x 21.6 um. The macros of a column abut one another, and each column stands flush with its side and the north edge of the core, so it needs the 2 um keep-out only toward the logic. The west column (three 256x64) is 18.72 x 128 um with its keep-out and the east column (two 256x64 and the stack) 18.72 x 107.6 um, about 4,400 um2 together.
+
+The core then needs about 12,470 um2, which at 1:2 is 79.0 x 157.9 um. With a 1.08 um margin on every side for the pins and the ends of the rows, this was rounded to an outline of 80 x 160 um. The columns leave a south band about 30 um deep under the west column and 50 um under the east one for the link logic.
+
+First synthesis. The full RTL at ``CONTEXTS`` = 8 came out well above the estimate (measured at first synthesis: see runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - first synthesis
+   * - cells
+     - 24,000
+     - 59,046
+   * - flops
+     - 6,000
+     - 8,609, of which 4,296 with an asynchronous reset
+   * - clock gates
+     -
+     - 219
+   * - standard-cell area
+     - 3,800 um2
+     - 7,879 um2
+   * - SLVT share of cells
+     - at most 32%
+     - 19.9%
+
+Most of it is in ``level_seq`` (39,053 cells, 5,142 um2). Scan adds about 690 um2: 0.073 um2 for each of the 4,313 plain flops swapped from ``DFFHQNx1`` to ``SDFHx1``, and an ``AO22x1`` scan mux of 0.087 um2 for each reset flop. Taps, the clock tree and repair add 10%, so about 9,500 um2 of cells need 18,300 um2 of free core at 52%. With the same columns the core needs about 22,700 um2. At 1:2 and with the same 1.08 um margins the outline is 109 x 216 um (core 106.84 x 213.84 um, 22,850 um2), which gives 51.6% at this estimate. The south band below the west column is then about 86 um deep and the middle column about 69 um wide.
+
+This is the outline that the floorplans now use. It is not final, because the cell count is above the locked ceiling of 48,000. The count after the pipelining and area changes is lower (section Cell counts and contexts), and the outline has not been derived again from it. The outline is then derived again from the new count in the same way and set at RTL freeze. The floorplan check script measures the utilization of the placed partition (see runs/).
+
+Cell counts and contexts
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan's estimates are about 24,000 cells a partition and 14,000 at the top, and the locked ceilings are twice these. ``CONTEXTS`` is set within 4 to 12, to the value whose count comes nearest to the estimate and whose long-fiber rate meets the target. After the pipelining and the area changes (only control state reset, a 28-bit tag, direct lookups in the request port), the partition synthesizes as follows (see runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells
+     - flops
+   * - 4
+     - 47,997
+     - 8,099
+   * - 8
+     - 50,699
+     - 8,434
+   * - 12
+     - 54,054
+     - 8,769
+
+``CONTEXTS`` moves the count by only about 1,400 cells for each step of four. Only ``CONTEXTS`` = 4 is under the ceiling of 48,000, by 3 cells, which leaves no room for the scan swap or later fixes, and the RTL stays at ``CONTEXTS`` = 8 until the choice is made with the long-fiber run. About 7,300 cells are outside the walker (``part_regs``, ``ring_node`` and the six collars), and ``level_seq`` alone is about 31,200 at ``CONTEXTS`` = 8. Its four lookup units and the hold matrix of 40 slots by ``CONTEXTS`` are the largest parts. Sharing one lookup unit for each array between the walker, the streamer and the request port would take cycles from the walk and has not been done.
+
+The slot table costs 40 x (1 valid + 2 level + 28 group + 8 resident + 8 outstanding + ``CONTEXTS`` hold + 1 stale) flops, about 2,240 at ``CONTEXTS`` = 8. This is far below a tag for each block (design review, fault 4), but more than a third of the 6,000 flops that the plan estimated for the whole partition.
+
+At ``CONTEXTS`` = 8 the worst register-to-register slack is -3 ps at global placement and -5 ps after placement, and the worst slack on an SRAM pin after placement is 587 ps. The paths from the scan lockup latches to ``scan_out`` still fail by up to 279 ps at global placement, which is a matter for the ``shift`` constraints. A smoke workload on the partition (two levels, leaf fibers of 64 to 512, 100-cycle round trip) gives 0.93 coordinates a cycle on its lane. These are placement figures. The bench's ``lane_coords_per_cycle`` and the routed timing are recorded in runs/.
+
+Top outline and strip
+^^^^^^^^^^^^^^^^^^^^^
+
+The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um with 4 um at each end, and 160 um of partitions over the 48 um strip with 2 um at the north edge. The top now follows the 109 x 216 um partition:
+
+- Partition origins sit on a 0.576 um grid in x, a multiple of every vertical pitch (M3, M5, M7), and on a 0.192 um grid in y, a multiple of the M4 and M6 pitches, so the partition's tracks and pins lie on the top's tracks.
+- The 10 um channel, rounded up to that grid, gives a partition pitch of 119.232 um and a channel of 10.232 um. The row is 7 x 119.232 + 109 = 943.62 um wide.
+- An edge margin of about 2.4 um at each end takes the west and east pins, so the die is 948.4 um wide.
+- The height is a 1.08 um margin at the south edge, the 48 um strip, the 2 um row keep-out under the partitions, the 216 um row and a 1.02 um margin at the north edge, 266.16 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 948.4 x 266.16 um (3.56:1)
+   * - core
+     - (1.026, 1.08) to (947.322, 265.14) um
+   * - partition row
+     - x from 2.304 um at a pitch of 119.232 um, y from 48.96 to 264.96 um
+   * - channels
+     - 10.232 um
+   * - strip rows
+     - 169 rows from 1.08 to 46.71 um (45.6 um)
+
+The ratio stays at about 3.5:1 because the strip's height is set by its wires, not by the partitions. The die and core are set in the flow configuration, and the floorplan script computes the origins and pitch from the partition's abstract. It stops if the row does not fit, if the strip comes out below 45 um, or if a channel comes out above 12 um, and the floorplan check (``make check-floorplan-top``) holds the placed top to the same outline, the pin sides and order, the row and the routing layers.
+
+The strip is sized by its horizontal tracks, not by its cells. The worst cut, under the middle of the row, carries about 900 wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - wires
+   * - response broadcast (data, tag, valids)
+     - 270
+   * - descriptor broadcast (data, valids)
+     - 135
+   * - half of the lane bus, on its way to the field groups
+     - 280
+   * - one request bus for each half of the row
+     - 2 x 58
+   * - BIST commands and ring return
+     - 60
+
+That is about 860 wires, and about 900 with the handshakes and controls. The long wires use the horizontal layers M4 (0.048 um pitch, 20.8 tracks a um) and M6 (0.064 um, 15.6 tracks a um), 36.4 tracks a um together. M2 is left to the cells, and the via stacks from the M2 rails to the M7 straps block part of the M4 and M6 tracks at every strap. With half of the M4 and M6 tracks counted as usable for long wires, 900 wires need 900 / 18.2 = 49 um, and the strip is 48 um.
+
+A global route of the first placed top, before the clock tree, found no overflow in the strip, with M4 at 26% and M6 at 20% of their capacity over the whole die (see runs/). Its 1,390 overflowed routing cells all lie over the partitions and at the west and east edges of the die, where a partition's ring and chain pins stand 96 nm apart on M4 and the router has no room beside the partition's blockage. The congestion therefore comes from the pin spacing on those edges, not from the strip. At the first synthesis the strip's cells are about 3,400 um2 in 43,000 um2 of rows, about 8% before the scan swap, taps and repair, so its utilization is not a concern.
+
+Channels
+^^^^^^^^
+
+The channels are 10.232 um wide, under the limit of 12 um. A channel has no cells. It carries the ``S`` scan segments (96) and the 9 ring wires straight across from one partition's east edge to the next one's west edge, and these short wires need no buffer. The floorplan check script measures the width on the placed top.
+
+IR drop
+^^^^^^^
+
+The limit is a static drop of 2% per rail. The drops of the two levels add, so the limit is shared out as 0.5% inside a partition and 1.5% in the top. A partition's drop runs from its M6 pins through a short grid to its cells, while the top's drop includes the spreading from the bumps through M9 to M7 and the strip's own load, so the top takes the larger share. At the typical 0.7 V the shares are 3.5 mV and 10.5 mV.
+
+The estimate is about 300 mW at the typical corner: 136 mW for the macros (40 at 3 mW and 8 at 2 mW) and the rest in logic and clock. Each rail then carries about 430 mA, or 3.1 mA a bump. The M8 and M9 straps, 1.6 um wide every 8 um in metal of about 0.4 ohm per square, form a mesh of about 2 ohm per square in each direction. For a square bump array of pitch ``a`` = 40 um with pads of radius ``r`` = 8 um, the drop from a pad to the point midway between bumps is about ``R I / (2 pi) (ln(a / 2r) + 0.5)``, about 1.4 mV or 0.2%. The M7 straps and the V6 arrays into the partitions add to that. A grid analysis in OpenROAD on the placed top, with each partition as a 33 mW load on its M6 pins (264 mW in all), the strip's cells at their estimated power and bumps every 40 um, gave a worst drop of 3.7 mV (0.53%) on each rail, at the centre of a partition, well inside the top's 1.5%. Both figures are estimates from the plan's power and the platform's layer resistances. The figures that count are sign-off's, on the routed levels with the partitions' own grids and the workload's activity (see runs/).
+
+Scan chains
+^^^^^^^^^^^
+
+A chain holds at most 800 flops, and every chain is within 10% of the longest. A partition chain is eight segments, one in each partition, so a segment holds at most 100 flops.
+
+The plan's first estimate was 6,000 flops a partition and 4,000 in the top. ``S`` = 64 then gave segments of 94 and chains of 752, and ``T`` = 5 gave top chains of 800.
+
+The first synthesis has 8,609 flops a partition (see runs/), which would make chains of 1,080 with ``S`` = 64. The scan count sets the final values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - count
+     - flops a chain
+   * - partition chains, ``S`` = 96
+     - 8 x 8,434 (current synthesis)
+     - 96
+     - 696 or 704 (segments of 87 or 88)
+   * - top chains, ``T`` = 7
+     - about 5,135
+     - 7
+     - 733 or 734, at first placement
+
+All chains are then between 696 and 734 flops, within 6% of each other and 66 or more below the limit. If a partition's flop count moves by more than about 10%, ``S`` is set again, since the segment length follows from the flop count and ``S`` alone. The scan shift simulation and the chain check script measure length and balance.
+
+BIST cycles
+^^^^^^^^^^^
+
+March C- is ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, ten operations an address. Over 256 addresses and two backgrounds that is 5,120 commands, one a cycle. The clear command, the 16 drain cycles and the start synchronizer add about 20, so a run takes about 5,140 cycles. That is inside the 5,200 that the interface note states and about a quarter of the limit of 20,000. The bench figure ``bist_cycles`` measures it (see runs/).
+
+SRAM paths
+^^^^^^^^^^
+
+Every path to or from an SRAM pin must keep 40 ps of ``func`` setup slack at the slow corner with the collars in. A cycle is 1,250 ps, less 35 ps of setup uncertainty, so 1,215 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - fixed part
+     - left for gates and wire, with 40 ps slack
+   * - flop to SRAM input
+     - flop clock-to-output 50 ps, macro setup 50 ps
+     - 1,075 ps
+   * - SRAM output to flop
+     - macro clock-to-output 218 ps, flop setup about 30 ps
+     - 930 ps
+
+Both are well above the 25 gate levels (about 700 ps) that we allow between flops, so the margin is there for wire and OCV, not for logic. Every SRAM input comes from a flop through the collar mux only, and read data meet logic before a flop only at the ``hi`` compare of a straddling pair, a mask AND in ``bitmap_pop``, the stack words into the walker's state and the collar's 64-bit compare. Address arithmetic, the hit check and the popcount stay in the stages before and after the SRAM cycle, as the descent table shows, and the macros' pins face the logic that uses them. The worst slack on an SRAM pin after placement is 587 ps, and the SRAM path script reports the worst slack on each macro pin of the routed partition.
+
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every partition link is registered on both sides of the boundary. A partition output comes from a flop, an input goes to a flop through a few gates, and the top registers each link in the strip right under the partition's south edge. We give each side half of the period, so every port's external delay is half the period of its clock, counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay, max
+     - delay, min
+     - partition's share
+   * - core link inputs (``desc_valid``, ``desc_data``, ``req_ready``, ``resp_valid``, ``resp_tag``, ``resp_data``, ``lane_ready``)
+     - ``core_clk``
+     - 625 ps
+     - 0 ps
+     - 590 ps to the flop's setup
+   * - core link outputs (``desc_ready``, ``req_valid``, ``req_addr``, ``req_tag``, ``resp_ready``, ``lane_valid``, ``lane_data``)
+     - ``core_clk``
+     - 625 ps
+     - 0 ps
+     - 590 ps from the clock
+   * - ``bist_mode``, BIST command, ``test_mode``, ``scan_en``, ``scan_in``
+     - ``core_clk``, 10 ns in ``shift``
+     - half the period
+     - 0 ps
+     - half the period less 35 ps
+   * - ``bist_fail``, ``scan_out``
+     - ``core_clk``, 10 ns in ``shift``
+     - half the period
+     - 0 ps
+     - half the period less 35 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``, ``core_clk`` in ``shift``
+     - 5 ns
+     - 0 ps
+     - 4.97 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``, ``core_clk`` in ``shift``
+     - 5 ns
+     - 0 ps
+     - 4.97 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - one core period, as a maximum delay
+     -
+     - the whole bound
+
+The shares come from the geometry of the south edge, which the larger outline does not change, since the link logic stays in the south band. The top's register for a link stands within about 20 um below the pin and 40 um to either side, about 60 um of wire with one repeater. Inside the partition the link logic (``desc_intake``, the landing buffer, ``out_pack`` and the request queue) is in the south band, about 30 um deep, so a port flop is within about 40 um along the edge and 30 um up from its pin. At the slow corner a flop's clock-to-output is about 50 ps and its setup about 25 ps, a gate 20 to 30 ps, and 60 um of buffered M4 or M5 about 40 ps. Either side of a core link then needs about 150 ps of its 590 ps.
+
+The minimum delays are 0 ps on both sides. An input then holds for the partition's own flop without help from the top's clock-to-output (about 20 ps at the fast corner), and an output needs only the 8 ps hold uncertainty from its flop, so each side keeps its hold margin whatever the other does. Inputs are driven by ``BUFx4_ASAP7_75t_R``, as the top's repeater or register would drive them, and outputs carry 5 fF, about 20 um of wire and one flop input.
+
+The resets carry no budget. Their ports are bounded to one core period with the clock latency ignored and no hold check, so the tree that fans them out and the ``test_mode`` bypass behind it stay timed. Two budgets across the boundary agree when both shares and the wire between them fit in one period less the setup uncertainty. Every core link does so with more than 400 ps to spare, and the flat timing check confirms it on the routed levels.
+
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command, configured for ``fit_part`` and ``fit_top`` with both levels' limits locked. ``fit_part`` is tested where it stands, by the top's bench, and is run first. ``fit_top`` then uses its views. CI runs ``signoff run --only lock,design,bench`` on every landing, the flow through global placement of the partition, and ``signoff run --early`` on every level.
+
+Our own scripts cover what the command does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it measures
+     - limit
+   * - flat timing
+     - both levels' routed netlists and extracted parasitics linked flat, every mode, slow and fast corners
+     - no negative setup or hold slack
+   * - scan shift simulation
+     - a pattern shifted through every chain
+     - the pattern arrives intact on every ``scan_out``
+   * - four-state reset simulation
+     - a short Icarus run from reset
+     - no control output unknown after reset
+   * - SRAM path slack
+     - ``func`` setup slack on every SRAM pin, slow corner
+     - 40 ps
+   * - utilization
+     - cell area over the partition core less SRAMs and keep-out
+     - 52%
+   * - channel width
+     - gaps between the partitions
+     - 12 um
+   * - SLVT share
+     - SLVT cells over all cells, at each level
+     - 32%
+   * - chain length and balance
+     - flops on each chain
+     - 800, all within 10% of the longest
+   * - pin sides and order
+     - each port's edge, and the south edge's order against the pin order
+     - as in the interface note
+   * - outline
+     - both levels' outlines and the partition's aspect
+     - as in section Floorplan
+
+The design is signed off when one run of ``make signoff`` from a clean checkout gives ``SIGNOFF PASS`` at both levels and these scripts pass. Each miss until then stands in the pending list with its figure.
