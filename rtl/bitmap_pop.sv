@@ -62,14 +62,15 @@ module bitmap_pop (
     if (!rst_n) begin
       pins_read <= 1'b0;
       data_read <= 1'b0;
-      pins_dim  <= 7'd0;
-      data_dim  <= 7'd0;
     end else begin
       pins_read <= read_valid;
       data_read <= pins_read;
-      pins_dim  <= read_dim;
-      data_dim  <= pins_dim;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pins_dim <= read_dim;
+    data_dim <= pins_dim;
   end
 
   always_comb begin

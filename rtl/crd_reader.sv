@@ -4,6 +4,7 @@ module crd_reader
 #(
   parameter int CONTEXTS = fit_pkg::CONTEXTS,
   parameter int DEPTH    = 4,
+  parameter int TAG_BITS = 28,
   localparam int CW = $clog2(CONTEXTS)
 ) (
   input  logic                   core_clk,
@@ -36,7 +37,7 @@ module crd_reader
   // COORDINATE SLOT TAGS
   input  logic [15:0]            slot_valid,
   input  logic [31:0]            slot_level,
-  input  logic [16*40-1:0]       slot_group,
+  input  logic [16*TAG_BITS-1:0] slot_group,
   input  logic [16*8-1:0]        slot_resident,
   input  logic [16*8-1:0]        slot_outstanding,
 
@@ -118,7 +119,6 @@ module crd_reader
   logic              bypass;
 
   assign queue_full  = count == (PW+1)'(DEPTH);
-  assign queue_empty = count == '0;
   assign bypass      = queue_empty & push_bypass;
 
   always_comb begin
@@ -198,6 +198,7 @@ module crd_reader
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      queue_empty   <= 1'b1;
       fill_pointer  <= '0;
       for (int e = 0; e < DEPTH; e++)
         entry_pending[e] <= 1'b0;
@@ -206,7 +207,8 @@ module crd_reader
         write_pointer <= write_pointer + 1'b1;
       if (queue_read)
         read_pointer <= read_pointer + 1'b1;
-      count <= count + (PW+1)'(queue_write) - (PW+1)'(queue_read);
+      count       <= count + (PW+1)'(queue_write) - (PW+1)'(queue_read);
+      queue_empty <= (count + (PW+1)'(queue_write) - (PW+1)'(queue_read)) == '0;
       if (push_valid && push_pending)
         fill_pointer <= write_pointer;
       for (int e = 0; e < DEPTH; e++) begin
@@ -274,7 +276,7 @@ module crd_reader
     hit_outstanding = 1'b0;
     for (int s = 0; s < 16; s++) begin
       hit_vector[s]   = slot_valid[s] & (slot_level[2*s +: 2] == source_level)
-                      & (slot_group[40*s +: 40] == source_c[47:8]);
+                      & (slot_group[TAG_BITS*s +: TAG_BITS] == source_c[8 +: TAG_BITS]);
       hit_slot        = hit_slot | (hit_vector[s] ? 4'(s) : 4'd0);
       hit_resident    = hit_resident | (hit_vector[s] & slot_resident[8*s + 32'(source_c[7:5])]);
       hit_outstanding = hit_outstanding | (hit_vector[s] & slot_outstanding[8*s + 32'(source_c[7:5])]);
@@ -287,6 +289,8 @@ module crd_reader
   logic              issue_read;
   logic              job_end;
   logic              stall;
+  logic              land_bank;
+  logic              land_ok;
   logic [TOKEN_BITS-1:0] issue_token;
   logic              issue_from_read;
   logic              issue_upper;
@@ -427,8 +431,6 @@ module crd_reader
   // very block, and stalls on a bank that the landing took.
   logic       read_bank;
   logic       streamer_read;
-  logic       land_bank;
-  logic       land_ok;
   logic [7:0] read_address;
   logic       stream_bank;
   logic       stream_bank_valid;

@@ -71,7 +71,7 @@ module desc_intake
     end
   end
 
-  // Only whether a reserved bit is set is kept of the reserved field.
+  // Reserved field kept as one flag
   logic intake_reserved;
 
   always_ff @(posedge core_clk) begin

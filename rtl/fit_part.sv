@@ -83,19 +83,17 @@ module fit_part
   logic       command_checker;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      command_valid   <= 1'b0;
-      command_op      <= BIST_NONE;
-      command_addr    <= 8'd0;
-      command_invert  <= 1'b0;
-      command_checker <= 1'b0;
-    end else begin
-      command_valid   <= bist_valid;
-      command_op      <= bist_op;
-      command_addr    <= bist_addr;
-      command_invert  <= bist_invert;
-      command_checker <= bist_checker;
-    end
+    if (!core_rst_sync_n)
+      command_valid <= 1'b0;
+    else
+      command_valid <= bist_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    command_op      <= bist_op;
+    command_addr    <= bist_addr;
+    command_invert  <= bist_invert;
+    command_checker <= bist_checker;
   end
 
   // REGISTERS AND RING
@@ -204,6 +202,11 @@ module fit_part
   );
 
   // LEVEL SEQUENCER
+  // Slot tags keep group bits [35:8] of the address. A stream never leaves the 2^35 bytes
+  // above its level base (8-byte masks at 2^32 positions), so 28 bits tell its groups apart
+  // while the level registers stand.
+  localparam int TAG_BITS = 28;
+
   logic               stack_ce;
   logic               stack_we;
   logic [6:0]         stack_address;
@@ -267,7 +270,7 @@ module fit_part
   logic               crd_read_upper;
   logic [15:0]        crd_slot_valid;
   logic [31:0]        crd_slot_level;
-  logic [16*40-1:0]   crd_slot_group;
+  logic [16*TAG_BITS-1:0] crd_slot_group;
   logic [16*8-1:0]    crd_slot_resident;
   logic [16*8-1:0]    crd_slot_outstanding;
   logic               demand_valid;
@@ -284,7 +287,7 @@ module fit_part
   logic               reader_stalled;
   logic               leaf_first_read;
 
-  level_seq #(.CONTEXTS(CONTEXTS)) u_level_seq (
+  level_seq #(.CONTEXTS(CONTEXTS), .TAG_BITS(TAG_BITS)) u_level_seq (
     .core_clk               (core_clk),
     .rst_n                  (core_rst_sync_n),
     .scan_en                (scan_en),
@@ -452,7 +455,7 @@ module fit_part
   logic                  token_valid;
   logic [TOKEN_BITS-1:0] token_data;
 
-  crd_reader #(.CONTEXTS(CONTEXTS)) u_crd_reader (
+  crd_reader #(.CONTEXTS(CONTEXTS), .TAG_BITS(TAG_BITS)) u_crd_reader (
     .core_clk            (core_clk),
     .rst_n               (core_rst_sync_n),
     .push_valid          (push_valid),

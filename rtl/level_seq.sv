@@ -3,6 +3,7 @@ module level_seq
   import fit_pkg::*;
 #(
   parameter int CONTEXTS = fit_pkg::CONTEXTS,
+  parameter int TAG_BITS = 28,
   localparam int CW = $clog2(CONTEXTS)
 ) (
   input  logic                   core_clk,
@@ -119,7 +120,7 @@ module level_seq
   // COORDINATE SLOT TAGS FOR THE READER
   output logic [15:0]            crd_slot_valid,
   output logic [31:0]            crd_slot_level,
-  output logic [16*40-1:0]       crd_slot_group,
+  output logic [16*TAG_BITS-1:0] crd_slot_group,
   output logic [16*8-1:0]        crd_slot_resident,
   output logic [16*8-1:0]        crd_slot_outstanding,
 
@@ -169,15 +170,16 @@ module level_seq
   // SLOT TABLE
   logic [NS-1:0]       slot_valid;
   logic [1:0]          slot_level       [NS];
-  logic [39:0]         slot_group       [NS];
+  logic [TAG_BITS-1:0] slot_group       [NS];
+  logic [NS-1:0]       slot_stale;        // left from before an idle period, never hit
   logic [7:0]          slot_resident    [NS];
   logic [7:0]          slot_outstanding [NS];
   logic [CONTEXTS-1:0] slot_hold        [NS];
 
   for (genvar j = 0; j < 16; j++) begin : g_crd_tags
-    assign crd_slot_valid[j]             = slot_valid[16+j];
+    assign crd_slot_valid[j]             = slot_valid[16+j] & ~slot_stale[16+j];
     assign crd_slot_level[2*j +: 2]      = slot_level[16+j];
-    assign crd_slot_group[40*j +: 40]    = slot_group[16+j];
+    assign crd_slot_group[TAG_BITS*j +: TAG_BITS] = slot_group[16+j];
     assign crd_slot_resident[8*j +: 8]   = slot_resident[16+j];
     assign crd_slot_outstanding[8*j +: 8] = slot_outstanding[16+j];
   end
@@ -215,8 +217,9 @@ module level_seq
     pointer_resident    = 1'b0;
     pointer_outstanding = 1'b0;
     for (int j = 0; j < 16; j++) begin
-      automatic logic match = slot_valid[j] & (slot_level[j] == pointer_lookup_level)
-                            & (slot_group[j] == pointer_lookup_address[47:8]);
+      logic match;
+      match = slot_valid[j] & ~slot_stale[j] & (slot_level[j] == pointer_lookup_level)
+              & (slot_group[j] == pointer_lookup_address[8 +: TAG_BITS]);
       pointer_hit         = pointer_hit | match;
       pointer_slot        = pointer_slot | (match ? 6'(j) : 6'd0);
       pointer_resident    = pointer_resident | (match & slot_resident[j][pointer_lookup_address[7:5]]);
@@ -230,14 +233,22 @@ module level_seq
     data_resident    = 1'b0;
     data_outstanding = 1'b0;
     for (int j = 0; j < 16; j++) begin
-      automatic logic        crd       = data_lookup_array == ARRAY_CRD;
-      automatic logic        valid     = crd ? slot_valid[16+j] : (j < 8) & slot_valid[32 + (j % 8)];
-      automatic logic [1:0]  tag_level = crd ? slot_level[16+j] : slot_level[32 + (j % 8)];
-      automatic logic [39:0] tag_group = crd ? slot_group[16+j] : slot_group[32 + (j % 8)];
-      automatic logic [7:0]  resident  = crd ? slot_resident[16+j] : slot_resident[32 + (j % 8)];
-      automatic logic [7:0]  pending   = crd ? slot_outstanding[16+j] : slot_outstanding[32 + (j % 8)];
-      automatic logic        match     = valid & (tag_level == data_lookup_level)
-                                     & (tag_group == data_lookup_address[47:8]);
+      logic crd;
+      logic valid;
+      logic [1:0] tag_level;
+      logic [TAG_BITS-1:0] tag_group;
+      logic [7:0] resident;
+      logic [7:0] pending;
+      logic match;
+      crd = data_lookup_array == ARRAY_CRD;
+      valid = crd ? slot_valid[16+j] & ~slot_stale[16+j]
+              : (j < 8) & slot_valid[32 + (j % 8)] & ~slot_stale[32 + (j % 8)];
+      tag_level = crd ? slot_level[16+j] : slot_level[32 + (j % 8)];
+      tag_group = crd ? slot_group[16+j] : slot_group[32 + (j % 8)];
+      resident = crd ? slot_resident[16+j] : slot_resident[32 + (j % 8)];
+      pending = crd ? slot_outstanding[16+j] : slot_outstanding[32 + (j % 8)];
+      match = valid & (tag_level == data_lookup_level)
+              & (tag_group == data_lookup_address[8 +: TAG_BITS]);
       data_hit         = data_hit | match;
       data_slot        = data_slot | (match ? array_slot(data_lookup_array, 4'(j)) : 6'd0);
       data_resident    = data_resident | (match & resident[data_lookup_address[7:5]]);
@@ -286,6 +297,9 @@ module level_seq
   logic          act_root;
   logic          restore_root;
   logic          crd_advance;
+  logic [19:0]   crd_group_low_next;
+  logic [19:0]   crd_group_high_next;
+  logic          crd_group_low_full;
   logic          pop_second;
   logic          pop_first_seen;
   logic [32:0]   dense_base;
@@ -315,10 +329,12 @@ module level_seq
   logic [47:0] child_crd_base;
   logic [47:0] child_mask_base;
   logic [31:0] child_dim;
+  logic [1:0]  root_format;
 
   assign view_select = view_descend ? child_level : level;
 
   always_ff @(posedge core_clk) begin
+    root_format     <= format_of(2'd0);
     level_fmt       <= format_of(view_select);
     child_format    <= format_of(view_select + 2'd1);
     child_is_leaf   <= (view_select + 2'd1) == last_level;
@@ -497,8 +513,10 @@ module level_seq
     end else begin
       // Shift out on load, append on push.
       for (int r = 0; r < RANGES; r++) begin
-        automatic logic shifted_valid = cursor_load ? ((r + 1 < RANGES) ? range_valid[r+1] : 1'b0) : range_valid[r];
-        automatic logic previous_valid = (r == 0) ? 1'b1 : (cursor_load ? range_valid[r] : range_valid[r-1]);
+        logic shifted_valid;
+        logic previous_valid;
+        shifted_valid = cursor_load ? ((r + 1 < RANGES) ? range_valid[r+1] : 1'b0) : range_valid[r];
+        previous_valid = (r == 0) ? 1'b1 : (cursor_load ? range_valid[r] : range_valid[r-1]);
         range_valid[r] <= shifted_valid | (range_push & ~shifted_valid & previous_valid);
       end
       if (cursor_load)
@@ -510,8 +528,10 @@ module level_seq
 
   always_ff @(posedge core_clk) begin
     for (int r = 0; r < RANGES; r++) begin
-      automatic logic shifted_valid = cursor_load ? ((r + 1 < RANGES) ? range_valid[r+1] : 1'b0) : range_valid[r];
-      automatic logic previous_valid = (r == 0) ? 1'b1 : (cursor_load ? range_valid[r] : range_valid[r-1]);
+      logic shifted_valid;
+      logic previous_valid;
+      shifted_valid = cursor_load ? ((r + 1 < RANGES) ? range_valid[r+1] : 1'b0) : range_valid[r];
+      previous_valid = (r == 0) ? 1'b1 : (cursor_load ? range_valid[r] : range_valid[r-1]);
       if (range_push && !shifted_valid && previous_valid) begin
         range_context[r] <= walk_context;
         range_level[r]   <= act_root ? 2'd0 : child_level;
@@ -557,6 +577,7 @@ module level_seq
   logic [2:0]        r_block;
   logic [CW-1:0]     r_context;
   logic              r_hit;
+  logic              r_need;
   logic [5:0]        r_hit_slot;
   logic              r_free_any;
   logic [5:0]        r_free_slot;
@@ -574,10 +595,13 @@ module level_seq
 
   // Round robin, starting after the client served last.
   always_comb begin
-    automatic logic [2:0] valid = {demand_valid, cursor_valid, client_walker_valid};
-    automatic logic [1:0] pick  = 2'd3;
+    logic [2:0] valid;
+    logic [1:0] pick;
+    valid = {demand_valid, cursor_valid, client_walker_valid};
+    pick = 2'd3;
     for (int k = 3; k >= 1; k--) begin
-      automatic int c = (int'(port_last) + k) % 3;
+      int c;
+      c = (int'(port_last) + k) % 3;
       if (valid[c])
         pick = 2'(c);
     end
@@ -597,9 +621,10 @@ module level_seq
   logic [15:0]         view_present;
   logic [15:0]         view_valid;
   logic [1:0]          view_level [16];
-  logic [39:0]         view_group [16];
   logic [CONTEXTS-1:0] view_hold  [16];
-  logic [15:0]         view_match;
+  logic [NS-1:0]       port_match;
+  logic [5:0]          port_slot;
+  logic                port_need;
   logic [15:0]         view_free;
   logic [15:0]         view_held;
   logic [15:0]         view_idle;          // no block outstanding
@@ -614,7 +639,6 @@ module level_seq
           view_present[j] = 1'b1;
           view_valid[j]   = slot_valid[j];
           view_level[j]   = slot_level[j];
-          view_group[j]   = slot_group[j];
           view_hold[j]    = slot_hold[j];
           view_idle[j]    = slot_outstanding[j] == 8'd0;
         end
@@ -622,7 +646,6 @@ module level_seq
           view_present[j] = 1'b1;
           view_valid[j]   = slot_valid[16+j];
           view_level[j]   = slot_level[16+j];
-          view_group[j]   = slot_group[16+j];
           view_hold[j]    = slot_hold[16+j];
           view_idle[j]    = slot_outstanding[16+j] == 8'd0;
         end
@@ -630,15 +653,27 @@ module level_seq
           view_present[j] = j < 8;
           view_valid[j]   = (j < 8) & slot_valid[32 + (j % 8)];
           view_level[j]   = slot_level[32 + (j % 8)];
-          view_group[j]   = slot_group[32 + (j % 8)];
           view_hold[j]    = slot_hold[32 + (j % 8)];
           view_idle[j]    = slot_outstanding[32 + (j % 8)] == 8'd0;
         end
       endcase
-      view_match[j] = view_valid[j] & (view_level[j] == select_level) & (view_group[j] == select_group);
       view_free[j]  = view_present[j] & ~view_valid[j];
       view_held[j]  = view_valid[j] & (view_level[j] == select_level) & view_hold[j][select_context];
       view_steal[j] = view_valid[j] & view_idle[j] & ~view_hold[j][head];
+    end
+  end
+
+  // Port lookup over all slots
+  always_comb begin
+    port_slot = 6'd0;
+    port_need = 1'b0;
+    for (int s = 0; s < NS; s++) begin
+      logic [1:0] array;
+      array = (s < 16) ? ARRAY_POS : (s < 32) ? ARRAY_CRD : ARRAY_MASK;
+      port_match[s] = slot_valid[s] & ~slot_stale[s] & (array == select_array) & (slot_level[s] == select_level)
+                    & (slot_group[s] == select_group[TAG_BITS-1:0]);
+      port_slot     = port_slot | (port_match[s] ? 6'(s) : 6'd0);
+      port_need     = port_need | (port_match[s] & ~slot_resident[s][select_block] & ~slot_outstanding[s][select_block]);
     end
   end
 
@@ -699,18 +734,26 @@ module level_seq
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      automatic int first = (a == 0) ? 0 : (a == 1) ? 16 : 32;
-      automatic int size  = (a == 2) ? 8 : 16;
+      int first;
+      int size;
+      first = (a == 0) ? 0 : (a == 1) ? 16 : 32;
+      size = (a == 2) ? 8 : 16;
       array_free[a] = 5'd0;
       array_lack[a] = 5'd0;
       for (int j = 0; j < size; j++)
         array_free[a] = array_free[a] + 5'(~slot_valid[first + j]);
+      // A stream's share is one or two slots, so it is enough to know whether the
+      // head holds none, one or more in each level.
       if (context_loaded[head] && context_error[3*head +: 3] == 3'd0) begin
         for (int l = 0; l < LEVELS; l++) begin
-          automatic logic [1:0] fmt        = level_format[2*l +: 2];
-          automatic logic       needed     = 1'b0;
-          automatic logic [4:0] count      = 5'd0;
-          automatic logic [4:0] need_count = (a == 0) ? 5'd2 : 5'd1;
+          logic [1:0] fmt;
+          logic needed;
+          logic one;
+          logic two;
+          fmt = level_format[2*l +: 2];
+          needed = 1'b0;
+          one = 1'b0;
+          two = 1'b0;
           if (2'(l) <= head_last) begin
             case (a)
               1:       needed = fmt == FMT_COMPRESSED;
@@ -718,10 +761,14 @@ module level_seq
               default: needed = l > 0 && fmt == FMT_BITMAP;
             endcase
           end
-          for (int j = 0; j < size; j++)
-            count = count + 5'(slot_valid[first + j] & (slot_level[first + j] == 2'(l)) & slot_hold[first + j][head]);
-          if (needed && count < need_count)
-            array_lack[a] = array_lack[a] + (need_count - count);
+          for (int j = 0; j < size; j++) begin
+            logic held;
+            held = slot_valid[first + j] & (slot_level[first + j] == 2'(l)) & slot_hold[first + j][head];
+            two = two | (one & held);
+            one = one | held;
+          end
+          if (needed)
+            array_lack[a] = array_lack[a] + ((a == 0) ? (one ? (two ? 5'd0 : 5'd1) : 5'd2) : (one ? 5'd0 : 5'd1));
         end
       end
     end
@@ -733,13 +780,6 @@ module level_seq
       free_count_early[a] <= array_free[a];
     end
     alloc_seen_array <= r_array;
-  end
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n)
-      alloc_seen <= 1'b0;
-    else
-      alloc_seen <= commit_alloc;
   end
 
   assign lack       = lack_count[select_array];
@@ -771,11 +811,9 @@ module level_seq
       r_group       <= select_group;
       r_block       <= select_block;
       r_context     <= select_context;
-      r_hit         <= |view_match;
-      r_hit_slot    <= 6'd0;
-      for (int j = 0; j < 16; j++)
-        if (view_match[j])
-          r_hit_slot <= view_slot[j];
+      r_hit         <= |port_match;
+      r_hit_slot    <= port_slot;
+      r_need        <= port_need;
       r_free_any    <= free_any;
       r_free_slot   <= array_slot(select_array, free_index);
       r_steal_any   <= |view_steal;
@@ -801,7 +839,9 @@ module level_seq
 
   always_comb begin
     commit_hit   = port_commit & r_hit & slot_valid[r_hit_slot];
-    commit_need  = commit_hit & ~slot_resident[r_hit_slot][r_block] & ~slot_outstanding[r_hit_slot][r_block];
+    // Only a commit makes a block outstanding, so the need found by the lookup
+    // still holds at the commit.
+    commit_need  = commit_hit & r_need;
     // With no slot free, the oldest context takes one within its share that
     // only younger contexts hold and that has nothing outstanding. They look
     // the group up again when they reach it. No block can become outstanding
@@ -813,6 +853,13 @@ module level_seq
     commit_done  = (commit_hit & (~commit_need | fifo_space)) | commit_alloc;
     commit_request = (commit_need & fifo_space) | commit_alloc;
     commit_slot  = commit_hit ? r_hit_slot : alloc_slot;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      alloc_seen <= 1'b0;
+    else
+      alloc_seen <= commit_alloc;
   end
 
   assign client_walker_done = commit_done & (port_client == 2'd0);
@@ -993,7 +1040,7 @@ module level_seq
   logic        last_valid [3][LEVELS];
   logic [5:0]  last_slot  [3][LEVELS];
 
-  // Position of a dense element, kept up to date as the index moves.
+  // Dense element position
   always_ff @(posedge core_clk) begin
     if (state == S_RESTORE)
       dense_position <= {1'b0, current_c[32:0]} + {2'b00, current_a[31:0]};
@@ -1144,6 +1191,12 @@ module level_seq
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    crd_group_low_next  <= crd_address[27:8] + 20'd1;
+    crd_group_high_next <= crd_address[47:28] + 20'd1;
+    crd_group_low_full  <= &crd_address[27:8];
+  end
+
   // Leaf limit for the overflow check of a dense or bitmap leaf.
   always_comb begin
     if (child_format == FMT_DENSE)
@@ -1156,7 +1209,7 @@ module level_seq
   // can pass an empty queue without a path from the walker's lookups.
   always_comb begin
     leaf_level = act_root ? 2'd0 : child_level;
-    leaf_kind  = act_root ? format_of(2'd0) : child_format;
+    leaf_kind  = act_root ? root_format : child_format;
     leaf_a     = bounds_lo;
     leaf_b     = bounds_hi;
     leaf_c     = {16'd0, bounds_lo_address};
@@ -1277,7 +1330,7 @@ module level_seq
       S_ACT: begin
         if (!queue_full) begin
           if (act_root) begin
-            if (format_of(2'd0) == FMT_DENSE) begin
+            if (root_format == FMT_DENSE) begin
               push_valid = 1'b1;
               push_leaf  = 1'b1;
               push_kind  = leaf_kind;
@@ -1372,7 +1425,7 @@ module level_seq
   logic act_wait;
 
   assign act_wait = queue_full
-                  | (act_root & format_of(2'd0) != FMT_DENSE & range_full)
+                  | (act_root & root_format != FMT_DENSE & range_full)
                   | (~act_root & child_format == FMT_COMPRESSED & ~bounds_bad & child_is_leaf & range_full & ~bounds_empty)
                   | (push_store_request & (push_buffer_valid[0] | push_buffer_valid[1]));
 
@@ -1381,8 +1434,7 @@ module level_seq
   assign view_descend = (state == S_ACT) & ~act_wait & ~act_root & ~child_is_leaf
                       & ~((child_format == FMT_COMPRESSED) & bounds_bad);
 
-  // Only leaf commands pass an empty queue straight to the streamer. They come from
-  // registered bounds, so no lookup of the walker reaches the streamer's lookup.
+  // Queue bypass of leaf commands
   assign push_bypass = (state == S_ACT) & ~act_wait
                      & (act_root | (child_is_leaf & ~((child_format == FMT_COMPRESSED) & bounds_bad)));
 
@@ -1406,10 +1458,17 @@ module level_seq
         walked[head] <= 1'b0;
 
       // A compressed element is always followed by its descent, so the coordinate
-      // address moves on in the next cycle, off the lookup path.
+      // address moves on in the next cycle, off the lookup path. The group part takes
+      // the incremented halves registered in the cycle before.
       crd_advance <= 1'b0;
-      if (crd_advance)
-        crd_address <= crd_address + 48'd4;
+      if (crd_advance) begin
+        crd_address[7:2] <= crd_address[7:2] + 6'd1;
+        if (&crd_address[7:2]) begin
+          crd_address[27:8] <= crd_group_low_next;
+          if (crd_group_low_full)
+            crd_address[47:28] <= crd_group_high_next;
+        end
+      end
 
       case (state)
         S_IDLE: begin
@@ -1437,7 +1496,7 @@ module level_seq
             current_c  <= 64'd0;
             if (context_last_level[2*walk_context +: 2] == 2'd0) begin
               act_root <= 1'b1;
-              state    <= (format_of(2'd0) == FMT_DENSE) ? S_ACT : S_BOUNDS;
+              state    <= walk_state_t'((root_format == FMT_DENSE) ? S_ACT : S_BOUNDS);
             end else begin
               restore_root <= 1'b1;
               state        <= S_RESTORE;
@@ -1460,7 +1519,7 @@ module level_seq
                        & (child_format == FMT_COMPRESSED);
           if (!has_element) begin
             if (!queue_full)
-              state <= (level == 2'd0) ? S_DONE : S_POP_READ;
+              state <= walk_state_t'((level == 2'd0) ? S_DONE : S_POP_READ);
             pop_second <= 1'b0;
           end else begin
             case (level_fmt)
@@ -1471,16 +1530,16 @@ module level_seq
                   pos_next_address <= {pointer_index + 46'd1, 2'b00};
                   current_a        <= current_a + 33'd1;
                   crd_advance      <= 1'b1;
-                  state            <= (child_format == FMT_DENSE) ? S_PRODUCT
-                                    : (child_format == FMT_BITMAP) ? S_ADDRESS : S_DESCEND;
+                  state            <= walk_state_t'((child_format == FMT_DENSE) ? S_PRODUCT
+                                                  : (child_format == FMT_BITMAP) ? S_ADDRESS : S_DESCEND);
                 end
               end
               FMT_DENSE: begin
                 if (!queue_full) begin
                   parent_position <= dense_position[32:0];
                   current_a       <= current_a + 33'd1;
-                  state           <= (|dense_position[33:32]) ? S_FINISH
-                                   : (child_format == FMT_DENSE) ? S_PRODUCT : S_ADDRESS;
+                  state           <= walk_state_t'((|dense_position[33:32]) ? S_FINISH
+                                                 : (child_format == FMT_DENSE) ? S_PRODUCT : S_ADDRESS);
                 end
               end
               default: begin
@@ -1488,8 +1547,8 @@ module level_seq
                   parent_position <= current_a;
                   current_a       <= current_a + 33'd1;
                   current_c       <= walk_rest;
-                  state           <= current_a[32] ? S_FINISH
-                                   : (child_format == FMT_DENSE) ? S_PRODUCT : S_ADDRESS;
+                  state           <= walk_state_t'(current_a[32] ? S_FINISH
+                                                 : (child_format == FMT_DENSE) ? S_PRODUCT : S_ADDRESS);
                 end
               end
             endcase
@@ -1509,7 +1568,7 @@ module level_seq
           lo_is_held <= lo_held_now;
           if (descend_pointer_read) begin
             straddle <= child_format == FMT_COMPRESSED && !lo_held_now && pos_address[2];
-            state    <= (child_format == FMT_COMPRESSED && !lo_held_now && pos_address[2]) ? S_SECOND : S_PINS;
+            state    <= walk_state_t'((child_format == FMT_COMPRESSED && !lo_held_now && pos_address[2]) ? S_SECOND : S_PINS);
           end
         end
 
@@ -1554,7 +1613,7 @@ module level_seq
                 end
                 FMT_BITMAP: begin
                   if (child_is_leaf) begin
-                    state <= (bmp_count != 7'd0 && leaf_limit[32] && leaf_limit != 33'h1_0000_0000) ? S_FINISH : S_ELEMENT;
+                    state <= walk_state_t'((bmp_count != 7'd0 && leaf_limit[32] && leaf_limit != 33'h1_0000_0000) ? S_FINISH : S_ELEMENT);
                   end else begin
                     level     <= child_level;
                     current_a <= {1'b0, bounds_lo};
@@ -1565,7 +1624,7 @@ module level_seq
                 end
                 default: begin
                   if (child_is_leaf) begin
-                    state <= (child_dim != 32'd0 && leaf_limit[32] && leaf_limit != 33'h1_0000_0000) ? S_FINISH : S_ELEMENT;
+                    state <= walk_state_t'((child_dim != 32'd0 && leaf_limit[32] && leaf_limit != 33'h1_0000_0000) ? S_FINISH : S_ELEMENT);
                   end else begin
                     level     <= child_level;
                     current_a <= 33'd0;
@@ -1627,16 +1686,20 @@ module level_seq
 
   // DENSE PRODUCT
   // p*dim over two cycles, kept to 33 bits. Factors with 31 or more leading
-  // zeros between them give a product that fits in 33 bits, so only the low
-  // 33 bits are built and larger products are told by the leading zeros.
+  // zeros between them give a product that fits in 33 bits, and one of them is
+  // then below 2^16, so a single 32 x 16 multiplier is enough. Larger products
+  // are told by the leading zeros and saturate at 2^32.
   logic [31:0] product_dim;
-  logic [32:0] product_low;
-  logic [16:0] product_high;
+  logic [31:0] product_wide;
+  logic [15:0] product_narrow;
+  logic [32:0] product;
   logic        product_large;
   logic [5:0]  position_zeros;
   logic [5:0]  dim_zeros;
 
-  assign product_dim = child_dim;
+  assign product_dim    = child_dim;
+  assign product_wide   = (product_dim[31:16] == 16'd0) ? parent_position[31:0] : product_dim;
+  assign product_narrow = (product_dim[31:16] == 16'd0) ? product_dim[15:0] : parent_position[15:0];
 
   always_comb begin
     position_zeros = 6'd32;
@@ -1651,15 +1714,12 @@ module level_seq
 
   always_ff @(posedge core_clk) begin
     if (state == S_PRODUCT) begin
-      product_low   <= 33'(parent_position[31:0]) * 33'(product_dim[15:0]);
-      product_high  <= 17'(parent_position[16:0]) * 17'(product_dim[31:16]);
+      product       <= 33'(product_wide) * 33'(product_narrow);
       product_large <= (parent_position[31:0] != 32'd0) && (product_dim != 32'd0)
                     && (7'(position_zeros) + 7'(dim_zeros) < 7'd31);
     end
-    if (state == S_SUM) begin
-      automatic logic [32:0] sum = product_low + {product_high[16:0], 16'd0};
-      dense_base <= (product_large || sum[32]) ? 33'h1_0000_0000 : sum;
-    end
+    if (state == S_SUM)
+      dense_base <= (product_large || product[32]) ? 33'h1_0000_0000 : product;
   end
 
   // WALKER STREAM SLOTS
@@ -1736,7 +1796,7 @@ module level_seq
   logic [7:0]          resident_next    [NS];
   logic [NS-1:0]       free_now;
 
-  // Each source is decoded once to a slot vector and a context vector.
+  // Decoded sources
   function automatic logic [NS-1:0] slot_vector(input logic valid, input logic [5:0] slot);
     logic [NS-1:0] vector;
     vector = '0;
@@ -1790,9 +1850,10 @@ module level_seq
 
   always_comb begin
     for (int s = 0; s < NS; s++) begin
-      automatic logic                leaf_slot = (s >= 16) && (s < 32) && (slot_level[s] == walk_leaf_level);
-      automatic logic [CONTEXTS-1:0] clear;
-      automatic logic [CONTEXTS-1:0] set;
+      logic leaf_slot;
+      logic [CONTEXTS-1:0] clear;
+      logic [CONTEXTS-1:0] set;
+      leaf_slot = (s >= 16) && (s < 32) && (slot_level[s] == walk_leaf_level);
 
       clear = ({CONTEXTS{walker_release_slots[s]}} & request_contexts)
             | ({CONTEXTS{reader_release_slots[s]}} & reader_release_contexts)
@@ -1818,17 +1879,13 @@ module level_seq
     end
   end
 
+  // Only the valid bits are reset. Every other field of a slot is written whole when
+  // the slot is allocated and is never read while the slot is invalid.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      for (int s = 0; s < NS; s++) begin
-        slot_hold[s]        <= '0;
-        slot_outstanding[s] <= 8'd0;
-      end
     end else begin
       for (int s = 0; s < NS; s++) begin
-        slot_hold[s]        <= hold_next[s];
-        slot_outstanding[s] <= outstanding_next[s];
         if (alloc_slots[s])
           slot_valid[s] <= 1'b1;
         else if (free_now[s])
@@ -1839,30 +1896,34 @@ module level_seq
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < NS; s++) begin
-      slot_resident[s] <= resident_next[s];
+      slot_hold[s]        <= hold_next[s];
+      slot_outstanding[s] <= outstanding_next[s];
+      slot_resident[s]    <= resident_next[s];
       if (alloc_slots[s]) begin
         slot_level[s] <= r_level;
-        slot_group[s] <= r_group;
+        slot_group[s] <= r_group[TAG_BITS-1:0];
       end
+      if (alloc_slots[s])
+        slot_stale[s] <= 1'b0;
+      else if (!(|context_loaded))
+        slot_stale[s] <= 1'b1;
     end
   end
 
   // ASSERTIONS
-  // A slot is never freed while one of its blocks is outstanding.
-  for (genvar s = 0; s < NS; s++) begin : g_slot_checks
-    property free_without_outstanding;
-      @(posedge core_clk) disable iff (!rst_n)
-        free_now[s] |-> (slot_outstanding[s] == 8'd0 && !(commit_request && commit_slot == 6'(s)));
-    endproperty
-    assert property (free_without_outstanding);
-  end
+  // Immediate assertions, so that every simulator of the project reads them.
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      // No slot is freed while one of its blocks is outstanding.
+      for (int s = 0; s < NS; s++)
+        if (free_now[s])
+          assert (slot_outstanding[s] == 8'd0 && !(commit_request && commit_slot == 6'(s)));
 
-  // A landing writes only a block that is outstanding; any other is counted stale.
-  property landing_outstanding;
-    @(posedge core_clk) disable iff (!rst_n)
-      land_grant |-> (slot_valid[land_slot] && slot_outstanding[land_slot][land_block]);
-  endproperty
-  assert property (landing_outstanding);
+      // A landing writes only a block that is outstanding; any other is counted stale.
+      if (land_grant)
+        assert (slot_valid[land_slot] && slot_outstanding[land_slot][land_block]);
+    end
+  end
 
   // Descent of resident data: parent accepted to first child coordinate read.
   logic       descent_watch;
@@ -1897,10 +1958,8 @@ module level_seq
     end
   end
 
-  property descent_within_five;
-    @(posedge core_clk) disable iff (!rst_n)
-      (descent_watch && descent_clean) |-> (descent_cycles <= 4'd5);
-  endproperty
-  assert property (descent_within_five);
+  always @(posedge core_clk)
+    if (rst_n && descent_watch && descent_clean)
+      assert (descent_cycles <= 4'd5);
 
 endmodule

@@ -66,10 +66,8 @@ module out_pack
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n)
-      lane_data <= '0;
-    else if (load_output)
+  always_ff @(posedge core_clk) begin
+    if (load_output)
       lane_data <= buffer[read_pointer];
     else if (bypass)
       lane_data <= token_data;
@@ -82,15 +80,16 @@ module out_pack
     if (!rst_n) begin
       context_release <= 1'b0;
       error_sent      <= 1'b0;
-      error_code      <= 8'd0;
-      error_level     <= 2'd0;
     end else begin
       context_release <= lane_taken & lane_data[1];
       error_sent      <= lane_taken & (lane_data[1:0] == TOKEN_ERROR);
-      if (lane_taken && lane_data[1:0] == TOKEN_ERROR) begin
-        error_code  <= lane_data[43:36];
-        error_level <= lane_data[3:2];
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_taken && lane_data[1:0] == TOKEN_ERROR) begin
+      error_code  <= lane_data[43:36];
+      error_level <= lane_data[3:2];
     end
   end
 

@@ -158,9 +158,13 @@ module ptr_bounds
   assign result_hi_address = {crd_base[47:2] + 46'(result_hi), 2'b00};
 
   // ASSERTIONS
-  property bounds_one_cycle;
-    @(posedge core_clk) disable iff (!rst_n) bounds_valid |=> result_valid;
-  endproperty
-  assert property (bounds_one_cycle);
+  // The result follows the bounds stage by exactly one cycle.
+  logic bounds_seen;
+
+  always @(posedge core_clk) begin
+    bounds_seen <= rst_n & bounds_valid;
+    if (rst_n && bounds_seen)
+      assert (result_valid);
+  end
 
 endmodule

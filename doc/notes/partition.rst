@@ -322,7 +322,7 @@ The intake keeps the reserved field as one flag, and the pop loads the walker's 
 Results
 -------
 
-We synthesized with ``make synth-part`` and the flow's own settings, and checked the netlist at the slow corner with the ``func`` constraints. Placement ran with ``make place-part``. The table gives ``CONTEXTS`` = 8. Register paths are all paths but those from the scan lockup latches to ``scan_out``, which fail by up to 279 ps at global placement and belong to the scan constraints.
+We synthesized with ``make synth-part`` and the flow's own settings, and checked the netlist at the slow corner with the ``func`` constraints. Placement ran with ``make place-part``. The table gives ``CONTEXTS`` = 8. Register paths are all paths but those from the scan lockup latches to ``scan_out``, which fail by up to 273 ps at global placement and 173 ps after it and belong to the scan constraints.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +338,13 @@ We synthesized with ``make synth-part`` and the flow's own settings, and checked
      - 8,434, 1,194
    * - worst slack at global placement, register paths
      - -1,749 ps (all paths)
-     - -3 ps
+     - +21 ps
    * - worst slack after placement, register paths
      -
-     - -5 ps
+     - +18 ps
    * - worst slack on an SRAM pin after placement
      -
-     - 587 ps
+     - 537 ps
    * - smoke workload (two levels, leaf fibers of 64 to 512, 100-cycle round trip)
      - 0.933 coordinates a cycle
      - 0.930 coordinates a cycle
