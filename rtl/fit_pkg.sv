@@ -2,7 +2,7 @@
 package fit_pkg;
 
   // SIZING
-  localparam int CONTEXTS        = 8;   // in-flight fiber contexts per partition, 4 to 12
+  localparam int CONTEXTS        = 4;   // in-flight fiber contexts per partition, 4 to 12
   localparam int PARTITIONS      = 8;
   localparam int LEVELS          = 4;
   localparam int SCAN_SEGMENTS   = 96;  // chain segments per partition

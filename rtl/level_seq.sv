@@ -719,7 +719,7 @@ module level_seq
     if (select_context == head)
       cap = (select_array == ARRAY_CRD && select_leaf) ? 3'd4 : share;
     else
-      cap = select_leaf ? 3'd2 : 3'd1;
+      cap = select_leaf ? 3'd3 : 3'd1;
   end
 
   // The head's lack and the free count of every array are registered a cycle ahead
@@ -920,10 +920,13 @@ module level_seq
   logic         land_take;
   logic         land_slot_entry;      // entry that takes the response
   logic [1:0]   land_word;
-  logic         land_checked;
+  logic [1:0]   entry_checked;        // passed its check, may land
   logic [5:0]   land_slot;
   logic [2:0]   land_block;
   logic         land_stale;
+  logic         check_entry;          // entry in its first cycle
+  logic [5:0]   check_slot;
+  logic [2:0]   check_block;
   logic         land_grant;
   logic         land_finish;
   logic [1:0]   entry_valid_next;
@@ -938,9 +941,18 @@ module level_seq
   logic [5:0] land_done_slot;
   logic [2:0] land_done_block;
 
-  assign land_stale      = entry_valid[land_oldest] & ~land_checked
-                         & (~(slot_valid[land_slot] & slot_outstanding[land_slot][land_block])
-                            | (land_done & (land_done_slot == land_slot) & (land_done_block == land_block)));
+  // Each entry is checked in its first cycle, also while the older entry still
+  // writes, so back-to-back blocks land in four cycles each when the bank is
+  // free. A younger entry with the older one's tag is a second response for
+  // one block, and is stale.
+  assign check_entry = entry_valid[land_oldest] & ~entry_checked[land_oldest] ? land_oldest : ~land_oldest;
+  assign check_slot  = entry_tag[check_entry][8:3];
+  assign check_block = entry_tag[check_entry][2:0];
+  assign land_stale  = entry_valid[check_entry] & ~entry_checked[check_entry]
+                     & (~(slot_valid[check_slot] & slot_outstanding[check_slot][check_block])
+                        | (land_done & (land_done_slot == check_slot) & (land_done_block == check_block))
+                        | ((check_entry != land_oldest) & entry_valid[land_oldest]
+                           & (entry_tag[land_oldest] == entry_tag[check_entry])));
 
   // Data of each entry on its own gated clock.
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -968,7 +980,7 @@ module level_seq
     land_ptr_request = 2'b00;
     land_crd_request = 2'b00;
     land_bmp_request = 1'b0;
-    if (entry_valid[land_oldest] && land_checked) begin
+    if (entry_valid[land_oldest] && entry_checked[land_oldest]) begin
       if (land_slot < 6'd16)
         land_ptr_request[land_slot[3]] = 1'b1;
       else if (land_slot < 6'd32)
@@ -992,8 +1004,10 @@ module level_seq
 
   always_comb begin
     entry_valid_next = entry_valid;
-    if (land_finish || land_stale)
+    if (land_finish)
       entry_valid_next[land_oldest] = 1'b0;
+    if (land_stale)
+      entry_valid_next[check_entry] = 1'b0;
     if (land_take)
       entry_valid_next[land_slot_entry] = 1'b1;
   end
@@ -1004,7 +1018,7 @@ module level_seq
       land_done      <= 1'b0;
       land_oldest    <= 1'b0;
       land_word      <= 2'd0;
-      land_checked   <= 1'b0;
+      entry_checked  <= 2'b00;
       resp_ready     <= 1'b0;
       stale_response <= 1'b0;
     end else begin
@@ -1012,14 +1026,17 @@ module level_seq
       land_done      <= land_finish;
       resp_ready     <= ~bist_mode & (entry_valid_next != 2'b11);
       stale_response <= land_stale;
-      if (land_finish || land_stale) begin
+      if (land_finish || (land_stale && check_entry == land_oldest)) begin
         land_oldest  <= ~land_oldest;
         land_word    <= 2'd0;
-        land_checked <= 1'b0;
-      end else if (entry_valid[land_oldest]) begin
-        land_checked <= 1'b1;
-        if (land_grant)
-          land_word <= land_word + 2'd1;
+      end else if (land_grant) begin
+        land_word    <= land_word + 2'd1;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (!entry_valid_next[e])
+          entry_checked[e] <= 1'b0;
+        else if (entry_valid[e] && 1'(e) == check_entry)
+          entry_checked[e] <= 1'b1;
       end
     end
   end

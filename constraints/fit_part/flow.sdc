@@ -16,3 +16,10 @@ source constraints/fit_part/ports.sdc
 # core_clk (shift mode), so these two are cut here and nowhere else.
 set_false_path -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
 set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]
+
+# SCAN PORTS
+# Chains shift at 10 ns and are timed there by the shift constraints. Here the one clock runs at
+# 1.25 ns, where a lockup latch that opens on the falling edge could never meet a half-period
+# output budget, so the scan ports keep their clock but no external delay.
+set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]

@@ -67,10 +67,9 @@ if {$mode eq "flow"} {
       }
     }
   }
-  if {[catch {set violations [check_placement -verbose]} error]} {
+  # check_placement returns nothing and raises an error on any violation.
+  if {[catch {check_placement -verbose} error]} {
     lappend failures "check_placement: $error"
-  } elseif {$violations != 0} {
-    lappend failures "check_placement: $violations violations"
   }
   puts "check $mode macros: [llength $macros] placed"
 
