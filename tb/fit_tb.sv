@@ -153,7 +153,7 @@ module fit_tb;
       $finish;
   endtask
 
-  function automatic int unsigned next_random(ref int unsigned state);
+  function automatic int unsigned next_random(int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -246,7 +246,8 @@ module fit_tb;
         span = latency_max - latency_min + 1;
         entry.tag  = req_tag;
         entry.addr = req_addr;
-        entry.due  = cycle + latency_min - 1 + (next_random(fabric_seed) % span);
+        fabric_seed = next_random(fabric_seed);
+        entry.due  = cycle + latency_min - 1 + (fabric_seed % span);
         in_flight.push_back(entry);
         requests_per_lane[req_tag[11:9]]++;
         if (strict_reads ? !walk_reads.exists({req_tag[11:9], req_addr[ADDR_BITS-1:5]}) : !image.exists(req_addr[ADDR_BITS-1:5])) begin
@@ -303,7 +304,8 @@ module fit_tb;
         responses_sent++;
       end
 
-      req_ready <= (next_random(fabric_seed) % 100) < req_ready_percent;
+      fabric_seed = next_random(fabric_seed);
+      req_ready <= (fabric_seed % 100) < req_ready_percent;
     end
   end
 
@@ -405,7 +407,8 @@ module fit_tb;
 
     for (int lane = 0; lane < LANES; lane++) begin
       bit ready;
-      ready = (next_random(lane_seed[lane]) % 100) < ready_percent[lane];
+      lane_seed[lane] = next_random(lane_seed[lane]);
+      ready = (lane_seed[lane] % 100) < ready_percent[lane];
       lane_ready[lane] <= ready && !lane_stall[lane];
     end
   end
