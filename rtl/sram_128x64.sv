@@ -75,8 +75,10 @@ module sram_128x64
   // SCAN BYPASS
   logic [63:0] bypass_data;
 
+  // Loaded on every access, not only in test_mode: with test_mode held low the flops would
+  // lose their clock gate's clock and leave the scan path behind them untimed.
   always_ff @(posedge core_clk) begin
-    if (test_mode)
+    if (ce)
       bypass_data <= wdata;
   end
 

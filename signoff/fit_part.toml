@@ -37,3 +37,8 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+# MUTANTS
+[[mutants.keep]]
+module = "clock_gate"
+reason = "its latch and AND make the gated clock; read by Yosys the latch turns into logic that races the flops it clocks"

@@ -43,3 +43,8 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# MUTANTS
+[[mutants.keep]]
+module = "clock_gate"
+reason = "its latch and AND make the gated clock; read by Yosys the latch turns into logic that races the flops it clocks"

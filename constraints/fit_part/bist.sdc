@@ -12,3 +12,9 @@ set_case_analysis 1 [get_ports bist_mode] ;# SRAM collars take the BIST command
 
 set ring_clock ring_clk
 source constraints/fit_part/ports.sdc
+
+# SCAN PORTS
+# Chains carry data only in shift, and scan_en is held low here, so the segments' ports are cut.
+# The shift constraints time them.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
