@@ -213,8 +213,17 @@ module ring_node
       request_write   <= frame_command == RING_WRITE;
       request_address <= ring_in_data;
     end
-    if (data_byte && frame_command == RING_WRITE && frame_status == STATUS_OK)
-      request_data[8*(byte_index - 3'd2) +: 8] <= ring_in_data;
+    // Bytes are placed by a case rather than a part-select at a variable offset. Yosys writes
+    // that select out as a part-select with a negative base, which Verilator evaluates wrongly.
+    if (data_byte && frame_command == RING_WRITE && frame_status == STATUS_OK) begin
+      case (byte_index)
+        3'd2: request_data[7:0]   <= ring_in_data;
+        3'd3: request_data[15:8]  <= ring_in_data;
+        3'd4: request_data[23:16] <= ring_in_data;
+        3'd5: request_data[31:24] <= ring_in_data;
+        default: ;
+      endcase
+    end
   end
 
   // REQUEST AND RESULT
