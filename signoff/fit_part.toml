@@ -29,7 +29,22 @@ name = "bist"
 sdc = ["constraints/fit_part/bist.sdc"]
 
 # PORT BUDGETS
-# Half of each period on either side of the partition edge; the derivation is in the plan, section Port budgets.
+# Half of each period on either side of the partition edge, and a split that suits the lockup latches
+# on the scan ports; the derivation is in the plan, section Partition port budgets.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 50]

@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# bist_mode is left free: held low it would stop the collars' compare registers, and the paths
+# behind them would go untimed. Both collar paths are then timed, the functional one among them.
 set_case_analysis 0 [get_ports test_mode] ;# ring registers on ring_clk, reset synchronizers in use
 set_case_analysis 0 [get_ports scan_en]   ;# scan flops capture functional data, clock gates follow their enables
-set_case_analysis 0 [get_ports bist_mode] ;# SRAM collars pass the functional ports
 
 set ring_clock ring_clk
 source constraints/fit_part/ports.sdc

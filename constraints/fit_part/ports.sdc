@@ -23,7 +23,7 @@ set core_inputs [get_ports {
   resp_valid resp_tag[*] resp_data[*]
   lane_ready
   bist_mode bist_valid bist_op[*] bist_addr[*] bist_invert bist_checker
-  test_mode scan_en scan_in[*]
+  test_mode scan_en
 }]
 set_input_delay {*}$core -max $core_budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -34,10 +34,18 @@ set core_outputs [get_ports {
   resp_ready
   lane_valid lane_data[*]
   bist_fail
-  scan_out[*]
 }]
 set_output_delay {*}$core -max $core_budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# SCAN PORTS
+# A segment ends in a lockup latch that opens on the falling edge, so scan_out leaves in the second
+# half of the cycle and the next segment captures it on the following rising edge. The period is
+# split so that a quarter stays outside for scan_out and the next partition's scan_in keeps 40%.
+set_input_delay {*}$core -max [expr {0.6 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # RING INTERFACE
 set ring [at_mean_arrival $ring_clock]

@@ -25,15 +25,40 @@ if {[catch {tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]} erro
 }
 
 # Only the first lines of each warning are kept, since one can list thousands of pins.
+# Where scan_en is held low (func, bist) the scan inputs of scan flops, the lockup latches and
+# scan_out carry no data, and the timer lists some of them as unconstrained: they are counted
+# and left out. Every other unconstrained endpoint fails the check.
+set scan_held [expr {$mode in {func bist}}]
+set scan_only 0
 tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops -generated_clocks}
-set listed 0
+set groups {}
 foreach line [split [string trim $setup_log] \n] {
   if {[string trim $line] eq ""} continue
-  if {![string match " *" $line]} {
-    set listed 0
+  if {[string match " *" $line] && [llength $groups]} {
+    set items [lindex $groups end 1]
+    lappend items [string trim $line]
+    lset groups end 1 $items
+  } else {
+    lappend groups [list $line {}]
   }
-  if {[incr listed] <= 6} { lappend failures "check_setup: $line" }
 }
+foreach group $groups {
+  lassign $group header items
+  set kept {}
+  foreach name $items {
+    if {$scan_held && [string match *unconstrained* $header] &&
+        ([string match */SI $name] || [string match scan_lockup_*/D $name] || [string match {scan_out\[*} $name])} {
+      incr scan_only
+      continue
+    }
+    lappend kept $name
+  }
+  if {![llength $items] || [llength $kept]} {
+    lappend failures "check_setup: $header"
+    foreach name [lrange $kept 0 4] { lappend failures "check_setup:   $name" }
+  }
+}
+if {$scan_only} { puts "check $mode scan-path endpoints left out with scan_en low: $scan_only" }
 
 if {$mode eq "flow"} {
   set block [ord::get_db_block]
