@@ -38,9 +38,9 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
 
 # FLOORPLAN
-# Outline from the first synthesis at 52% utilization, derived in the outline note.
-export DIE_AREA  = 0 0 109 216
-export CORE_AREA = 1.08 1.08 107.92 214.92
+# Outline from the placed cell area at 52% utilization, derived in the plan, section Partition outline.
+export DIE_AREA  = 0 0 100 200
+export CORE_AREA = 1.08 1.08 98.92 198.92
 export FOOTPRINT_TCL      = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
 

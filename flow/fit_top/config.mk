@@ -31,9 +31,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_LIB_FAST)
 
 # FLOORPLAN
-# Outline for a partition of 109 x 216 um, derived in the floorplan note.
-export DIE_AREA            = 0 0 948.4 266.16
-export CORE_AREA           = 1.026 1.08 947.322 265.14
+# Outline for a partition of 100 x 200 um, derived in the plan, section Top outline and strip.
+export DIE_AREA            = 0 0 874.9 250.16
+export CORE_AREA           = 1.026 1.08 873.822 249.14
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
 # The scan swap comes after the flow's own floorplan repair, which would otherwise size against the unbuffered
 # scan_en net with wire-load models.
