@@ -227,7 +227,7 @@ At level ``l`` a compressed format needs a position stream (for ``l`` of 1 or mo
 
 - The oldest context may always allocate for a stream that holds fewer slots than its share (one, or two for a position stream).
 - Every other allocation needs the array's free count to stay at or above what the oldest context lacks of its guarantee afterwards, summed over its streams. The oldest context's lack and the free count of each array are counted from the slot table into registers every cycle, a cycle ahead of the request that uses them, and the free count is corrected for an allocation made in the cycle in which it was counted. Allocations that rely on the reserve are held off for two cycles after the head changes, since the registered reserve was computed for the old head.
-- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A younger context may hold one slot for each stream above its leaf and two for each leaf stream, and they allocate in descriptor order.
+- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model checks three younger leaf slots (no error in 14.2 million states).
 - A stream takes its groups in walk order. A prefetch never allocates a later group of a stream before the stream holds every earlier group that it still has to read.
 - When no slot is free, the oldest context may take, within its share, a slot that it does not hold and that has nothing outstanding. The younger holders lose their hold. A younger walker stream misses and asks again, and a younger leaf stream is served by the streamer's demand path when it reaches the block.
 - A younger context's hit on a slot that another context holds sets its hold without a quota check. It can at worst pin slots until it becomes the oldest, which the reserve and the take rule allow for.
@@ -713,7 +713,7 @@ Floorplan
 Top
 ^^^
 
-The top is 948.4 x 266.16 um (3.56:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 10.232 um between them. The top logic fills a strip 48 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
+The top is 874.9 x 250.16 um (3.50:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 10.016 um between them. The top logic fills a strip 48 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
 
 The channels hold no cells. Their rows are removed before the taps go in, since a row 10 um long is shorter than the 14 um that a tap needs beside a macro. A channel carries only the ring hop, the scan segments and the supply straps between two neighbours, and ``ring_out`` and ``scan_out`` of one partition face ``ring_in`` and ``scan_in`` of the next at the same height. The ring enters the top's node in the strip, runs through the partitions west to east, and returns along the strip to ``ring_out`` on the west edge.
 
@@ -748,7 +748,7 @@ Cells are placed only in the strip, timing driven at both corners. The placement
 Partition
 ^^^^^^^^^
 
-The partition is 109 x 216 um (1:2), derived in section Partition outline. The pointer SRAMs and the mask SRAM stand in a column against the west and north edges, mirrored so that their pins (all on one edge, M4) face east. The coordinate SRAMs and the stack stand in a column against the east and north edges with pins facing west. The logic fills the column between them and the band along the south edge, where the wide pins are. The placement follows the descent loop: ``level_seq`` in the middle, ``ptr_bounds`` and ``bitmap_pop`` against the west column, ``crd_reader`` against the east column, and ``desc_intake``, the landing buffer and ``out_pack`` in the south band.
+The partition is 100 x 200 um (1:2), derived in section Partition outline. The pointer SRAMs and the mask SRAM stand in a column against the west and north edges, mirrored so that their pins (all on one edge, M4) face east. The coordinate SRAMs and the stack stand in a column against the east and north edges with pins facing west. The logic fills the column between them and the band along the south edge, where the wide pins are. The placement follows the descent loop: ``level_seq`` in the middle, ``ptr_bounds`` and ``bitmap_pop`` against the west column, ``crd_reader`` against the east column, and ``desc_intake``, the landing buffer and ``out_pack`` in the south band.
 
 Wide links, clocks, resets, test and BIST controls face south. ``ring_in`` and ``scan_in`` are on the west edge and ``ring_out`` and ``scan_out`` on the east edge, in the south band below the SRAM columns.
 
@@ -863,7 +863,13 @@ First synthesis. The full RTL at ``CONTEXTS`` = 8 came out well above the estima
 
 Most of it is in ``level_seq`` (39,053 cells, 5,142 um2). Scan adds about 690 um2: 0.073 um2 for each of the 4,313 plain flops swapped from ``DFFHQNx1`` to ``SDFHx1``, and an ``AO22x1`` scan mux of 0.087 um2 for each reset flop. Taps, the clock tree and repair add 10%, so about 9,500 um2 of cells need 18,300 um2 of free core at 52%. With the same columns the core needs about 22,700 um2. At 1:2 and with the same 1.08 um margins the outline is 109 x 216 um (core 106.84 x 213.84 um, 22,850 um2), which gives 51.6% at this estimate. The south band below the west column is then about 86 um deep and the middle column about 69 um wide.
 
-This is the outline that the floorplans now use. It is not final, because the cell count is above the locked ceiling of 48,000. The count after the pipelining and area changes is lower (section Cell counts and contexts), and the outline has not been derived again from it. The outline is then derived again from the new count in the same way and set at RTL freeze. The floorplan check script measures the utilization of the placed partition (see runs/).
+That outline was used until the pipelining and area changes (section Cell counts and contexts) brought the partition down to 47,997 cells at ``CONTEXTS`` = 4. Placed at 109 x 216 um (commit 98c8a2f, runs/005), its cells took 7,234 um2 with taps, scan flops and placement buffers, 39.3% of the free core. We derived the outline again from that area:
+
+- The clock tree and timing repair add about 10%, so about 8,000 um2 of cells at the final partition.
+- At 52% they need about 15,400 um2 of free core, and with the SRAM columns and their keep-out (4,411 um2) about 19,800 um2 of core.
+- At 1:2 that is 99.5 x 199 um, rounded to an outline of 100 x 200 um (core 97.84 x 197.84 um, 19,357 um2), which gives about 48% at placement and 52% after the tree and repair.
+
+The floorplans use 100 x 200 um from commit a61847b on. The outline is set finally at RTL freeze, from the routed partition's area in the same way. The floorplan check script measures the utilization of the placed partition and fails outside 40% to 52%.
 
 Cell counts and contexts
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -886,7 +892,7 @@ The plan's estimates are about 24,000 cells a partition and 14,000 at the top, a
      - 54,054
      - 8,769
 
-``CONTEXTS`` moves the count by only about 1,400 cells for each step of four. Only ``CONTEXTS`` = 4 is under the ceiling of 48,000, by 3 cells, which leaves no room for the scan swap or later fixes, and the RTL stays at ``CONTEXTS`` = 8 until the choice is made with the long-fiber run. About 7,300 cells are outside the walker (``part_regs``, ``ring_node`` and the six collars), and ``level_seq`` alone is about 31,200 at ``CONTEXTS`` = 8. Its four lookup units and the hold matrix of 40 slots by ``CONTEXTS`` are the largest parts. Sharing one lookup unit for each array between the walker, the streamer and the request port would take cycles from the walk and has not been done.
+``CONTEXTS`` moves the count by only about 1,400 cells for each step of four. ``CONTEXTS`` = 4 comes nearest the estimate and is the only value under the ceiling of 48,000, so the RTL is set to 4. The workload run gives the same rate at 4 and at 8 (6.26 coordinates a cycle, runs/003), since the walker runs only one command queue ahead of the lane and the fourth younger context is seldom reached. The long-fiber run at 4 and 12 that review fault 1 calls for has not been made yet. About 7,300 cells are outside the walker (``part_regs``, ``ring_node`` and the six collars), and ``level_seq`` alone is about 31,200 at ``CONTEXTS`` = 8. Its four lookup units and the hold matrix of 40 slots by ``CONTEXTS`` are the largest parts. Sharing one lookup unit for each array between the walker, the streamer and the request port would take cycles from the walk and has not been done.
 
 The slot table costs 40 x (1 valid + 2 level + 28 group + 8 resident + 8 outstanding + ``CONTEXTS`` hold + 1 stale) flops, about 2,240 at ``CONTEXTS`` = 8. This is far below a tag for each block (design review, fault 4), but more than a third of the 6,000 flops that the plan estimated for the whole partition.
 
@@ -895,12 +901,12 @@ At ``CONTEXTS`` = 8 the worst register-to-register slack is -3 ps at global plac
 Top outline and strip
 ^^^^^^^^^^^^^^^^^^^^^
 
-The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um with 4 um at each end, and 160 um of partitions over the 48 um strip with 2 um at the north edge. The top now follows the 109 x 216 um partition:
+The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um with 4 um at each end, and 160 um of partitions over the 48 um strip with 2 um at the north edge. The top now follows the 100 x 200 um partition:
 
 - Partition origins sit on a 0.576 um grid in x, a multiple of every vertical pitch (M3, M5, M7), and on a 0.192 um grid in y, a multiple of the M4 and M6 pitches, so the partition's tracks and pins lie on the top's tracks.
-- The 10 um channel, rounded up to that grid, gives a partition pitch of 119.232 um and a channel of 10.232 um. The row is 7 x 119.232 + 109 = 943.62 um wide.
-- An edge margin of about 2.4 um at each end takes the west and east pins, so the die is 948.4 um wide.
-- The height is a 1.08 um margin at the south edge, the 48 um strip, the 2 um row keep-out under the partitions, the 216 um row and a 1.02 um margin at the north edge, 266.16 um in all.
+- The 10 um channel, rounded up to that grid, gives a partition pitch of 110.016 um and a channel of 10.016 um. The row is 7 x 110.016 + 100 = 870.112 um wide.
+- An edge margin of about 2.4 um at each end takes the west and east pins, so the die is 874.9 um wide.
+- The height is a 1.08 um margin at the south edge, the 48 um strip, the 2 um row keep-out under the partitions, the 200 um row and a 1.02 um margin at the north edge, 250.16 um in all.
 
 .. list-table::
    :header-rows: 1
@@ -908,13 +914,13 @@ The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um wit
    * - item
      - value
    * - die
-     - 948.4 x 266.16 um (3.56:1)
+     - 874.9 x 250.16 um (3.50:1)
    * - core
-     - (1.026, 1.08) to (947.322, 265.14) um
+     - (1.026, 1.08) to (873.822, 249.14) um
    * - partition row
-     - x from 2.304 um at a pitch of 119.232 um, y from 48.96 to 264.96 um
+     - x from 2.304 um at a pitch of 110.016 um, y from 48.96 to 248.96 um
    * - channels
-     - 10.232 um
+     - 10.016 um
    * - strip rows
      - 169 rows from 1.08 to 46.71 um (45.6 um)
 
@@ -940,12 +946,12 @@ The strip is sized by its horizontal tracks, not by its cells. The worst cut, un
 
 That is about 860 wires, and about 900 with the handshakes and controls. The long wires use the horizontal layers M4 (0.048 um pitch, 20.8 tracks a um) and M6 (0.064 um, 15.6 tracks a um), 36.4 tracks a um together. M2 is left to the cells, and the via stacks from the M2 rails to the M7 straps block part of the M4 and M6 tracks at every strap. With half of the M4 and M6 tracks counted as usable for long wires, 900 wires need 900 / 18.2 = 49 um, and the strip is 48 um.
 
-A global route of the first placed top, before the clock tree, found no overflow in the strip, with M4 at 26% and M6 at 20% of their capacity over the whole die (see runs/). Its 1,390 overflowed routing cells all lie over the partitions and at the west and east edges of the die, where a partition's ring and chain pins stand 96 nm apart on M4 and the router has no room beside the partition's blockage. The congestion therefore comes from the pin spacing on those edges, not from the strip. At the first synthesis the strip's cells are about 3,400 um2 in 43,000 um2 of rows, about 8% before the scan swap, taps and repair, so its utilization is not a concern.
+A global route of the first placed top (948.4 x 266.16 um, before the partition outline was derived again), before the clock tree, found no overflow in the strip, with M4 at 26% and M6 at 20% of their capacity over the whole die (see runs/). Its 1,390 overflowed routing cells all lie over the partitions and at the west and east edges of the die, where a partition's ring and chain pins then stood 96 nm apart on M4 and the router had no room beside the partition's blockage. The congestion came from the pin spacing on those edges, not from the strip, and those pins now stand on every eighth M4 track. At the first synthesis the strip's cells are about 3,400 um2 in 43,000 um2 of rows, about 8% before the scan swap, taps and repair, so its utilization is not a concern.
 
 Channels
 ^^^^^^^^
 
-The channels are 10.232 um wide, under the limit of 12 um. A channel has no cells. It carries the ``S`` scan segments (96) and the 9 ring wires straight across from one partition's east edge to the next one's west edge, and these short wires need no buffer. The floorplan check script measures the width on the placed top.
+The channels are 10.016 um wide, under the limit of 12 um. A channel has no cells. It carries the ``S`` scan segments (96) and the 9 ring wires straight across from one partition's east edge to the next one's west edge, and these short wires need no buffer. The floorplan check script measures the width on the placed top.
 
 IR drop
 ^^^^^^^
@@ -1029,12 +1035,12 @@ Every partition link is registered on both sides of the boundary. A partition ou
      - 625 ps
      - 0 ps
      - 590 ps from the clock
-   * - ``bist_mode``, BIST command, ``test_mode``, ``scan_en``, ``scan_in``
+   * - ``bist_mode``, BIST command, ``test_mode``, ``scan_en``
      - ``core_clk``, 10 ns in ``shift``
      - half the period
      - 0 ps
      - half the period less 35 ps
-   * - ``bist_fail``, ``scan_out``
+   * - ``bist_fail``
      - ``core_clk``, 10 ns in ``shift``
      - half the period
      - 0 ps
@@ -1054,6 +1060,8 @@ Every partition link is registered on both sides of the boundary. A partition ou
      - one core period, as a maximum delay
      -
      - the whole bound
+
+The scan ports are split otherwise. A segment ends in a lockup latch that opens on the falling edge, so ``scan_out`` leaves in the second half of the cycle and the next segment captures it on the following rising edge. ``scan_out`` keeps 25% of the period outside the partition and ``scan_in`` 60%, which leaves the latch the first quarter of the second half and the next partition 40% to its first flop. At the 10 ns shift period that is 2.5 ns and 6 ns. In ``func`` and ``bist`` ``scan_en`` is held low and the scan ports are cut.
 
 The shares come from the geometry of the south edge, which the larger outline does not change, since the link logic stays in the south band. The top's register for a link stands within about 20 um below the pin and 40 um to either side, about 60 um of wire with one repeater. Inside the partition the link logic (``desc_intake``, the landing buffer, ``out_pack`` and the request queue) is in the south band, about 30 um deep, so a port flop is within about 40 um along the edge and 30 um up from its pin. At the slow corner a flop's clock-to-output is about 50 ps and its setup about 25 ps, a gate 20 to 30 ps, and 60 um of buffered M4 or M5 about 40 ps. Either side of a core link then needs about 150 ps of its 590 ps.
 

@@ -7,7 +7,7 @@ const
   LEVELS    : 2;  -- level 0 is the ancestor, level 1 the leaf
   STEPS     : 5;  -- reads of one descriptor
   LEAF_MOST : 2;  -- leaf slots of the oldest context, its share included
-  YOUNG_LEAF: 2;  -- leaf slots of a younger context
+  YOUNG_LEAF: 3;  -- leaf slots of a younger context
   STAGES    : 5;
   LATE_MOST : 2;  -- responses that outlive their slot, configuration 2 only
   RESPONSE_NONE : SLOTS*BLOCKS+LATE_MOST;
