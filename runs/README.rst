@@ -1,0 +1,97 @@
+Runs
+====
+
+One row for each run that decided something. Times are slow-corner setup with ideal clocks and placement parasitics unless a row says otherwise; hold is at the fast corner with ideal clocks, so it is not yet meaningful before the clock tree. Overflow is global-route overflow where a global route was made. No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - part-1
+     - before e1e728e
+     - ``fit_part``
+     - global placement
+     - -1,749 ps
+     - -1.56e6 ps
+     -
+     -
+     -
+     - 59,046 cells, 7,879 um2 cells
+     - 001
+   * - part-2
+     - 124eead
+     - ``fit_part``
+     - placement
+     - +18 ps registers, -173 ps all (scan ports)
+     - -10,153 ps
+     -
+     -
+     -
+     - 50,699 cells
+     - 002
+   * - top-1
+     - 0a33d14
+     - ``fit_top``
+     - placement
+     - +53.5 ps
+     - 0
+     - +6.6 ps
+     - 1,390 gcells at the partition side pins
+     -
+     - 28,209 cells, 4,132 um2 cells, 9.6% of the strip
+     - 004
+   * - part-3
+     - 0366946
+     - ``fit_part``
+     - placement
+     - -69 ps flow, -245 ps func (scan ports)
+     - -13,065 ps func
+     - -4.9 ps func
+     -
+     -
+     - 11,104 um2, 49%
+     - 005
+   * - part-4
+     - 98c8a2f, checks at bb74f13
+     - ``fit_part``
+     - placement
+     - func +3.0 ps, shift +802 ps, bist +3.0 ps
+     - 0
+     - func -5.4 ps
+     -
+     -
+     - 7,234 um2 cells, 39.3% of free core
+     - 005
+   * - part-5
+     - a61847b
+     - ``fit_part``
+     - placement
+     - func +1.5 ps, shift +885 ps, bist +1.5 ps
+     - 0
+     - func -6.3 ps
+     -
+     -
+     - 48,639 cells at synthesis, 7,305 um2 cells, 49.0% of free core
+     - 006
+TOP2_ROW
+   * - bench
+     - 0366946
+     - both
+     - RTL simulation
+     - workload 6.26 coordinates a cycle
+     -
+     -
+     -
+     -
+     -
+     - 003
