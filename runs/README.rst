@@ -83,7 +83,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      -
      - 48,639 cells at synthesis, 7,305 um2 cells, 49.0% of free core
      - 006
-TOP2_ROW
+   * - top-2
+     - a61847b
+     - ``fit_top``
+     - placement
+     - +26.0 ps (flow SDC)
+     - 0
+     -
+     -
+     -
+     - 12,947 cells at synthesis, 4,203 um2 cells, 10.6% of the strip
+     - 007
    * - bench
      - 0366946
      - both
