@@ -103,8 +103,8 @@ views-part: place-part
 .PHONY: views-part
 
 # CONTINUOUS INTEGRATION
-# Function checks of both levels, the partition through placement with its checks, and the
-# early sign-off of each level. Each signoff run gets its own folder, since a run empties it.
+# Function checks of both levels, both levels through placement with their checks, and the
+# early sign-off of each placed level. Each signoff run gets its own folder, since a run empties it.
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
@@ -116,5 +116,5 @@ ci-function:
 ci-layout: place-part
 	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-part-fails
 	signoff run signoff/fit_part.toml --early $(PART_WORK)/placed.odb --out $(CI_OUT)/fit_part-early
-	$(MAKE) --no-print-directory views-part synth-top
-	signoff run signoff/fit_top.toml --early build/fit_top/synth/fit_top.v --out $(CI_OUT)/fit_top-early
+	$(MAKE) --no-print-directory views-part place-top check-floorplan-top
+	signoff run signoff/fit_top.toml --early build/fit_top/placed.odb --out $(CI_OUT)/fit_top-early

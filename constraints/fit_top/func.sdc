@@ -71,7 +71,10 @@ set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
+# Some chains begin at a ring-domain flop, so scan_in is bounded rather than cut: a crossing must
+# keep a bound. The shift period serves, since the chains carry no data here.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # RESETS AND BIST

@@ -57,7 +57,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | `signoff run --only lock,design,bench,mutants` on both levels, `fit_part` through placement with its checks, the floorplan check and its deliberate failure, `signoff run --early` on each level |
+| `make ci` | `signoff run --only lock,design,bench,mutants` on both levels, both levels through placement with their checks, the floorplan checks and a deliberate failure of one, `signoff run --early` on each placed level |
 | `make synth-part floorplan-part place-part` | the partition flow, one stage at a time; a stage reruns when its inputs' content changes |
 | `make views-part` | the partition's abstract and timing views for the top |
 | `make synth-top floorplan-top place-top` | the top flow, with the partition as a macro |
