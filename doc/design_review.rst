@@ -98,7 +98,7 @@ The revised plan (shared slot pool, allocation rules, ring handshake) was review
    * - 3
      - A younger context with one prefetch slot cannot cover a 100-cycle round trip, so every descriptor change stalls the lane.
      - medium
-     - Fixed in the allocation rules: a younger context gets one slot for each ancestor stream and three leaf slots, in descriptor order. The RTL's walker queues a younger context's first leaf only one command queue ahead, so after a short last fiber the lane can still wait (Bernau-FIT plan, section Throughput). Open until the run below is recorded.
+     - Fixed in the allocation rules: a younger context gets one slot for each ancestor stream and three leaf slots, in descriptor order. The RTL's walker queues a younger context's first leaf only one command queue ahead, so after a short last fiber the lane can still wait (Bernau-FIT plan, section Throughput). Still open: the workload run, which holds one-leaf descriptors, gives 6.26 coordinates a cycle against 7.2 (runs/003).
      - ``workload`` with one-leaf descriptors
    * - 4
      - With ``test_mode`` = 1 and ``scan_en`` = 0 the ring registers run on ``core_clk``, so the capture paths between the ring and core registers are same-edge synchronous, and no mode times them.
