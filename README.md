@@ -29,7 +29,7 @@ Placement figures come from commit a61847b (runs part-5 and top-2); each row nam
 
 ## Status
 
-The block is not signed off. Both levels are synthesized and placed on their designed floorplans; no level has a clock tree, routing or GDS yet, so no whole `signoff run` has been made.
+The block is not signed off. `.ci/run` passed on a clean clone of commit 4edcc95 with an empty HOME in 34 minutes, above the 20-minute aim: the two placements and the top's mutant analysis take most of it. Both levels are synthesized and placed on their designed floorplans; no level has a clock tree, routing or GDS yet, so no whole `signoff run` has been made.
 
 Closed:
 
