@@ -84,6 +84,8 @@ model:
 	model/run.sh
 
 -include flow/fit_top/top.mk
+-include scripts/checks/checks.mk
+-include scripts/verif/verif.mk
 
 # PARTITION VIEWS
 # The top reads the partition through an abstract and a timing view for each corner, written
