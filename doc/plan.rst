@@ -168,7 +168,9 @@ While the streamer sends one leaf fiber, the walker already reads the next sibli
 Command queue and streamer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The command queue in ``crd_reader`` has four entries and is first-word-fall-through for leaf commands, so a leaf command pushed into an empty queue reaches the streamer in the same cycle. It is pushed in ``S_ACT`` from the registered bounds and level views on its own fields, so no lookup of the walker reaches the streamer's lookup in one cycle. Tokens always pass through a queue entry and are issued from it a cycle later, which costs nothing while the walker runs ahead. A command is a token (kind, level, coordinate, reference) or a leaf (format, level, context and three operand fields: ``lo``, ``hi`` and the byte address of ``crd[lo]``, or ``i``, ``limit`` and the base, or the position and the mask). The coordinate token of a compressed element is pushed in the cycle of its read request with its coordinate marked pending, and the returning word fills it two cycles later. A pending entry is never popped.
+The command queue in ``crd_reader`` has eight entries and is first-word-fall-through for leaf commands, so a leaf command pushed into an empty queue reaches the streamer in the same cycle. It is pushed in ``S_ACT`` from the registered bounds and level views on its own fields, so no lookup of the walker reaches the streamer's lookup in one cycle. Tokens always pass through a queue entry and are issued from it a cycle later, which costs nothing while the walker runs ahead. A command is a token (kind, level, coordinate, reference) or a leaf (format, level, context and three operand fields: ``lo``, ``hi`` and the byte address of ``crd[lo]``, or ``i``, ``limit`` and the base, or the position and the mask). The coordinate token of a compressed element is pushed in the cycle of its read request with its coordinate marked pending, and the returning word fills it two cycles later. A pending entry is never popped.
+
+With four entries the queue was full while the last fiber of a context streamed (its parent token, leaf command, stop and done), so the next context could not queue its root token and did not even start its misses. Eight entries let the next context's first commands and prefetches overlap that fiber. ``DEPTH`` must be a power of two.
 
 The streamer issues one token a cycle into a three-stage pipeline (issue, SRAM, data), then a token register, then ``out_pack``. Compressed leaves read the coordinate SRAMs, and dense and bitmap leaves are generated from the command alone. A coordinate word holds two coordinates, so a read is made only for a word not already held. Every issue makes its own lookup of the coordinate slot, so crossing into a new group costs no cycle. The stop token of a leaf and the walker's own tokens take the same pipeline, which keeps them in order with the coordinates.
 
@@ -207,9 +209,9 @@ A slot is 32 SRAM words and holds one aligned group of eight 32-byte blocks (256
 
 Only the valid bits are reset. Every other field is written whole when a slot is allocated and is not read while the slot is invalid.
 
-The tag keeps 28 bits of the group. Every stream of one array and level lies in the 2^35 bytes above its level base (8-byte masks at up to 2^32 positions), and two groups in such a window cannot agree in bits ``[35:8]``, so the 28 bits tell its groups apart as the full 40 would while the level registers stand. The level registers change only while the partition holds no descriptor, and a slot can outlive that only with a block outstanding from an error exit. Every valid slot is therefore marked stale in any cycle in which no context is loaded. A stale slot is never hit, still lands its blocks, and is freed when the last one has landed. A descriptor that follows an error exit may therefore fetch again a block that an earlier descriptor still had outstanding.
+The tag keeps 28 bits of the group. Every stream of one array and level lies in the 2^35 bytes above its level base (8-byte masks at up to 2^32 positions), and two groups in such a window cannot agree in bits ``[35:8]``, so the 28 bits tell its groups apart as the full 40 would while the level registers stand. The level registers change only while the partition holds no descriptor, and a slot can outlive that only with a block outstanding from an error exit. Every valid slot is therefore marked stale in any cycle in which no context is loaded. A stale slot is never hit, still lands its blocks, and is free when the last one has landed. A descriptor that follows an error exit may therefore fetch again a block that an earlier descriptor still had outstanding.
 
-A slot is valid exactly while some context holds it or one of its blocks is outstanding. A block is read only when it is resident, and a block whose slot has it outstanding is a wait, not a miss, so no second request is made. A lookup compares the group and level of every valid slot of one array that is not stale, whichever context holds it, so a block that two adjacent fibers share is fetched once (design review, fault 3). A group is held by one slot at most, so a match is one-hot and the slot number and block bits are OR-reduced. There are four lookup units: the walker's pointer unit and data unit (coordinate or mask tags), the streamer's, and the request port's, which compares all 40 slots at once.
+A slot is valid from its first allocation until a core reset. It is busy while some context holds it or one of its blocks is outstanding, and free otherwise. A free slot keeps its tag and its resident blocks, so a lookup still hits it until the request port allocates it again for another group. The next descriptor of a lane therefore finds the root coordinate block and the pointer blocks that the descriptor before it read, and does not fetch them again. A block is read only when it is resident, and a block whose slot has it outstanding is a wait, not a miss, so no second request is made. A lookup compares the group and level of every valid slot of one array that is not stale, whichever context holds it, so a block that two adjacent fibers share is fetched once (design review, fault 3). A group is held by one slot at most, so a match is one-hot and the slot number and block bits are OR-reduced. There are four lookup units: the walker's pointer unit and data unit (coordinate or mask tags), the streamer's, and the request port's, which compares all 40 slots at once.
 
 Holds are set and cleared as follows:
 
@@ -218,7 +220,7 @@ Holds are set and cleared as follows:
 - Every streamer read holds its slot. When the streamer reads a different slot or for a different context, the previous slot's hold is cleared.
 - When the walk of a context ends, its holds are cleared except those on leaf coordinate slots, and when the context is released all of them are.
 
-Walker and streamer holds and releases reach the table a cycle after their read, from registers, so no lookup feeds the table in the same cycle. A slot is freed from its registered bits one cycle after its last hold clears and its last block lands, and a hold or a commit on its way to the slot in that cycle keeps it. A read can therefore meet a slot in the cycle in which it is freed. Its data are still correct, since a new allocation cannot land data for several cycles, and the stream's next lookup misses and asks again. A slot is never freed with a block outstanding, also after an error exit (design review, second review, case 2).
+Walker and streamer holds and releases reach the table a cycle after their read, from registers, so no lookup feeds the table in the same cycle. A slot is free, judged from its registered bits, once its last hold has cleared and its last block has landed, and a walker or streamer hold on its way to the slot keeps it busy in that cycle. A read can still meet a free slot in the cycle in which the request port allocates it again, before its hold reaches the table. Its data are correct, since the allocation clears the slot's resident bits at once and its first word cannot land for several cycles, so the SRAM still holds the old block, and the stream's next lookup misses and asks again. The hold of that read then lands on the new allocation and pins it until the stream moves on. A slot is never allocated again with a block outstanding, also after an error exit (design review, second review, case 2).
 
 Allocation
 ^^^^^^^^^^
@@ -226,11 +228,13 @@ Allocation
 At level ``l`` a compressed format needs a position stream (for ``l`` of 1 or more) and a coordinate stream, a bitmap format a position stream and a mask stream, and a dense format none. From the four format registers each array has a guarantee ``G`` for the oldest context: two position slots for each pointer level (a pair may straddle two groups), one coordinate slot for each compressed level and one mask slot for each bitmap level. ``G`` is at most 6 of the 16 position slots, 4 of the 16 coordinate slots and 3 of the 8 mask slots.
 
 - The oldest context may always allocate for a stream that holds fewer slots than its share (one, or two for a position stream).
-- Every other allocation needs the array's free count to stay at or above what the oldest context lacks of its guarantee afterwards, summed over its streams. The oldest context's lack and the free count of each array are counted from the slot table into registers every cycle, a cycle ahead of the request that uses them, and the free count is corrected for an allocation made in the cycle in which it was counted. Allocations that rely on the reserve are held off for two cycles after the head changes, since the registered reserve was computed for the old head.
-- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model checks three younger leaf slots (no error in 14.2 million states).
+- Every other allocation needs the array's free count (empty and free slots) to stay at or above what the oldest context lacks of its guarantee afterwards, summed over its streams. The oldest context's lack and the free count of each array are counted from the slot table into registers every cycle, a cycle ahead of the request that uses them, and the free count is corrected for an allocation made in the cycle in which it was counted. Allocations that rely on the reserve are held off for two cycles after the head changes, since the registered reserve was computed for the old head.
+- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model checks three younger leaf slots (no error in 16.9 million states).
 - A stream takes its groups in walk order. A prefetch never allocates a later group of a stream before the stream holds every earlier group that it still has to read.
 - When no slot is free, the oldest context may take, within its share, a slot that it does not hold and that has nothing outstanding. The younger holders lose their hold. A younger walker stream misses and asks again, and a younger leaf stream is served by the streamer's demand path when it reaches the block.
 - A younger context's hit on a slot that another context holds sets its hold without a quota check. It can at worst pin slots until it becomes the oldest, which the reserve and the take rule allow for.
+- A request that hits a free slot takes it back into use, so it needs the quota and the reserve of an allocation. A walker or streamer read of a resident block in a free slot holds it without a check, since each of their streams holds one slot at a time.
+- An allocation takes an empty slot first, then a free slot of the requesting level, then any free slot. Leaf slots that the stream has left are then reused before the root coordinate slot that the next descriptor needs. Within that choice the bank rule of section Refill requests applies.
 
 The take rule is needed because the reserve alone can hang the oldest context. The reserve counts a slot that the oldest holds toward its guarantee, but the slot that it gives up when it moves to its next group is not always freed. A younger context may hold the same group, since a later descriptor may read any root range, or an error exit may have left a block outstanding in it. The oldest then lacks a slot with none free while every younger context waits for it. The ``level_seq`` model found this case with two descriptors on one lane (section Protocol models). With the take rule the oldest context can always make progress, a descent or a return always finds a slot, and a parked context always wakes (design review, fault 2, and second review, case 1).
 
@@ -245,15 +249,17 @@ Three clients ask for blocks:
    * - client
      - asks for
    * - walker
-     - the missing block, then the following blocks of the same group that the current fiber still reads (for a compressed or dense parent, its remaining elements and one pointer)
+     - the missing block, then the following blocks of the same group that the current fiber still reads (for a compressed or dense parent, its remaining elements and one pointer), and the pointer blocks ahead of a descent (below)
    * - prefetch cursor
      - every block of each compressed leaf fiber, in the order in which the walker pushed the fibers' ranges with their leaf commands (three ranges)
    * - streamer demand
-     - a block that the streamer needs and finds neither resident nor outstanding, because its slot was taken by the oldest context or freed before this context held it
+     - a block that the streamer needs and finds neither resident nor outstanding, because its slot was taken by the oldest context or allocated again before this context held it
 
-No request is made for data that the walk will not read, and short fibers cost no extra traffic. The request port serves the clients round robin, one request every two cycles. In the first cycle the lookup, the free-slot search, the quota counts and the reserve are computed from registered state into a stage register, and in the second the request commits. Only the commit allocates or makes a block outstanding, and it checks again that a hit slot is still valid, so the free slot and the need for a request found in the first cycle still stand. The allocation is then in the table before the next lookup, and no bypass is needed. The walker client registers the number of entries that the fiber still reads with its first block and works out its last block from that register, and a fill of more than 64 entries runs to the end of the group. A miss is placed in the bank away from the array's previous allocation when a slot is free there, and otherwise in either bank. Each request carries the tag of the slot and block that reserve its landing place, so a partition can always land what it asks for, and leaves through a two-entry queue in the order of commit.
+No request is made for data that the walk will not read, and short fibers cost no extra traffic. The request port serves the clients round robin, one request every two cycles. A client whose commit finds the request queue full keeps its turn. The cursor asks in nearly every cycle while leaves stream, and the refill arbiter takes a partition's request only every six cycles, so without that rule the cursor took every place that freed in the queue and a walker miss waited a whole round trip. In the first cycle the lookup, the free-slot search, the quota counts and the reserve are computed from registered state into a stage register, and in the second the request commits. Only the commit allocates or makes a block outstanding, so the need for a request found in the first cycle still stands. A free slot chosen in the first cycle may have been hit by a read since, so the commit checks again that it is still free and otherwise waits. The allocation is then in the table before the next lookup, and no bypass is needed. The walker client registers the number of entries that the fiber still reads with its first block and works out its last block from that register, and a fill of more than 64 entries runs to the end of the group. A miss is placed in the bank away from the array's previous allocation when a slot is free there, and otherwise in either bank. Each request carries the tag of the slot and block that reserve its landing place, so a partition can always land what it asks for, and leaves through a two-entry queue in the order of commit.
 
 One request every two cycles is 0.5 blocks a cycle, four coordinates a cycle, against the one block every eight cycles that a partition's share of the refill link gives it.
+
+Pointer blocks ahead. The root coordinate block, the pointer block and the first leaf blocks of a descriptor would otherwise be fetched one after the other, since the walker asks for the pointer block only when it descends. While the walker waits on an element of a compressed level, for its coordinate block or for queue room, and the child's pointer stream holds no slot, the walker client asks for the pointer blocks of that element and its remaining siblings (``hi - q + 1`` entries from ``pos[q]``, one fewer for a bitmap child). This is done once for each element, and in practice at the start of each walk, since the pointer stream holds a slot after the first descent. The request is made like a miss, without a hold or release of the walker's own streams, and the descent then finds its block outstanding or resident. It also covers a pair of the first element that straddles into a block that no earlier descriptor read.
 
 Landing
 ^^^^^^^
@@ -308,7 +314,9 @@ These are the only stalls and bypasses of the partition's pipeline:
 - The streamer waits for a block that is not resident, for the walker's read of the same bank, and for room in ``out_pack``.
 - The command queue passes a leaf command straight to the streamer when it is empty, ``out_pack`` passes a token straight to the lane register when it is empty, and the second word of a straddling pair goes straight from the SRAM to the ``hi`` compare.
 
-Assertions in the RTL check that the bounds result is valid exactly one cycle after the bounds stage, that the first child coordinate read follows the parent's acceptance within five cycles when the data are resident and nothing ahead holds the streamer, that a slot is never freed with a block outstanding, and that every landing write is for a block outstanding in a valid slot.
+Assertions in the RTL check that the bounds result is valid exactly one cycle after the bounds stage, that the first child coordinate read follows the parent's acceptance within five cycles when the data are resident and nothing ahead holds the streamer, that a slot is never allocated again with a block outstanding, and that every landing write is for a block outstanding in a valid slot.
+
+Nothing ahead holds the streamer when, at the parent's acceptance, it has no leaf in progress and the queue holds at most the parent's own coordinate token. With eight entries the walker can run far enough ahead that older tokens and short leaf commands still wait in the queue when it descends, and the streamer takes at least a cycle for each of them before the child's leaf command. The formats run met that case (a bitmap level over compressed leaves) when the queue first had eight entries, and the descent itself then still took five cycles.
 
 Pipelining for 1.25 ns
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -325,7 +333,7 @@ The first version of the RTL was 1,749 ps short of the period at global placemen
      - only leaf commands pass the queue, on their own fields from the registered bounds
      - a token issues a cycle after its push
    * - walker or streamer lookup to the slot table through holds and releases
-     - holds and releases registered, slot freed from registered bits
+     - holds and releases registered, slot judged free from registered bits
      - a hold and a free take effect a cycle later
    * - lookup to the landing grant and on into the table
      - landing grant judged from registered state, fourth word registered
@@ -423,7 +431,7 @@ Refill blocks. A block carries eight coordinates. A leaf fiber of 64 costs eight
 
 Latency. A leaf fiber's blocks are requested by the prefetch cursor as soon as the walker queues its leaf command. Inside a descriptor the queue holds the parent token and leaf command of the next two fibers, so the first block of a fiber is requested while the two fibers before it stream, at least 128 cycles ahead at the shortest fibers of the workload. It needs the 100-cycle round trip, its turn at the partition's request port (two cycles) and at the arbiter (at most eight cycles while all partitions stream), so about 110 cycles, which leaves about 18 cycles at the worst. Longer fibers run into the oldest context's quota of four leaf slots, 256 coordinates, which still leaves the group three slots ahead 192 cycles to arrive.
 
-At a descriptor change the queue also holds the stop token of level 0 and the done token, so the next descriptor's first leaf command is queued about when the last fiber of the descriptor before it starts to stream. Its time ahead is the streaming time of that fiber, and a fiber shorter than about 110 coordinates there costs the lane about 110 cycles less its length. A descriptor whose ancestor blocks miss adds one round trip for each of them before its leaf command can be queued. With leaf fibers spread over 64 to 512 coordinates, the last fiber of a descriptor is under 110 coordinates in about one descriptor in ten, so the loss in the workload is well under 1%. A stream of one-leaf descriptors of 64 coordinates, by contrast, would wait about 45 cycles each and run at about 0.6 coordinates a cycle a lane. The four-entry command queue sets this time ahead, and the workload run with one-leaf descriptors measures it (design review, second review, case 3).
+At a descriptor change the queue also holds the stop token of level 0 and the done token, so the next descriptor's first leaf command is queued about when the last fiber of the descriptor before it starts to stream. Its time ahead is the streaming time of that fiber, and a fiber shorter than about 110 coordinates there costs the lane about 110 cycles less its length. A descriptor whose ancestor blocks miss adds a round trip for its root coordinate block and one for its first leaf blocks before its first leaf coordinate, since its pointer blocks are asked for together with the root block. Later descriptors of a lane find both ancestor blocks in their free slots. With leaf fibers spread over 64 to 512 coordinates, the last fiber of a descriptor is under 110 coordinates in about one descriptor in ten, so the loss in the workload is well under 1%. A stream of one-leaf descriptors of 64 coordinates, by contrast, would wait about 45 cycles each and run at about 0.6 coordinates a cycle a lane. The command queue sets this time ahead, and the workload run with one-leaf descriptors measures it (design review, second review, case 3).
 
 Contexts. ``CONTEXTS`` sets how many descriptors a source can keep outstanding on a lane and how many contexts can hold slots, but with one walker that runs one queue depth ahead, a younger context only starts its walk when the one before it is fully queued. More contexts therefore add little to the sustained rate beyond the first two or three, and ``CONTEXTS`` can be chosen mainly for area. The long-fiber run at ``CONTEXTS`` = 4 and 12 checks this, and the workload run at the chosen value gives ``lane_coords_per_cycle`` (measured by the workload run: see runs/).
 
@@ -506,22 +514,22 @@ Both models check ownership (a block is written only by the response to its own 
      - old data landed as resident
    * - ``level_seq``
      - design
-     - no error, 14,199,334 states
+     - no error, 16,946,486 states
    * - ``level_seq``
      - no reserve and no taking of younger slots
      - deadlock
    * - ``level_seq``
-     - slot freed with a block outstanding
+     - slot allocated again with a block outstanding
      - old data landed as resident
    * - ``level_seq``
      - reserve alone, without taking younger slots
      - deadlock
 
-The ``level_seq`` design run takes about 150 s on 15 threads, and every other run a few seconds. A broken configuration stops at its first error, after a number of states that varies from run to run because the search is multi-threaded.
+The ``level_seq`` design run took 721 s on two threads, with about a fifth more states than before the free slots, and gave no verdict within 300 s on three. ``run.sh`` takes every thread of the machine unless ``MODEL_THREADS`` is set, and it has not been timed that way. Every other run takes a few seconds. A broken configuration stops at its first error, after a number of states that varies from run to run because the search is multi-threaded.
 
 Refill model. Two partitions share the top's buffer, so their responses meet there. Each partition has one slot of two blocks that can be tagged with either of two groups, requests its blocks one at a time, lands responses through a one-entry landing buffer and frees the slot when nothing is outstanding. The top has two credits and two buffer entries, and the fabric holds up to four requests and answers them in any order while it has a credit. ``core_rst_n`` is asserted once at any point, clears every level and the fabric port, and each level leaves reset on its own in any order. The model checks that every outstanding block has its request or response in flight, that no landing writes another group's data, that no response reaches a block that is not outstanding, that credits are conserved once every level is out of reset, that no response meets a full buffer, and that the links can always drain. It leaves out the arbiter's order, the top's tag bits, the check of a slot above 39 and the cycle counts of the credit grant. It lets the top grant only after the fabric has left reset, which the eighth-cycle start and the seven-cycle limit guarantee.
 
-``level_seq`` model. One buffer array, the coordinate array of a two-level compressed walk, with the ancestor and leaf streams drawing on one pool. One rule firing is one cycle of a five-stage pipeline, in which a context is picked, its hit check and any allocation are made in stage 3, and its read in stage 4, while one response may arrive and the landing buffer writes unless the read takes the same bank. Its tables are the context queue, the slot table, the landing buffer and the responses in flight. This is the pipeline of the plan before the RTL was written. The RTL moves the leaf hit check into the streamer and makes allocations in a two-cycle request port, so the model stands for the allocation and freeing rules and the block states, not for the RTL's exact cycles. Each descriptor reads five blocks in walk order (a row coordinate, two leaf blocks, the next row coordinate and its first leaf block), picks its groups freely so that descriptors can share any group, and may carry a bad pointer pair in its second row. The model checks that a read finds its slot and its block resident, that no landing writes another group's data, that a group is held by one slot at most and only by active contexts, that no younger context reads a leaf coordinate, and that nothing deadlocks.
+``level_seq`` model. One buffer array, the coordinate array of a two-level compressed walk, with the ancestor and leaf streams drawing on one pool. One rule firing is one cycle of a five-stage pipeline, in which a context is picked, its hit check and any allocation are made in stage 3, and its read in stage 4, while one response may arrive and the landing buffer writes unless the read takes the same bank. Its tables are the context queue, the slot table, the landing buffer and the responses in flight. This is the pipeline of the plan before the RTL was written. The RTL moves the leaf hit check into the streamer and makes allocations in a two-cycle request port, so the model stands for the allocation and freeing rules and the block states, not for the RTL's exact cycles. A slot that no context holds and that has nothing outstanding is free but keeps its group and blocks, and can be hit until it is allocated again, which takes an empty slot first and then a free one of the same level. A prefetch that hits a free slot needs the quota of an allocation. To keep the run short the model keeps free slots of the ancestor level only, and makes a free leaf slot, a free slot without a resident block and every free slot while no context is loaded empty (the last is what the stale bit does in the RTL). Each descriptor reads five blocks in walk order (a row coordinate, two leaf blocks, the next row coordinate and its first leaf block), picks its groups freely so that descriptors can share any group, and may carry a bad pointer pair in its second row. The model checks that a read finds its slot and its block resident, that no landing writes another group's data, that a group is held by one slot at most and only by active contexts, that no younger context reads a leaf coordinate, and that nothing deadlocks.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +567,7 @@ Refill model. Two partitions share the top's buffer, so their responses meet the
      - 1, 1
      - 1, 1
 
-The ``level_seq`` model leaves out the position and mask arrays, which are taken to hit (their rules are the same, with a share of two slots for a position stream), walks of three and four levels, dense and bitmap levels, more than one younger context (so the descriptor order among younger contexts is not exercised), the stack SRAM and the token path. Its pool is cut to three slots, because with four the two groups of each level always fit and the contexts never compete.
+The ``level_seq`` model leaves out the position and mask arrays, which are taken to hit (their rules are the same, with a share of two slots for a position stream), so the pointer blocks that the walker asks for ahead are not modelled, the cycle between a read's lookup and its hold reaching the table (covered by the check at the commit), walks of three and four levels, dense and bitmap levels, more than one younger context (so the descriptor order among younger contexts is not exercised), the stack SRAM and the token path. Its pool is cut to three slots, because with four the two groups of each level always fit and the contexts never compete.
 
 Each counterexample is a bench case, which passes when every descriptor's tokens match the reference model and the named counters are as stated:
 
@@ -678,7 +686,9 @@ Modes
      - 1.25 ns
      - March C- on every macro
 
-``test_mode`` and ``bist_mode`` are static. ``bist_mode`` changes only while ``core_rst_n`` is asserted, and while it is high no functional port takes a transfer (``desc_ready``, ``req_valid``, ``lane_valid`` and ``resp_credit`` stay low) and level register writes are refused. BIST commands and functional accesses therefore never meet on an SRAM. The ring works in every mode except ``shift``, so BIST results are read while ``bist_mode`` is still high.
+``test_mode`` and ``bist_mode`` are static. ``bist_mode`` changes only while ``core_rst_n`` is asserted, with the clock running, and while it is high no functional port takes a transfer (``desc_ready``, ``req_valid``, ``lane_valid`` and ``resp_credit`` stay low) and level register writes are refused. BIST commands and functional accesses therefore never meet on an SRAM. The ring works in every mode except ``shift``, so BIST results are read while ``bist_mode`` is still high.
+
+Each partition registers ``bist_mode`` once, in a flop on ``core_clk`` without a reset, and drives its six collars, its functional ports and its registers from that flop. The collar muxes then sit on a flop-to-SRAM path with a whole cycle for the fanout, where the pin had only half a cycle after its input delay (14.2 ps of slack on ``u_crd0`` at placement). A change takes effect in the partition one cycle after the pin. The flop follows the pin during reset too, and the core reset leaves ``reset_sync`` two cycles after ``core_rst_n`` rises, so a change made while ``core_rst_n`` is asserted has taken effect before the partition leaves reset.
 
 Test
 ----
@@ -892,7 +902,7 @@ The plan's estimates are about 24,000 cells a partition and 14,000 at the top, a
      - 54,054
      - 8,769
 
-``CONTEXTS`` moves the count by only about 1,400 cells for each step of four. ``CONTEXTS`` = 4 comes nearest the estimate and is the only value under the ceiling of 48,000, so the RTL is set to 4. The workload run gives the same rate at 4 and at 8 (6.26 coordinates a cycle, runs/003), since the walker runs only one command queue ahead of the lane and the fourth younger context is seldom reached. The long-fiber run at 4 and 12 that review fault 1 calls for has not been made yet. About 7,300 cells are outside the walker (``part_regs``, ``ring_node`` and the six collars), and ``level_seq`` alone is about 31,200 at ``CONTEXTS`` = 8. Its four lookup units and the hold matrix of 40 slots by ``CONTEXTS`` are the largest parts. Sharing one lookup unit for each array between the walker, the streamer and the request port would take cycles from the walk and has not been done.
+``CONTEXTS`` moves the count by only about 1,400 cells for each step of four. ``CONTEXTS`` = 4 comes nearest the estimate and was the only value under the ceiling of 48,000, so the RTL is set to 4. The workload run gives 7.53 coordinates a cycle at ``CONTEXTS`` = 4 and also at 12 (see runs/), since the walker runs only one command queue ahead of the lane and the fourth younger context is seldom reached. The long-fiber run gives 0.970 coordinates a cycle on its lane at both 4 and 12. The changes for the workload rate (free slots that stay hittable, the pointer blocks ahead, the eight-entry queue, the turn kept on a full request queue) and the registered ``bist_mode`` move the synthesized count at ``CONTEXTS`` = 4 from 48,639 to 50,912 cells, 2,001 of them in the queue. Both counts are above the ceiling of 48,000. With four queue entries the workload run gives 7.05. About 7,300 cells are outside the walker (``part_regs``, ``ring_node`` and the six collars), and ``level_seq`` alone is about 31,200 at ``CONTEXTS`` = 8. Its four lookup units and the hold matrix of 40 slots by ``CONTEXTS`` are the largest parts. Sharing one lookup unit for each array between the walker, the streamer and the request port would take cycles from the walk and has not been done.
 
 The slot table costs 40 x (1 valid + 2 level + 28 group + 8 resident + 8 outstanding + ``CONTEXTS`` hold + 1 stale) flops, about 2,240 at ``CONTEXTS`` = 8. This is far below a tag for each block (design review, fault 4), but more than a third of the 6,000 flops that the plan estimated for the whole partition.
 

@@ -13,7 +13,7 @@ const
   RESPONSE_NONE : SLOTS*BLOCKS+LATE_MOST;
 
   -- 0 is the design. 1 no reserve and no taking of younger slots, 2 slot
-  -- freed with a block outstanding, 3 no taking of younger slots.
+  -- allocated again with a block outstanding, 3 no taking of younger slots.
   BROKEN    : 0;
 
 type
@@ -126,12 +126,24 @@ begin
   return SLOTS;
 end;
 
+-- A slot that no context holds and that has no block outstanding is free,
+-- but keeps its group and blocks and can be hit until it is allocated again.
+-- The broken configuration 2 also counts a slot with a block outstanding.
+function is_free(s : slot_t) : boolean;
+begin
+  if !slot[s].valid then
+    return true;
+  end;
+  return forall k : context_t do !slot[s].hold[k] endforall
+         & (BROKEN = 2 | forall b : block_t do slot[s].state[b] != OUTSTANDING endforall);
+end;
+
 function free_slots() : 0..SLOTS;
 var n : 0..SLOTS;
 begin
   n := 0;
   for s : slot_t do
-    if !slot[s].valid then
+    if is_free(s) then
       n := n + 1;
     end;
   end;
@@ -210,8 +222,20 @@ begin
   return SLOTS;
 end;
 
--- A miss takes a free slot in the bank that the stream is not reading,
--- or in either bank when that bank is full.
+-- A miss takes an empty slot, else a free slot of its own level, else any
+-- free slot. Within that choice it takes the bank that the stream is not
+-- reading, or either bank when that bank has none.
+function candidate(s : slot_t; l : level_t; tier : 0..2) : boolean;
+begin
+  if tier = 0 then
+    return !slot[s].valid;
+  end;
+  if tier = 1 then
+    return is_free(s) & slot[s].level = l;
+  end;
+  return is_free(s);
+end;
+
 function pick_slot(c : context_t; l : level_t) : slot_t;
 var reading : 0..SLOTS;
 var choice : 0..SLOTS;
@@ -221,25 +245,47 @@ begin
     reading := find_slot(l, current(c, l));
   end;
   choice := SLOTS;
-  for s : slot_t do
-    if !slot[s].valid & choice = SLOTS then
-      if reading = SLOTS | s / BANK_SLOTS != reading / BANK_SLOTS then
-        choice := s;
+  for tier : 0..2 do
+    if choice = SLOTS then
+      for s : slot_t do
+        if candidate(s, l, tier) & choice = SLOTS then
+          if reading = SLOTS | s / BANK_SLOTS != reading / BANK_SLOTS then
+            choice := s;
+          end;
+        end;
       end;
-    end;
-  end;
-  if choice = SLOTS then
-    for s : slot_t do
-      if !slot[s].valid & choice = SLOTS then
-        choice := s;
+      for s : slot_t do
+        if candidate(s, l, tier) & choice = SLOTS then
+          choice := s;
+        end;
       end;
     end;
   end;
   return choice;
 end;
 
+-- A block still outstanding in a slot that is allocated again (configuration 2
+-- only) keeps its response in flight.
 procedure allocate(c : context_t; s : slot_t; l : level_t; g : group_t);
+var room : 0..LATE_MOST;
 begin
+  if slot[s].valid then
+    for b : block_t do
+      if slot[s].state[b] = OUTSTANDING
+         & !(!isundefined(landing.slot) & landing.slot = s & landing.block = b) then
+        room := LATE_MOST;
+        for i : late_t do
+          if isundefined(late[i].slot) & room = LATE_MOST then
+            room := i;
+          end;
+        end;
+        assert room < LATE_MOST "late response table full";
+        late[room].slot := s;
+        late[room].block := b;
+        late[room].group := slot[s].group;
+      end;
+    end;
+  end;
   slot[s].valid := true;
   slot[s].level := l;
   slot[s].group := g;
@@ -260,35 +306,19 @@ begin
   end;
 end;
 
--- A slot is freed when no context holds it and none of its blocks is
--- outstanding. The broken configuration frees it with blocks outstanding,
--- and their responses stay in flight.
-procedure free_slots_now();
-var outstanding : boolean;
-var room : 0..LATE_MOST;
+-- A free slot without a resident block can only be allocated again, and one
+-- left while no context is loaded is stale and never hit, so either is
+-- made empty. Free leaf slots are made empty too, to keep the run under
+-- five minutes: the model keeps free ancestor slots only.
+procedure forget_free_slots();
 begin
   for s : slot_t do
-    if slot[s].valid & forall k : context_t do !slot[s].hold[k] endforall then
-      outstanding := exists b : block_t do slot[s].state[b] = OUTSTANDING endexists;
-      if !outstanding | BROKEN = 2 then
-        for b : block_t do
-          if slot[s].state[b] = OUTSTANDING
-             & !(!isundefined(landing.slot) & landing.slot = s & landing.block = b) then
-            room := LATE_MOST;
-            for i : late_t do
-              if isundefined(late[i].slot) & room = LATE_MOST then
-                room := i;
-              end;
-            end;
-            assert room < LATE_MOST "late response table full";
-            late[room].slot := s;
-            late[room].block := b;
-            late[room].group := slot[s].group;
-          end;
-        end;
-        undefine slot[s];
-        slot[s].valid := false;
-      end;
+    if slot[s].valid & is_free(s)
+       & forall b : block_t do slot[s].state[b] != OUTSTANDING endforall
+       & (used = 0 | slot[s].level = 1
+          | forall b : block_t do slot[s].state[b] != RESIDENT endforall) then
+      undefine slot[s];
+      slot[s].valid := false;
     end;
   end;
 end;
@@ -417,6 +447,10 @@ begin
   end;
   k := find_slot(step_level(s), step_group(c, s));
   if k = SLOTS then
+    return may_allocate(c, step_level(s));
+  end;
+  -- A prefetch that hits a free slot takes it back into use as an allocation would.
+  if is_free(k) then
     return may_allocate(c, step_level(s));
   end;
   return !slot[k].hold[c] | slot[k].state[step_block(c, s)] = IDLE;
@@ -612,7 +646,8 @@ begin
     end;
   end;
 
-  free_slots_now();
+  forget_free_slots();
+
 end;
 end;
 

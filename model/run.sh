@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 work=$root/build/model
 limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-0}
 mkdir -p "$work"
 
 for tool in rumur gcc timeout; do
@@ -31,7 +32,7 @@ check() {
     return
   fi
 
-  if ! rumur --quiet --deadlock-detection stuttering --output "$work/$name.c" "$source" > "$log" 2>&1 \
+  if ! rumur --quiet --threads "$threads" --deadlock-detection stuttering --output "$work/$name.c" "$source" > "$log" 2>&1 \
      || ! gcc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread >> "$log" 2>&1; then
     echo "FAIL $name: build failed, see $log"
     failures=$((failures + 1))

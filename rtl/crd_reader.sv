@@ -3,7 +3,7 @@ module crd_reader
   import fit_pkg::*;
 #(
   parameter int CONTEXTS = fit_pkg::CONTEXTS,
-  parameter int DEPTH    = 4,
+  parameter int DEPTH    = 8,
   parameter int TAG_BITS = 28,
   localparam int CW = $clog2(CONTEXTS)
 ) (
@@ -594,7 +594,9 @@ module crd_reader
     end
   end
 
-  assign streamer_idle  = ~job_active;
+  // Idle means no leaf in progress and nothing queued ahead of the parent's own token,
+  // which is all that the descent bound allows for.
+  assign streamer_idle  = ~job_active & (count <= (PW+1)'(1));
   assign reader_stalled = ~job_active & head_valid & ~head_pending & ~pop;
 
 endmodule

@@ -75,6 +75,15 @@ module fit_part
     .rst_n_out (ring_rst_sync_n)
   );
 
+  // BIST MODE
+  // bist_mode is registered once and only the flop fans out to the collar muxes, so the
+  // SRAM inputs see a flop-to-SRAM path. It has no reset and follows the pin in reset too,
+  // so the mode is current when the core reset is released.
+  logic mode_bist;
+
+  always_ff @(posedge core_clk)
+    mode_bist <= bist_mode;
+
   // BIST COMMAND REGISTER
   logic       command_valid;
   logic [1:0] command_op;
@@ -160,7 +169,7 @@ module fit_part
     .error_code      (error_code),
     .error_level     (error_level),
     .stale_response  (stale_response),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_fail       (collar_fail),
     .bist_compared   (collar_compared),
     .bist_first_fail (collar_first_fail)
@@ -181,7 +190,7 @@ module fit_part
     .core_clk           (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
-    .bist_mode          (bist_mode),
+    .bist_mode          (mode_bist),
     .desc_valid         (desc_valid),
     .desc_data          (desc_data),
     .desc_ready         (desc_ready),
@@ -291,7 +300,7 @@ module fit_part
     .core_clk               (core_clk),
     .rst_n                  (core_rst_sync_n),
     .scan_en                (scan_en),
-    .bist_mode              (bist_mode),
+    .bist_mode              (mode_bist),
     .level_format           (level_format),
     .level_dim              (level_dim),
     .level_pos_base         (level_pos_base),
@@ -566,7 +575,7 @@ module fit_part
     .addr            (ptr0_address),
     .wdata           (land_wdata),
     .rdata           (ptr0_rdata),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_valid      (command_valid),
     .bist_op         (command_op),
     .bist_addr       (command_addr),
@@ -586,7 +595,7 @@ module fit_part
     .addr            (ptr1_address),
     .wdata           (land_wdata),
     .rdata           (ptr1_rdata),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_valid      (command_valid),
     .bist_op         (command_op),
     .bist_addr       (command_addr),
@@ -606,7 +615,7 @@ module fit_part
     .addr            (crd0_address),
     .wdata           (land_wdata),
     .rdata           (crd0_rdata),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_valid      (command_valid),
     .bist_op         (command_op),
     .bist_addr       (command_addr),
@@ -626,7 +635,7 @@ module fit_part
     .addr            (crd1_address),
     .wdata           (land_wdata),
     .rdata           (crd1_rdata),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_valid      (command_valid),
     .bist_op         (command_op),
     .bist_addr       (command_addr),
@@ -646,7 +655,7 @@ module fit_part
     .addr            (bmp_address),
     .wdata           (land_wdata),
     .rdata           (bmp_rdata),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_valid      (command_valid),
     .bist_op         (command_op),
     .bist_addr       (command_addr),
@@ -666,7 +675,7 @@ module fit_part
     .addr            (stack_address),
     .wdata           (stack_wdata),
     .rdata           (stack_rdata),
-    .bist_mode       (bist_mode),
+    .bist_mode       (mode_bist),
     .bist_valid      (command_valid),
     .bist_op         (command_op),
     .bist_addr       (command_addr),

@@ -175,6 +175,7 @@ module level_seq
   logic [7:0]          slot_resident    [NS];
   logic [7:0]          slot_outstanding [NS];
   logic [CONTEXTS-1:0] slot_hold        [NS];
+  logic [NS-1:0]       slot_busy;         // held, outstanding, or a hold on its way
 
   for (genvar j = 0; j < 16; j++) begin : g_crd_tags
     assign crd_slot_valid[j]             = slot_valid[16+j] & ~slot_stale[16+j];
@@ -577,6 +578,7 @@ module level_seq
   logic [2:0]        r_block;
   logic [CW-1:0]     r_context;
   logic              r_hit;
+  logic              r_hit_free;
   logic              r_need;
   logic [5:0]        r_hit_slot;
   logic              r_free_any;
@@ -625,7 +627,11 @@ module level_seq
   logic [NS-1:0]       port_match;
   logic [5:0]          port_slot;
   logic                port_need;
-  logic [15:0]         view_free;
+  logic [15:0]         view_empty;
+  logic [15:0]         view_free;          // allocated, but neither held nor outstanding
+  logic [15:0]         view_free_level;
+  logic [15:0]         view_candidate;
+  logic [15:0]         view_busy;
   logic [15:0]         view_held;
   logic [15:0]         view_idle;          // no block outstanding
   logic [15:0]         view_steal;
@@ -641,6 +647,7 @@ module level_seq
           view_level[j]   = slot_level[j];
           view_hold[j]    = slot_hold[j];
           view_idle[j]    = slot_outstanding[j] == 8'd0;
+          view_busy[j]    = slot_busy[j];
         end
         ARRAY_CRD: begin
           view_present[j] = 1'b1;
@@ -648,6 +655,7 @@ module level_seq
           view_level[j]   = slot_level[16+j];
           view_hold[j]    = slot_hold[16+j];
           view_idle[j]    = slot_outstanding[16+j] == 8'd0;
+          view_busy[j]    = slot_busy[16+j];
         end
         default: begin
           view_present[j] = j < 8;
@@ -655,9 +663,12 @@ module level_seq
           view_level[j]   = slot_level[32 + (j % 8)];
           view_hold[j]    = slot_hold[32 + (j % 8)];
           view_idle[j]    = slot_outstanding[32 + (j % 8)] == 8'd0;
+          view_busy[j]    = (j < 8) & slot_busy[32 + (j % 8)];
         end
       endcase
-      view_free[j]  = view_present[j] & ~view_valid[j];
+      view_empty[j] = view_present[j] & ~view_valid[j];
+      view_free[j]  = view_valid[j] & ~view_busy[j];
+      view_free_level[j] = view_free[j] & (view_level[j] == select_level);
       view_held[j]  = view_valid[j] & (view_level[j] == select_level) & view_hold[j][select_context];
       view_steal[j] = view_valid[j] & view_idle[j] & ~view_hold[j][head];
     end
@@ -684,16 +695,24 @@ module level_seq
   logic [4:0] held_count;
   logic       prefer_high;
 
+  // A free slot still holds the blocks of its group and can be hit, so an empty
+  // slot goes first, then a free slot of the requesting level, then any free slot.
   always_comb begin
+    if (|view_empty)
+      view_candidate = view_empty;
+    else if (|view_free_level)
+      view_candidate = view_free_level;
+    else
+      view_candidate = view_free;
     prefer_high = bank_toggle[select_array] & (select_array != ARRAY_MASK);
-    free_any    = |view_free;
+    free_any    = |view_candidate;
     free_index  = 4'd0;
     for (int j = 15; j >= 0; j--)
-      if (view_free[j])
+      if (view_candidate[j])
         free_index = 4'(j);
-    if (prefer_high && |view_free[15:8]) begin
+    if (prefer_high && |view_candidate[15:8]) begin
       for (int j = 15; j >= 8; j--)
-        if (view_free[j])
+        if (view_candidate[j])
           free_index = 4'(j);
     end
     held_count = 5'd0;
@@ -741,7 +760,7 @@ module level_seq
       array_free[a] = 5'd0;
       array_lack[a] = 5'd0;
       for (int j = 0; j < size; j++)
-        array_free[a] = array_free[a] + 5'(~slot_valid[first + j]);
+        array_free[a] = array_free[a] + 5'(~slot_valid[first + j] | ~slot_busy[first + j]);
       // A stream's share is one or two slots, so it is enough to know whether the
       // head holds none, one or more in each level.
       if (context_loaded[head] && context_error[3*head +: 3] == 3'd0) begin
@@ -789,7 +808,6 @@ module level_seq
     if (!rst_n) begin
       port_commit   <= 1'b0;
       port_client   <= 2'd0;
-      port_last     <= 2'd0;
       r_head_moved  <= 1'b0;
       head_moved    <= 1'b0;
     end else begin
@@ -797,10 +815,8 @@ module level_seq
       // The reserve figures lag the head by a cycle, so reserve allocations wait two.
       head_moved   <= context_release;
       r_head_moved <= context_release | head_moved;
-      if (select_any) begin
+      if (select_any)
         port_client <= select_demand ? 2'd2 : select_cursor ? 2'd1 : 2'd0;
-        port_last   <= select_demand ? 2'd2 : select_cursor ? 2'd1 : 2'd0;
-      end
     end
   end
 
@@ -813,6 +829,7 @@ module level_seq
       r_context     <= select_context;
       r_hit         <= |port_match;
       r_hit_slot    <= port_slot;
+      r_hit_free    <= ~slot_busy[port_slot];
       r_need        <= port_need;
       r_free_any    <= free_any;
       r_free_slot   <= array_slot(select_array, free_index);
@@ -836,9 +853,14 @@ module level_seq
   logic        commit_done;
   logic        commit_request;
   logic [5:0]  commit_slot;
+  logic        quota_ok;
+  logic        free_still;
 
   always_comb begin
-    commit_hit   = port_commit & r_hit & slot_valid[r_hit_slot];
+    // A hit on a free slot takes it back into use, so it needs the quota and the
+    // reserve of an allocation.
+    quota_ok     = r_under_cap & ~r_head_moved & ((r_is_head & r_under_share) | r_reserve_ok);
+    commit_hit   = port_commit & r_hit & (~r_hit_free | quota_ok);
     // Only a commit makes a block outstanding, so the need found by the lookup
     // still holds at the commit.
     commit_need  = commit_hit & r_need;
@@ -848,8 +870,10 @@ module level_seq
     // between the two cycles of a request, so the candidate needs no second check.
     alloc_steal  = ~r_free_any & r_steal_any & r_is_head & r_under_share;
     alloc_slot   = alloc_steal ? r_steal_slot : r_free_slot;
+    // A free slot may have been hit since the lookup, so it is checked again.
+    free_still   = ~slot_valid[r_free_slot] | ~slot_busy[r_free_slot];
     commit_alloc = port_commit & ~r_hit & r_under_cap & fifo_space & ~r_head_moved
-                 & ((r_free_any & ((r_is_head & r_under_share) | r_reserve_ok)) | alloc_steal);
+                 & ((r_free_any & free_still & ((r_is_head & r_under_share) | r_reserve_ok)) | alloc_steal);
     commit_done  = (commit_hit & (~commit_need | fifo_space)) | commit_alloc;
     commit_request = (commit_need & fifo_space) | commit_alloc;
     commit_slot  = commit_hit ? r_hit_slot : alloc_slot;
@@ -860,6 +884,15 @@ module level_seq
       alloc_seen <= 1'b0;
     else
       alloc_seen <= commit_alloc;
+  end
+
+  // A client whose commit found the request queue full keeps its turn. Otherwise the
+  // cursor, which asks all the time, could take every place that frees in the queue.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      port_last <= 2'd0;
+    else if (port_commit && (commit_done || fifo_space))
+      port_last <= port_client;
   end
 
   assign client_walker_done = commit_done & (port_client == 2'd0);
@@ -1141,7 +1174,27 @@ module level_seq
     crd_read_upper   <= crd_address[2];
   end
 
-  // Refill start for a block that is neither resident nor outstanding.
+  // Refill start for a block that is neither resident nor outstanding. While the
+  // walker waits on an element, for its coordinate block or for queue room, the
+  // pointer blocks of the element and its remaining siblings are asked for ahead,
+  // if the child's pointer stream holds no slot yet.
+  logic pointer_ahead;
+  logic pointer_ahead_start;
+
+  assign pointer_ahead_start = state == S_ELEMENT && has_element && level_fmt == FMT_COMPRESSED
+                             && !element_read && (data_resident || data_outstanding)
+                             && child_format != FMT_DENSE && !last_valid[ARRAY_POS][child_level]
+                             && !pointer_ahead;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      pointer_ahead <= 1'b0;
+    else if (state != S_ELEMENT)
+      pointer_ahead <= 1'b0;
+    else if (pointer_ahead_start && !client_walker_valid)
+      pointer_ahead <= 1'b1;
+  end
+
   always_comb begin
     walker_request_start   = 1'b0;
     walker_request_array   = ARRAY_POS;
@@ -1156,6 +1209,10 @@ module level_seq
           walker_request_level   = level;
           walker_request_address = crd_address;
           walker_request_entries = current_b - current_a[31:0];
+        end else if (pointer_ahead_start) begin
+          walker_request_start   = 1'b1;
+          walker_request_address = {pointer_index, 2'b00};
+          walker_request_entries = current_b - current_a[31:0] + ((child_format == FMT_COMPRESSED) ? 32'd1 : 32'd0);
         end
       end
       S_DESCEND: begin
@@ -1197,7 +1254,7 @@ module level_seq
       walker_hold_valid[1] = 1'b1;
     // A miss lets the stream's old slot go first, so the stream never needs
     // more than its quota.
-    if (walker_request_start && !client_walker_valid && !(state == S_SECOND)) begin
+    if (walker_request_start && !client_walker_valid && !(state == S_SECOND) && !pointer_ahead_start) begin
       if (walker_request_array == ARRAY_POS) begin
         walker_hold_valid[0] = 1'b1;
         walker_hold_slot[0]  = pointer_hit ? pointer_slot : 6'd63;
@@ -1764,8 +1821,9 @@ module level_seq
 
   // SLOT TABLE UPDATE
   // Walker and reader holds reach the table a cycle after their read, so no lookup
-  // feeds the table in the same cycle. A slot is freed from its registered bits, and
-  // a hold or commit on its way to it this cycle keeps it.
+  // feeds the table in the same cycle. A slot is free once its last hold clears and its
+  // last block lands, but keeps its tag and blocks and stays valid until it is allocated
+  // again. A hold on its way to it keeps it busy for that cycle.
   logic                walker_release_valid [2];
   logic [5:0]          walker_release_slot  [2];
   logic                hold_request         [2];
@@ -1811,7 +1869,6 @@ module level_seq
   logic [CONTEXTS-1:0] hold_next        [NS];
   logic [7:0]          outstanding_next [NS];
   logic [7:0]          resident_next    [NS];
-  logic [NS-1:0]       free_now;
 
   // Decoded sources
   function automatic logic [NS-1:0] slot_vector(input logic valid, input logic [5:0] slot);
@@ -1891,8 +1948,8 @@ module level_seq
         resident_next[s]    = slot_resident[s] | ({8{landed_slots[s]}} & landed_blocks);
       end
 
-      free_now[s] = slot_valid[s] & ~(walker_hold_slots[s] | commit_slots[s] | reader_hold_slots[s])
-                  & (slot_hold[s] == '0) & (slot_outstanding[s] == 8'd0);
+      slot_busy[s] = walker_hold_slots[s] | reader_hold_slots[s]
+                   | (slot_hold[s] != '0) | (slot_outstanding[s] != 8'd0);
     end
   end
 
@@ -1905,8 +1962,6 @@ module level_seq
       for (int s = 0; s < NS; s++) begin
         if (alloc_slots[s])
           slot_valid[s] <= 1'b1;
-        else if (free_now[s])
-          slot_valid[s] <= 1'b0;
       end
     end
   end
@@ -1931,10 +1986,9 @@ module level_seq
   // Immediate assertions, so that every simulator of the project reads them.
   always @(posedge core_clk) begin
     if (rst_n) begin
-      // No slot is freed while one of its blocks is outstanding.
-      for (int s = 0; s < NS; s++)
-        if (free_now[s])
-          assert (slot_outstanding[s] == 8'd0 && !(commit_request && commit_slot == 6'(s)));
+      // No slot is allocated again while one of its blocks is outstanding.
+      if (commit_alloc)
+        assert (!slot_valid[alloc_slot] || slot_outstanding[alloc_slot] == 8'd0);
 
       // A landing writes only a block that is outstanding; any other is counted stale.
       if (land_grant)
