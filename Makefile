@@ -87,22 +87,69 @@ model:
 -include scripts/checks/checks.mk
 -include scripts/verif/verif.mk
 
+# FIT_PART BACK END
+# From the clock tree on, the flow reads backend.mk, which includes the placement settings, so
+# a change of a later stage reruns nothing up to placement.
+# The back end runs alone on the machine, with eight threads (pinned, so that runs repeat).
+BACK_CORES = 8
+ORFS_PART_BACK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/fit_part/backend.mk WORK_HOME=$(CURDIR)/$(PART_WORK) \
+  NUM_CORES=$(BACK_CORES) DONT_USE_CELLS='$(PART_DONT_USE)'
+PART_LOGS := $(PART_WORK)/logs/asap7/fit_part/base
+PART_CTS_FILES   := flow/fit_part/backend.mk flow/fit_part/cts_pre.tcl flow/fit_part/cts_post.tcl $(PART_SDC)
+PART_GRT_FILES   := flow/fit_part/backend.mk
+PART_DRT_FILES   := flow/fit_part/backend.mk
+PART_FINAL_FILES := flow/fit_part/backend.mk flow/fit_part/final_report.tcl
+
+.PHONY: cts-part grt-part route-part final-part views-part views-cts-part views-placed-part signoff-part
+cts-part: place-part
+	@$(STAGE) $(PART_STAMPS)/cts.stamp -i $(PART_STAMPS)/place.stamp $(addprefix -i ,$(PART_CTS_FILES)) \
+	  -s "$(BACK_CORES)" -r $(PART_RESULTS)/4_cts.odb -- $(ORFS_PART_BACK) do-cts
+	@grep -h '^cts:' $(PART_LOGS)/4_1_cts.log | tail -4
+
+grt-part: cts-part
+	@$(STAGE) $(PART_STAMPS)/grt.stamp -i $(PART_STAMPS)/cts.stamp $(addprefix -i ,$(PART_GRT_FILES)) \
+	  -s "$(BACK_CORES)" -r $(PART_RESULTS)/5_1_grt.odb -- $(ORFS_PART_BACK) do-grt
+
+route-part: grt-part
+	@$(STAGE) $(PART_STAMPS)/route.stamp -i $(PART_STAMPS)/grt.stamp $(addprefix -i ,$(PART_DRT_FILES)) \
+	  -s "$(BACK_CORES)" -r $(PART_RESULTS)/5_route.odb -- \
+	  $(ORFS_PART_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-part: route-part
+	@$(STAGE) $(PART_STAMPS)/final.stamp -i $(PART_STAMPS)/route.stamp $(addprefix -i ,$(PART_FINAL_FILES)) \
+	  -s "$(BACK_CORES)" -r $(PART_RESULTS)/6_final.odb -r $(PART_RESULTS)/6_final.gds -- \
+	  $(ORFS_PART_BACK) do-finish do-gds
+	@head -3 $(PART_REPORTS)/asap7/fit_part/base/6_final_corners.rpt
+
 # PARTITION VIEWS
-# The top reads the partition through an abstract and a timing view for each corner, written
-# from the placed database and an SDC without set_driving_cell, each corner in its own session.
+# The top reads the partition through an abstract and a timing view for each corner, each corner
+# written in its own session from an SDC without set_driving_cell. The final views come from the
+# routed database and its extracted parasitics. Views from the clock tree database let the top
+# start balancing early, and views from the placed database serve CI, which stops at placement.
 PART_VIEWS := $(PART_WORK)/views
-views-part: place-part
-	@mkdir -p $(PART_VIEWS)/sdc
-	@sed '/set_driving_cell/d' constraints/fit_part/ports.sdc > $(PART_VIEWS)/sdc/ports.sdc
-	@sed 's|constraints/fit_part/ports.sdc|$(PART_VIEWS)/sdc/ports.sdc|' constraints/fit_part/flow.sdc > $(PART_VIEWS)/sdc/flow.sdc
-	@$(STAGE) $(PART_STAMPS)/views.stamp -i $(PART_WORK)/placed.odb -i flow/fit_part/views.tcl \
-	  -i $(PART_VIEWS)/sdc/flow.sdc -i $(PART_VIEWS)/sdc/ports.sdc \
-	  -r $(PART_VIEWS)/fit_part.lef -r $(PART_VIEWS)/fit_part_slow.lib -r $(PART_VIEWS)/fit_part_fast.lib -- \
-	  bash -c 'for corner in slow fast typical; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(PART_WORK)/placed.odb VIEW_OUT=$(PART_VIEWS) \
-	    openroad -no_splash -exit -threads $(NUM_CORES) flow/fit_part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(PART_VIEWS)/$$corner.log; exit 1; }; done'
-.PHONY: views-part
+PART_VIEW_FILES := flow/fit_part/views.sh flow/fit_part/views.tcl flow/fit_part/pin_order.tcl $(PART_SDC)
+PART_VIEW_LIBS = $(foreach corner,slow fast typical,-r $(1)/fit_part_$(corner).lib)
+
+views-placed-part: place-part
+	@$(STAGE) $(PART_STAMPS)/views-placed.stamp -i $(PART_WORK)/placed.odb $(addprefix -i ,$(PART_VIEW_FILES)) \
+	  -r $(PART_WORK)/views-placed/fit_part.lef $(call PART_VIEW_LIBS,$(PART_WORK)/views-placed) -- \
+	  flow/fit_part/views.sh $(PART_WORK)/placed.odb $(PART_WORK)/views-placed 0
+
+views-cts-part: cts-part
+	@$(STAGE) $(PART_STAMPS)/views-cts.stamp -i $(PART_RESULTS)/4_cts.odb $(addprefix -i ,$(PART_VIEW_FILES)) \
+	  -r $(PART_WORK)/views-cts/fit_part.lef $(call PART_VIEW_LIBS,$(PART_WORK)/views-cts) -- \
+	  flow/fit_part/views.sh $(PART_RESULTS)/4_cts.odb $(PART_WORK)/views-cts 1
+
+views-part: final-part
+	@$(STAGE) $(PART_STAMPS)/views.stamp -i $(PART_RESULTS)/6_final.odb -i $(PART_RESULTS)/6_final.spef \
+	  $(addprefix -i ,$(PART_VIEW_FILES)) -r $(PART_VIEWS)/fit_part.lef $(call PART_VIEW_LIBS,$(PART_VIEWS)) \
+	  -r $(PART_VIEWS)/fit_part.gds -r $(PART_VIEWS)/fit_part_pins.txt -- \
+	  flow/fit_part/views.sh $(PART_RESULTS)/6_final.odb $(PART_VIEWS) 1 $(PART_RESULTS)/6_final.spef
+
+# The whole sign-off of the partition. It takes hours, so it stays out of CI.
+signoff-part: final-part
+	signoff run signoff/fit_part.toml --out build/signoff/fit_part
 
 # CONTINUOUS INTEGRATION
 # Function checks of both levels, both levels through placement with their checks, and the
@@ -112,11 +159,11 @@ CI_OUT := build/ci
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/fit_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/fit_part
-	signoff run signoff/fit_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fit_top
+	signoff run signoff/fit_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fit_part
+	signoff run signoff/fit_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fit_top
 
 ci-layout: place-part
 	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-part-fails
 	signoff run signoff/fit_part.toml --early $(PART_WORK)/placed.odb --out $(CI_OUT)/fit_part-early
-	$(MAKE) --no-print-directory views-part place-top check-floorplan-top
+	$(MAKE) --no-print-directory views-placed-part place-top check-floorplan-top TOP_PART_VIEWS=$(CURDIR)/$(PART_WORK)/views-placed
 	signoff run signoff/fit_top.toml --early build/fit_top/placed.odb --out $(CI_OUT)/fit_top-early

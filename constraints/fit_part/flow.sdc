@@ -10,6 +10,22 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set ring_clock ring_clk
 source constraints/fit_part/ports.sdc
 
+# TEST MODE
+# test_mode is set before the resets are released and changes only while both are asserted.
+# Timed as data it would put gating checks on the clock muxes and reset bypasses that no mode
+# has, since every sign-off mode holds it by case analysis.
+set_false_path -from [get_ports test_mode]
+
+# SCAN ENABLE
+# scan_en is held low in func and bist and switches only in shift, where the clock runs at 10 ns,
+# so its paths get eight core cycles for setup here and keep their hold check at the launch edge.
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+# scan_en also reaches clock gates of the ring registers. Those run on ring_clk only while scan_en
+# is held, and on core_clk in shift, where the paths above time them, so the ring_clk pair is cut.
+set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 # RING PORTS IN TEST MODE
 # With test_mode free the ring registers also run on core_clk, which pairs them with the ring
 # ports' ring_clk budgets. No such pair exists, because in test_mode the ring ports are timed on

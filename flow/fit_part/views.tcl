@@ -1,5 +1,5 @@
-# Timing and abstract views of the partition for the top, one corner a session. With several
-# corners loaded the fast view would take the slow clock-to-output and hide hold at the top.
+# One corner a session. With several corners loaded, the fast view would take the slow
+# clock-to-output and hide hold misses at the top.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
@@ -19,11 +19,32 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 # DESIGN
 read_db $::env(VIEW_DB)
 source $platform/setRC.tcl
-read_sdc $out/sdc/flow.sdc
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
-# VIEWS
+# MODE CONSTRAINTS
+# Each mode's SDC is written as the partition was built, with the budgets' reference pins.
+set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  source constraints/fit_part/$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $out/fit_part_$::env(VIEW_MODE).sdc
+  exit
+}
+
+# TIMING AND ABSTRACT VIEWS
+# The SDC has no set_driving_cell, because write_timing_model would count the driver into every
+# arc. Once the tree exists, clocks are propagated and the model carries the insertion delay.
+read_sdc $out/sdc/flow.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name fit_part_$corner $out/fit_part_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/fit_part.lef
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# Usage: views.sh DATABASE OUT CLOCK_TREE [SPEF]
+# With a SPEF (the routed partition), the hand-off set is written in full.
+database=$1
+out=$2
+clock_tree=$3
+spef=${4:-}
+threads=${NUM_CORES:-4}
+
+mkdir -p "$out/sdc"
+sed '/set_driving_cell/d' constraints/fit_part/ports.sdc > "$out/sdc/ports.sdc"
+sed "s|constraints/fit_part/ports.sdc|$out/sdc/ports.sdc|" constraints/fit_part/flow.sdc > "$out/sdc/flow.sdc"
+
+run_view() {
+  local log=$1
+  shift
+  if ! env "$@" VIEW_DB="$database" VIEW_OUT="$out" VIEW_CLOCK_TREE="$clock_tree" VIEW_SPEF="$spef" \
+      openroad -no_splash -exit -threads "$threads" flow/fit_part/views.tcl > "$out/$log.log" 2>&1; then
+    tail -20 "$out/$log.log"
+    exit 1
+  fi
+}
+
+# TIMING AND ABSTRACT VIEWS
+for corner in slow fast typical; do
+  run_view "$corner" VIEW_CORNER="$corner"
+done
+[[ -n $spef ]] || exit 0
+
+# MODE CONSTRAINTS
+for mode in func shift bist; do
+  run_view "sdc_$mode" VIEW_CORNER=slow VIEW_MODE="$mode"
+done
+
+# PIN ORDER, LAYOUT, NETLIST AND PARASITICS
+# One set of extraction rules serves every ASAP7 corner, so the three SPEF names link one file.
+VIEW_DB="$database" PIN_ORDER_OUT="$out/fit_part_pins.txt" \
+  openroad -no_splash -exit flow/fit_part/pin_order.tcl > "$out/pins.log" 2>&1 || { tail -20 "$out/pins.log"; exit 1; }
+results=$(dirname "$database")
+cp "$results/6_final.gds" "$out/fit_part.gds"
+cp "$results/6_final.v" "$out/fit_part.v"
+for corner in slow fast typical; do
+  ln -f "$spef" "$out/fit_part_$corner.spef"
+done
