@@ -115,9 +115,10 @@ Scan shift simulation
    scripts/scan_shift.sh fit_part
    scripts/scan_shift.sh fit_top
 
-Without further arguments it reads ``6_final.v`` of the level's flow results (for the top, the top's and the partition's). Other netlists can be named after the level. The script works as follows:
+Without further arguments it reads ``6_final.v`` of the level's flow results (for the top, the top's and the partition's). Other netlists can be named after the level. ``make scan-shift`` runs both levels and the broken partition run on the netlists in ``VERIF_PART_NETLIST`` and ``VERIF_TOP_NETLIST``, by default the final ones. ``make placed-netlists`` writes the netlists of the placed databases to ``build/verif/placed`` for use before routing. The script works as follows:
 
-- It follows every chain of the netlist from ``scan_in[k]`` to ``scan_out[k]`` through scan inputs, scan muxes, buffers, inverters and lockup latches, and into the partitions' own chains (``tests/scan/scan_chains.tcl``). It fails if a chain forks, breaks, holds no flop, or if any flop is on no chain, and writes each chain's length and inversion.
+- It follows every chain of the netlist from ``scan_in[k]`` to ``scan_out[k]`` through scan inputs, scan muxes, buffers, inverters and lockup latches, and into the partitions' own chains (``tests/scan/scan_chains.tcl``). Timing repair may put buffers between a scan mux and its flop and swap the two inputs of the mux's scan pair, so the trace follows buffers and inverters there too and takes the chain on either input. It fails if a chain forks, breaks, holds no flop, or if any flop is on no chain, and writes each chain's length and inversion.
+- It counts the flops of the reset synchronizers (``stage1`` and ``stage2`` of every ``reset_sync``) on the chains and fails unless every one is there. The shift then passes ``0011 0101`` through each of them, which is the case of design review fault 9, while the tester holds both resets released and ``test_mode`` keeps the synchronizer outputs on the reset pins.
 - The testbench (``tests/scan/scan_shift_tb.sv``) holds ``test_mode`` and ``scan_en`` high, both resets released and every other input low, and clocks ``core_clk`` at 10 ns. It shifts ``0011 0101`` followed by a 16-bit LFSR sequence into every chain, for the longest chain's length plus 72 cycles.
 - From cycle ``L`` of a chain of length ``L`` on, every bit at ``scan_out`` is compared with the bit that entered ``L`` cycles before, inverted where the chain inverts. Starting from unknown flops, a chain that is one flop too long or too short, loses a bit or never clears its unknown values fails.
 
@@ -128,7 +129,7 @@ The script then holds the lengths to the specification's limit of 800 flops a ch
 Four-state reset simulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``scripts/reset_xcheck.sh`` simulates the RTL of ``fit_top`` in Icarus from power-up with all flops unknown. Icarus does not read every construct of the RTL, so yosys elaborates it first and writes it back as plain Verilog. Registers keep their asynchronous resets, and a register without a reset starts unknown. The testbench (``tests/xcheck/reset_xcheck_tb.sv``) runs in ``func`` with every input idle and the lanes ready:
+``scripts/reset_xcheck.sh`` simulates ``fit_top`` in Icarus from power-up with all flops unknown. Given netlists (the top's, then the partition's), it simulates them with the kit's cell models, and ``make reset-xcheck`` does so on the final netlists in ``VERIF_TOP_NETLIST`` and ``VERIF_PART_NETLIST``. Without netlists it simulates the RTL. Icarus does not read every construct of the RTL, so yosys elaborates it first and writes it back as plain Verilog. Registers keep their asynchronous resets, and a register without a reset starts unknown. The testbench (``tests/xcheck/reset_xcheck_tb.sv``) runs in ``func`` with every input idle and the lanes ready:
 
 - both resets asserted shortly after power-up and released after about 30 ns (core) and 40 ns (ring), then 40 core cycles
 - a core reset alone for 8 cycles, then 40 cycles
@@ -136,7 +137,7 @@ Four-state reset simulation
 
 From two core cycles after the first assertion to the end, the control outputs ``desc_ready``, ``req_valid``, ``resp_credit``, ``lane_valid``, ``ring_out_valid``, ``bist_done`` and ``bist_fail`` are sampled every core cycle, and any unknown bit fails the check.
 
-``scripts/reset_xcheck.sh --broken`` gives the registers of ``desc_steer`` an active-high reset, as if the unit's reset were wired with the wrong polarity. ``desc_ready`` is then unknown while the core is in reset, so the run must fail, and the script passes only if it does.
+``scripts/reset_xcheck.sh --broken`` gives the registers of ``desc_steer`` an active-high reset, as if the unit's reset were wired with the wrong polarity. ``desc_ready`` is then unknown while the core is in reset, so the run must fail, and the script passes only if it does. On netlists the broken run never asserts ``core_rst_n`` in its first phase, so the core flops and the control outputs stay unknown.
 
 Runs
 ^^^^
@@ -156,17 +157,25 @@ Runs
      - RTL of ``fit_top``, ``desc_steer`` reset inverted
      - fails as it must, 25 unknown samples
      - about 4 minutes
+   * - reset xcheck
+     - placed netlists of ``fit_top`` and ``fit_part``
+     - pass, 184 samples, none unknown
+     - 2.5 minutes
+   * - reset xcheck, broken
+     - the same netlists, no core reset in the first phase
+     - fails as it must, 72 unknown samples
+     - 2.5 minutes
    * - scan shift, ``fit_part``
-     - the synthesized RTL after the scan swap, placed globally and stitched under ``build/scan``
-     - shift passes, 64 chains of 134 to 135, all 8,609 flops on chains, 4,703 bits compared; fails on length, 135 above 100
-     - 1 minute
+     - placed netlist (``S`` = 96)
+     - pass, 96 chains of 84 to 85, all 8,098 flops on chains, 4 of 4 reset synchronizer flops, 7,070 bits compared
+     - 41 seconds
    * - scan shift, ``fit_part``, broken
      - the same netlist, ``test_mode`` low
-     - fails as it must
-     - 35 seconds
+     - fails as it must, 4,084 mismatches
+     - 41 seconds
    * - scan shift, ``fit_top``
-     - the synthesized top after the scan swap, stitched at spread stand-in locations, with the partition netlist above in all eight places
-     - shift passes, 69 chains (64 of 1,072 to 1,080, 5 of 1,026 to 1,027), all 74,006 flops on chains, 5,551 bits compared; run before the length limit was added, and 1,080 is above 800
-     - 30 minutes
+     - placed netlists of ``fit_top`` (``T`` = 7) and ``fit_part`` in all eight places
+     - pass, 103 chains of 672 to 737 flops (within 8.8% of the longest), all 69,942 flops on chains, 32 of 32 reset synchronizer flops, 13,488 bits compared
+     - 18 minutes
 
-No check has yet run on a final netlist of either level, since neither level has been routed. Both levels miss the chain length until ``S`` and ``T`` are raised as above.
+The placed netlists are written from the placed databases by ``make placed-netlists``. Neither check has run on a final netlist yet, since neither level is routed. Clock tree and routing add buffers and may resize and swap pins, which the chain trace follows, so the runs on the final netlists are expected to behave alike but remain to be made.

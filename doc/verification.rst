@@ -8,7 +8,7 @@ Testbench
 
 The bench plays every neighbour of the walker:
 
-- The fabric holds the memory image of the case and answers every refill with the 32 bytes at ``req_addr`` and the request's tag. The round trip is 100 cycles at the pins unless a run sets a range, in which case each request draws its own latency and responses leave earliest due first, so they are reordered. It counts ``resp_credit`` pulses and sends only while it holds a credit. It follows the integration rule on ``core_rst_n``: it drops its credits and every request in flight and can be released up to seven cycles after the walker.
+- The fabric holds the memory image of the case and answers every refill with the 32 bytes at ``req_addr`` and the request's tag. The round trip is 100 cycles at the pins unless a run sets a range, in which case each request draws its own latency and responses leave earliest due first, so they are reordered. It counts ``resp_credit`` pulses and sends only while it holds a credit. In one run it holds the responses for one partition until four are due and then sends them back to back. It follows the integration rule on ``core_rst_n``: it drops its credits and every request in flight and can be released up to seven cycles after the walker.
 - The ring master sends 7-byte frames on ``ring_clk`` (10 ns, with a phase against ``core_clk`` that differs from run to run), collects frames from ``ring_out`` and checks each returned frame and status. Writes and reads on distinct hops go back to back, followed by one fetch for each. Level registers are always written over the ring.
 - The descriptor source keeps at most ``CONTEXTS`` descriptors outstanding on each lane, counted from transfer to terminal token, and reads ``CONTEXTS`` from the ``ID`` registers.
 - Each lane sink compares every token with the model's stream for that lane, in order and bit for bit. ``lane_ready`` follows a pattern per lane and run.
@@ -60,40 +60,148 @@ Runs
      - what it does and checks
      - covers
    * - ``workload``
-     - all eight lanes walk two-level compressed tensors with leaf fibers of 64 to 512 coordinates, including one-leaf descriptors with a 512-coordinate leaf, behind a 100-cycle round trip. It prints ``FIGURE lane_coords_per_cycle`` (coordinate tokens over all lanes per cycle, first to last coordinate token) and fails below 7.2. It is also the run for power.
+     - all eight lanes walk two-level compressed tensors with leaf fibers of 64 to 512 coordinates, including one-leaf descriptors with a 512-coordinate leaf, behind a 100-cycle round trip. It prints ``FIGURE lane_coords_per_cycle`` (coordinate tokens over all lanes per cycle, first to last coordinate token) and fails below 7.2, or when a lane makes more refills than its distinct blocks plus a sixteenth and two. It is also the run for power.
      - review faults 1 and 11
    * - ``formats``
-     - compressed, bitmap and dense levels mixed on each lane, four levels, empty fibers, bitmaps of ``dim`` 0 and 64, bases with set low bits, an address range that wraps at 48 bits; ``DESC_COUNT`` of every partition
+     - compressed, bitmap and dense levels mixed on each lane, four levels, empty fibers, bitmaps of ``dim`` 0 and 64, bases with set low bits, an address range that wraps at 48 bits; ``DESC_COUNT`` of every partition; then a second case (``format_corners``) that uses every mask slot (masks of ten groups in one walk, and one level-1 mask group held while level 2 reads nine more) and every position slot (18 position groups in one stream of descriptors), walks two bitmap levels whose last level-2 position entry opens a block with an unread block behind it, and returns to a dense level whose base is above 2^25
      -
    * - ``backpressure``
-     - random ``lane_ready`` on every lane (20% to 90%), ``req_ready`` at 45%, round trip 60 to 140 cycles
+     - random ``lane_ready`` on every lane (20% to 90%), ``req_ready`` at 45%, round trip 60 to 140 cycles, the responses for ``u_part1`` sent in bursts of four or more
      -
    * - ``latency``
      - round trip 300 to 600 cycles, reordered
      -
    * - ``core_reset``
-     - a core reset alone in traffic during a ring read; ring accesses in reset return ``CORE_RESET``; a descriptor and a ring write in the first cycle after the reset (the descriptor is taken once ``desc_ready`` rises and walks with the reset register values, the write is either done or refused with ``CORE_RESET`` or ``BUSY``); core registers read as reset, the ring still works; core resets at eight phases of a ring read's handshake; a second reset in traffic with the fabric released seven cycles late, which must still see eight credits; traffic resumes
+     - a core reset alone in traffic during a ring read; ring accesses in reset return ``CORE_RESET``; a descriptor and a ring write in the first cycle after the reset (the descriptor is taken once ``desc_ready`` rises and walks with the reset register values, the write is either done or refused with ``CORE_RESET`` or ``BUSY``); core registers read as reset, the ring still works; core resets at 13 phases of a ring read, from before the read starts to after it completes; a core reset between the address byte and the last data byte of a write frame, which returns ``CORE_RESET`` and writes nothing; a second reset in traffic with the fabric released seven cycles late, which must still see eight credits; traffic resumes
      - review faults 7 and 8, reset rules of the requirements
    * - ``ring_reset``
      - ring resets alone in traffic, mid-frame and at six phases of a write's handshake (to the top's ``ARB_ENABLE`` and an idle partition's ``DIM_3``): the write is done at once or never; a frame sent in the first ring cycle after a reset is dropped whole (nothing comes back, a fetch gives ``NOTHING``, and its data bytes, which look like a write header, write nothing); core registers and traffic unaffected
      - review fault 7, reset rules of the requirements
    * - ``bist``
-     - ``bist_mode`` set during core reset, level register writes refused, March C- started by ``bist_start``; prints ``FIGURE bist_cycles`` and fails above 5,200 cycles (plus three for the start synchronizer); all 48 ``BIST_RESULT`` registers compared and clean; then a stuck-at-1 bit in ``u_part3.u_crd1`` at address 0x5A, a run started through ``BIST_CTRL``, ``bist_fail`` set and only that macro's result failing, at 0x5A
+     - ``bist_mode`` set during core reset, level register writes refused, March C- started by ``bist_start``; prints ``FIGURE bist_cycles`` and fails above 5,200 cycles (plus three for the start synchronizer); all 48 ``BIST_RESULT`` registers compared and clean, with no failing address; then a stuck-at-1 bit in ``u_part3.u_crd1`` at address 0x5A, a run started through ``BIST_CTRL``, ``bist_fail`` set and only that macro's result failing, at 0x5A; then a stuck-at-0 bit in the stack SRAM ``u_part6.u_stack`` at 0x33, a run started by ``bist_start``, and only that macro failing
      - BIST target
    * - ``ring_phases``
-     - ``NOTHING`` before any access; writes and reads on several hops at eight core-to-ring phases; repeated fetch; bad addresses and writes to read-only registers; a frame with no target; ``BUSY`` while ``core_clk`` is stopped, with the refused write not performed; level register writes refused while a descriptor is held, and the walk uses the old values; a descriptor and a write of its coordinate base meeting in the core domain, swept a cycle at a time across the point where they cross (a write fetched as ``OK`` must give tokens from the new base, a ``REFUSED`` one from the old)
+     - ``NOTHING`` before any access; writes and reads on several hops at eight core-to-ring phases; repeated fetch; bad addresses in a partition and in the top, and writes to read-only registers; a frame with no target; ``BUSY`` while ``core_clk`` is stopped, with the refused write not performed; level register writes refused while a descriptor is held, and the walk uses the old values; a descriptor and a write of its coordinate base meeting in the core domain, swept a cycle at a time across the point where they cross (a write fetched as ``OK`` must give tokens from the new base, a ``REFUSED`` one from the old); ``test_mode`` with ``scan_en`` low, where the ring runs on ``core_clk`` and the reset synchronizers pass their pins through: ``NOTHING`` on the first fetch, ``ID`` read, a frame's round trip in core cycles equal to its round trip in ring cycles in ``func`` (bytes change just after a rising edge, so a ring that samples on the falling edge shows), a level register written and read back
      - review fault 6, second review case 5
    * - ``errors``
-     - every error code, intake checks in code order, errors in mid-walk on bitmap, dense and compressed levels with traffic on the other lanes; a response with slot 45 (``RESP_DROP_COUNT``), a stale tag into an idle partition and a second response for a block right behind the real one (``STALE_COUNT``); ``ERROR_COUNT``, ``LAST_ERROR``, ``DESC_COUNT`` and ``RESP_COUNT``
+     - every error code, intake checks in code order, errors in mid-walk on bitmap, dense and compressed levels with traffic on the other lanes; position overflow at a dense and a bitmap level above the leaf, and at a dense level whose ``dim`` is 2^16 or more, at the leaf and above it; a response with slot 45 (``RESP_DROP_COUNT``), a stale tag into an idle partition, and 20 repeats of real responses for ``u_part1``, right behind them and then 2 to 7 cycles later so that some are checked just as the first lands (``STALE_COUNT``, which must count every repeat); ``ERROR_COUNT``, ``LAST_ERROR``, ``DESC_COUNT`` and ``RESP_COUNT``
      - review fault 8
    * - ``limits``
-     - every lane at its ``CONTEXTS`` limit with lane 3 held by ``lane_ready`` until all other lanes finish; unaligned adjacent rows of 32 coordinates at offset 32r+4, one descriptor a row, with at most the distinct blocks plus 1/16 plus two refills per lane; the oldest descriptor walking 64 empty level-1 fibers of a compressed, compressed, bitmap tensor while younger ones wait; one-row descriptors of short fibers with a 150 to 320 cycle round trip, so blocks are outstanding when descriptors end
+     - every lane at its ``CONTEXTS`` limit with lane 3 held by ``lane_ready`` until all other lanes finish, then two more descriptors for lane 3, which wait in ``desc_steer`` with ``desc_ready`` low until a context frees; unaligned adjacent rows of 32 coordinates at offset 32r+4, one descriptor a row, with at most the distinct blocks plus 1/16 plus two refills per lane; the oldest descriptor walking 64 empty level-1 fibers of a compressed, compressed, bitmap tensor while younger ones wait; one-row descriptors of short fibers with a 150 to 320 cycle round trip, so blocks are outstanding when descriptors end
      - review faults 2, 3 and 5
    * - ``short_rows``
-     - two-level walks with leaf fibers of 8 (lanes 0 to 3) and 16 (lanes 4 to 7); prints ``FIGURE short_row_coords_per_cycle``, with no bound
+     - two-level walks with leaf fibers of 8 (lanes 0 to 3) and 16 (lanes 4 to 7); prints ``FIGURE short_row_coords_per_cycle``, with no bound, and fails when a lane makes more refills than its distinct blocks plus a sixteenth and two
      - review fault 11
 
-The long-fiber runs at ``CONTEXTS`` of 4 and 12 that review fault 1 asks for need a rebuild with another parameter, which this bench does not do.
+The long-fiber case of review fault 1 is a run of its own, ``long_fiber``, which is not in the sign-off list because it is made at other sizes. Lane 0 walks one leaf fiber of 4,096 coordinates while the other lanes stream rows of 64 to 512, and the run prints ``FIGURE long_fiber_lane_coords_per_cycle`` (lane 0) and ``FIGURE long_fiber_coords_per_cycle`` (all lanes), with no bound. ``scripts/verif/long_fiber.sh`` (``make long-fiber``) builds the testbench on a copy of the RTL with ``CONTEXTS`` set to 4 and to 12, runs the case at each size and prints the rates. It fails when a build or run fails or prints no rate, and it does so at ``CONTEXTS`` = 3, which the bench refuses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - lane 0
+     - all lanes
+   * - 4
+     - 0.970
+     - 6.93
+   * - 12
+     - 0.970
+     - 6.93
+
+Both sizes give the same cycle counts, since one walker queues a younger context only after the one before it is fully queued. The other lanes finish before lane 0, which sets the span of the all-lane rate, so that rate is not held to 7.2.
+
+Gate-level runs
+---------------
+
+Sign-off runs every run of the bench on the synthesized netlist and on the final netlist, from three random starts and from all ones, which also fill the SRAM models and the bench's own variables. The bench is written so that a random start changes nothing that it judges:
+
+- Port rules are judged only from the fourth core cycle of a reset on.
+- A level register that the bench has not written since the last core reset is expected at its reset value, not read from the bench's record of writes, whose default a random start would set.
+- The SRAM fault hook names a macro by its instance path, which the RTL, the flattened synthesized netlist and the final netlist spell differently (``u_part3.u_crd1.u_macro``, ``u_part3.u_u_crd1.u_macro``, ``u_part3.u_crd1/u_macro``). The ``bist`` run tries them in that order, and a path that matches no macro gives a clean BIST run, after which the next one is tried. A BIST that finds no fault fails with every path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+   * - ``fit_part`` synthesized (``1_2_yosys.v``), inside the top's RTL
+     - 9 of 11 runs pass from every start, ``bist`` included. ``workload`` misses its rate (6.26), since this netlist was synthesized before the walker change that brought the RTL to 7.53. ``limits`` fails from every start: lane 5 of ``limits_slots`` sends the level-0 coordinate of position 80 (``crd`` 0) with the start value of a register that no reset or write has set.
+   * - ``fit_part`` final
+     - not run, the partition is not routed yet
+
+The ``limits`` failure is the design's. It shows on the RTL too, built with ``--x-initial unique`` and started with ``+verilator+rand+reset+2`` or ``+verilator+rand+reset+1``, and the value follows the seed and not the SRAM contents. The RTL passes from a start of zeros only because the expected coordinate is zero as well.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all runs of the bench (``signoff run ... --only coverage``), for ``fit_part`` as the modules of one partition and for ``fit_top`` as the whole design. It measures nothing while a run fails, so there was no figure while the workload run missed its rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``fit_part``
+     - 99.9% (1,778 of 1,780)
+     - 99.3% (820 of 826)
+   * - ``fit_top``
+     - 99.9% (2,092 of 2,094)
+     - 99.3% (974 of 981)
+
+The runs were extended for code that they did not reach: overflow above the leaf and wide dense dimensions (``errors``), descriptors beyond the limit (``limits``), a fault in a 128-word macro and a start by the pin (``bist``), a core reset inside a write frame and early in a read (``core_reset``), an unknown top register and ``test_mode`` (``ring_phases``), and bursts of responses for one partition (``backpressure``). No code is excluded. These branches are not reached by any run:
+
+- the ``default`` items of case statements that name every value of their selector (``ring_node``, the walker's state machine)
+- the hold of the broadcast register in ``resp_fanout``, since the top never offers one partition responses in successive cycles and a partition lowers ``resp_ready`` only after it takes one
+- the oldest context taking a slot that only younger contexts hold (``level_seq``), since one walker starts a younger context only after the oldest is fully queued
+- the walker waiting for a full prefetch range queue, or for a full command queue at an intake error (``level_seq``)
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL and counts those that make a run fail or hang (``--only mutants``). Every survivor of the first draw on ``fit_part`` was examined, and the bench was extended where a survivor showed a gap in its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test that now catches it
+   * - the first failing address of a collar rewritten on every compare
+     - ``bist``: a clean macro must read ``0x2``, with no failing address
+   * - the ring's test clock inverted in ``clock_mux``
+     - ``ring_phases``: the round trip in ``test_mode`` against the one in ``func``
+   * - the stale check of a response checked as the first copy lands
+     - ``errors``: repeats of real responses at 2 to 7 cycles, each counted in ``STALE_COUNT``
+   * - the position entries that the walker fetches below a bitmap level
+     - ``formats``: the block behind the last level-2 position entry is never read, so a request for it fails
+   * - the allocation of the last mask and position slots, and the empty-slot view of the mask array
+     - ``formats``: ``format_corners`` fills every mask and position slot
+   * - a bit of the base of a dense level restored from the stack
+     - ``formats``: a dense level above 2^25 that the walker returns to
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, caught of 30 (bar 26)
+     - control logic, caught of 20 (bar 14)
+     - time
+   * - ``fit_part``, first draw, bench before these changes
+     - 21
+     - 11
+     - 4.7 minutes
+   * - ``fit_part``
+     - 26
+     - 14
+     - 5.0 minutes
+   * - ``fit_top``
+     - 20
+     - 15
+     - 24.5 minutes
+
+The remaining survivors of ``fit_part`` change no output that the specification defines, or only timing. Two are in synchronizers (a reset synchronizer's first stage stuck at one, and a flag synchronizer's second stage without reset) and differ only within a cycle of a reset, which the top's own synchronizers and the ring handshake hide. The rest are in the walker's slot pool: the take rule and its slot view, which no run reaches, the wait for a full prefetch range queue, the mask free count, and holds, quotas and lookups whose loss costs a lookup again but neither a refill nor a cycle of the workload.
+
+At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. Of the ten survivors, four cannot show at the ports: bit 27 of a top register read, which no top register sets, a partition's BIST command valid stuck high while the controller sends no operation, a synchronizer stage without reset, and the ring return data without reset while its valid is low. The others are a mask lookup (``u_part1``), the large-product flag of a dense level (``u_part0``), a bit of an error token's fiber identifier (``u_part1``), two hold-matrix faults (``u_part2``, ``u_part4``) and a slot-busy flag (``u_part7``). Catching them needs the dense, bitmap and error cases on every lane, which would lengthen the bench beyond its budget, and fiber identifiers with high bits set.
 
 Running the bench
 -----------------
@@ -108,4 +216,73 @@ Running the bench
      build/bench/obj/Vfit_tb +test=$run +period_ns=1.25
    done
 
-``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame.
+``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The eleven runs take about 15 s together on the RTL, against the 40 s that sign-off allows.
+
+Own sign-off scripts
+--------------------
+
+The ``signoff`` command times each level on its own, with the partition as a Liberty view at the top, and it does not judge the targets below. Our own scripts cover them on the final results of both levels. Each prints one ``PASS`` or ``FAIL`` line for every item with its figure, and ends with a summary line. ``scripts/checks/run.sh`` passes a run only when the script exits 0 and has printed that line, so a missing file or report, a crash or a time-out (one hour by default) fails.
+
+``make checks`` runs them all. They read the exports of the whole sign-off runs by default: ``layout/final.odb``, ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/fit_part`` and ``build/signoff/fit_top``. ``CHECKS_SOURCE=flow`` reads the flows' ``6_final`` files instead, with the flow's one SPEF for both corners, since ASAP7 has one RC set. The other ``CHECKS_*`` variables of ``scripts/checks/checks.mk`` point each script at any other result. Logs and reports go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target and script
+     - what it checks
+     - what it leaves out
+   * - ``check-flat-timing``, ``flat_timing.tcl`` (sta)
+     - Both final netlists linked flat, the top's SPEF and the partition's SPEF read under each of the eight copies, the top's SDC of the mode with propagated clocks. One session for each of ``func``, ``shift`` and ``bist`` at SS and at FF. Worst setup (recovery included) and hold (removal included) slack must not be negative. At SS in ``func`` and ``bist`` it also reports every SRAM copy, as below.
+     - Pulse width, slew, capacitance and unconstrained endpoints, which sign-off judges at each level.
+   * - ``check-sram-paths``, ``sram_paths.tcl``
+     - The partition alone, from its final database and SS parasitics with its ``func`` SDC. The worst setup slack into the input pins and out of the read data of each macro must be at least 40 ps, and each figure names the far end of that path. The partition's ``func`` leaves ``bist_mode`` free, so the collar paths are timed with the functional ones.
+     - Hold and the FF corner, which the timing checks cover.
+   * - ``check-floorplan-part-final``, ``flow/check_floorplan.tcl``
+     - Routing layers, the outline (100 x 200 um, 1:2), SRAM orientation and position, keep-outs, utilization, pin sides and layers, ring and scan pins below the SRAM columns, and every segment from ``scan_in[k]`` to ``scan_out[k]``.
+     - The order of the south pins.
+   * - ``check-floorplan-top-final``, ``flow/fit_top/check_floorplan.tcl``
+     - Routing layer, the outline (874.9 x 250.16 um) and its aspect, the partitions fixed in one row at R0, each channel (at most 12 um), the strip's height, no cells outside the strip, every pin on its edge, layer and order, the partition chain pins level with the partition's own, and the supply pins on M9.
+     - The partition origins against the plan's table.
+   * - ``check-slvt``, ``slvt_share.tcl``
+     - SLVT cells over standard cells at each level, at most 32%.
+     - The share of the whole block.
+   * - ``check-scan-chains``, ``scan_chains.tcl``
+     - Every partition segment and every top chain, traced through the netlists of both levels, with its flop count, balance, end and route. No segment or chain ends on the first stage of a ``sync_2ff``, and every scan flop is on a chain.
+     - Shifting, which the scan shift simulation checks, and the timing of the lockup latches.
+
+A few limits are derived here:
+
+- The floorplan script holds the placed partition to the plan's 40% to 52% utilization. On the final partition (``FLOORPLAN_STAGE=final``) the band runs from the figure that the next smaller outline would give up to 52%. The outline moves in steps of 1 x 2 um to keep 1:2, and at 100 x 200 um the next smaller core has 391.5 um2 less free area, so the band is 50.6% to 52.0%. A lower figure means that the outline is larger than the target needs.
+- The requirement's 3.5:1 is taken to its last stated digit, so the top's aspect must lie within 3.45 to 3.55.
+- A partition segment holds at most 100 flops, one eighth of the 800 that a chain may hold. Balance is checked on segments and on chains.
+- Taps, fill and decap are left out of the SLVT share. The flow places them in one threshold and they carry no logic. The log gives the share with them as well.
+
+The flat run reads the top's SDC, which sees the partitions as blocks and so gives the SRAM arcs no derate of their own. The script adds the 10% that the partition's SDC gives them. The mean clock arrival of the top's port budgets is then taken over every register, the partitions' included. In ``func`` the top holds ``bist_mode`` low, so the collars' command and compare paths at the top are timed in ``bist``.
+
+A scan mux of a reset flop has the chain on ``B1`` and ``scan_en`` on ``B2``, but timing repair may swap the two. The trace takes the pin whose partner is on the ``scan_en`` tree.
+
+Before the routed levels exist, ``FLAT_TRIAL=1`` and ``SRAM_TRIAL=1`` run the two timing scripts on placed netlists with ideal clocks (no parasitics in the flat run, placement estimates for the SRAM run). Every item of such a run is labelled ``TRIAL`` and fails, so a trial is never taken for a result.
+
+``make checks-fail`` runs each script once on a bad input, and passes only when each of them prints the ``FAIL`` line of the item that the input breaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - item that must fail
+   * - ``checks-fail-flat``
+     - a copy of the top's ``func`` SDC with 2 ns of setup uncertainty, at SS
+     - ``flat setup func``
+   * - ``checks-fail-sram``
+     - a margin of 2,000 ps given on the command line
+     - ``SRAM input``
+   * - ``checks-fail-floorplan``
+     - a 30% utilization target and a 100 x 190 um outline; a 10 um channel limit and an aspect of 3.0 to 3.4
+     - ``utilization``; ``channel west of u_part1``
+   * - ``checks-fail-slvt``
+     - a 5% limit on the partition
+     - ``SLVT share``
+   * - ``checks-fail-chains``
+     - a chain limit of 700 flops
+     - ``top chain length``

@@ -1,40 +1,47 @@
+source [file join [file dirname [info script]] .. scripts checks common.tcl]
+
 # TARGETS
-set utilization_target 52.0   ;# percent, on the final partition
-set utilization_floor 40.0    ;# percent, below which the outline is too large
+# The utilization band is 40% to 52% on the placed partition. On the final one (FLOORPLAN_STAGE
+# final) it runs from the figure that the next smaller outline would give up to 52%.
+set outline [limit partition_outline_um {100.0 200.0}]
+set utilization_target [limit utilization_pct 52.0]
+set utilization_floor [limit utilization_floor_pct 40.0]
 set keep_out 2.0              ;# um around every SRAM
 set signal_layers {M2 M3 M4 M5 M6}
 set supply_pin_layer M6
-set chain_limit 800
-set chain_balance 0.10
+set segment_limit [limit segment_flops 100]   ;# a chain of 800 over eight partitions
+set chain_balance [limit chain_balance 0.10]
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
 
-set failures {}
-read_db $::env(FLOORPLAN_DB)
+read_db [input_file FLOORPLAN_DB]
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # FLOW SETTINGS
-set config [read [open $::env(FLOORPLAN_CONFIG)]]
+set config [read [open [input_file FLOORPLAN_CONFIG]]]
 foreach {name expected} [list MIN_ROUTING_LAYER [lindex $signal_layers 0] MAX_ROUTING_LAYER [lindex $signal_layers end]] {
-  if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $config -> value]} {
-    lappend failures "setting $name is missing"
-  } elseif {$value ne $expected} {
-    lappend failures "setting $name is $value, not $expected"
-  }
+  set value missing
+  regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $config -> value
+  check "setting $name" [expr {$value eq $expected}] "$value (expected $expected)"
 }
+
+# OUTLINE
+lassign $outline width height
+set figure [format "%.3f x %.3f um (plan %s x %s um)" [um [$die dx]] [um [$die dy]] $width $height]
+check "partition outline" [expr {abs([um [$die dx]] - $width) < 0.01 && abs([um [$die dy]] - $height) < 0.01}] $figure
+set aspect [expr {double([$die dy]) / [$die dx]}]
+check "partition aspect" [expr {abs($aspect - 2.0) < 0.01}] [format "1:%.3f (plan 1:2)" $aspect]
 
 # MACROS
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-if {[llength $macros] != 6} {
-  lappend failures "[llength $macros] SRAMs, not 6"
-}
+check "SRAM count" [expr {[llength $macros] == 6}] "[llength $macros] (expected 6)"
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set keep_out_boxes {}
+set sram_bottom [$core yMax]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
@@ -49,13 +56,14 @@ foreach inst $macros {
   set macro_middle [expr {([$box xMin] + [$box xMax]) / 2}]
   if {$macro_middle < $core_middle} {
     set faces_logic [expr {$pin_x > $macro_middle}]
-    set flush [expr {[um [expr {[$box xMin] - [$core xMin]}]] < 0.1}]
+    set gap [um [expr {[$box xMin] - [$core xMin]}]]
   } else {
     set faces_logic [expr {$pin_x < $macro_middle}]
-    set flush [expr {[um [expr {[$core xMax] - [$box xMax]}]] < 0.1}]
+    set gap [um [expr {[$core xMax] - [$box xMax]}]]
   }
-  if {!$faces_logic} { lappend failures "SRAM $name ([$inst getOrient]) has its pins away from the logic" }
-  if {!$flush} { lappend failures "SRAM $name is not flush with the core edge" }
+  check "SRAM $name placement" [expr {$faces_logic && $gap < 0.1}] \
+    [format "%s, pins %s the logic, %.3f um from the core edge" [$inst getOrient] [expr {$faces_logic ? "face" : "away from"}] $gap]
+  set sram_bottom [expr {min($sram_bottom, [$box yMin])}]
   lappend keep_out_boxes [list \
     [expr {max([um [$box xMin]] - $keep_out, [um [$core xMin]])}] [expr {max([um [$box yMin]] - $keep_out, [um [$core yMin]])}] \
     [expr {min([um [$box xMax]] + $keep_out, [um [$core xMax]])}] [expr {min([um [$box yMax]] + $keep_out, [um [$core yMax]])}]]
@@ -78,7 +86,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$intruders} { lappend failures "$intruders cells inside an SRAM keep-out" }
+check "SRAM keep-outs" [expr {$intruders == 0}] "$intruders cells inside a ${keep_out} um keep-out"
 
 # Area of the union of the keep-out boxes, strip by strip between their x edges.
 set edges {}
@@ -101,26 +109,37 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   set blocked [expr {$blocked + ($right - $left) * $covered}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
-if {$utilization > $utilization_target || $utilization < $utilization_floor} {
-  lappend failures [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $utilization_floor $utilization_target]
+set free_area [expr {$core_area - $blocked}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+
+# The outline moves in steps of 1 x 2 um, which keep 1:2. The next smaller core loses
+# (2 width + height - 2) um2 with the SRAM columns unchanged, so a final figure below the floor
+# means that outline would still meet the target.
+if {$stage eq "final"} {
+  set smaller_free [expr {$free_area - (2.0 * [um [$core dx]] + [um [$core dy]] - 2.0)}]
+  set utilization_floor [expr {$utilization_target * $smaller_free / $free_area}]
 }
-puts [format "outline %.2f x %.2f um, core %.1f um2, SRAMs with keep-out %.1f um2, cells %.1f um2, utilization %.1f%%" \
-  [um [$die dx]] [um [$die dy]] $core_area $blocked $cell_area $utilization]
+check "utilization ($stage)" [expr {$utilization >= $utilization_floor && $utilization <= $utilization_target}] \
+  [format "%.1f%% (band %.1f%% to %.1f%%), cells %.1f um2 over core %.1f um2 less SRAMs with keep-out %.1f um2" \
+    $utilization $utilization_floor $utilization_target $cell_area $core_area $blocked]
 
 # PINS
+# Ring and scan pins sit on the west and east edges in the south band, below the SRAM columns.
+set wrong_side {}
+set wrong_layer {}
+set above_band {}
 set sides {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set pins [$bterm getBPins]
-  if {![llength $pins]} { lappend failures "pin $name is not placed"; continue }
+  if {![llength $pins]} { lappend wrong_side "$name unplaced"; continue }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
   set layer [[$box getTechLayer] getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
-    if {$layer ne $supply_pin_layer} { lappend failures "supply pin $name on $layer, not $supply_pin_layer" }
+    if {$layer ne $supply_pin_layer} { lappend wrong_layer "$name on $layer" }
     continue
   }
-  if {$layer ni $signal_layers} { lappend failures "pin $name on $layer" }
+  if {$layer ni $signal_layers} { lappend wrong_layer "$name on $layer" }
   if {[$box yMin] == [$die yMin]} {
     set side south
   } elseif {[$box xMin] == [$die xMin]} {
@@ -137,102 +156,33 @@ foreach bterm [$block getBTerms] {
   } else {
     set expected south
   }
-  if {$side ne $expected} { lappend failures "pin $name on the $side edge, not $expected" }
+  if {$side ne $expected} { lappend wrong_side "$name $side" }
+  if {$side in {west east} && [$box yMax] > $sram_bottom} { lappend above_band $name }
   dict incr sides $side
 }
-puts "pins: [join [lmap {side count} $sides {format "%s %d" $side $count}] {, }]"
+set counts [join [lmap {side count} $sides {format "%s %d" $side $count}] {, }]
+check "pin sides" [expr {![llength $wrong_side]}] "$counts, [llength $wrong_side] misplaced[examples $wrong_side]"
+check "pin layers" [expr {![llength $wrong_layer]}] "[llength $wrong_layer] off their layers[examples $wrong_layer]"
+check "ring and scan pins below the SRAMs" [expr {![llength $above_band]}] \
+  "[llength $above_band] above the lowest SRAM at y = [format %.3f [um $sram_bottom]] um[examples $above_band]"
 
-# SCAN CHAINS
-# A chain is followed from scan_in[k] through scan flops (SI of an SDFH, or B1 of a reset
-# flop's scan mux) and the lockup latch to scan_out[k]. Buffers that repair put on the scan
-# nets are passed through, and functional loads on the same nets are ignored.
-proc scan_successor {net} {
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        return [list flop [[$inst findITerm QN] getNet]]
-      }
-      if {[string match *_scan_mux [$inst getName]] && $pin eq "B1"} {
-        set flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
-        return [list flop [[$flop findITerm QN] getNet]]
-      }
-      if {[string match DLL* $master] && $pin eq "D"} {
-        return [list latch [[$inst findITerm Q] getNet]]
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-      }
-    }
-  }
-  return [list end ""]
-}
-
+# SCAN SEGMENTS
+# Each scan_in[k] is followed to its scan_out. The partition's segments are one eighth of a chain.
 set scan_flops 0
-set stitched 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    incr scan_flops
-    if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
-  } elseif {[string match DFFASRHQN* $master]} {
-    incr scan_flops
-    set mux [$block findInst [$inst getName]_scan_mux]
-    if {$mux ne "NULL" && [[$mux findITerm B1] getNet] ne "NULL"} { incr stitched }
-  }
+  if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} { incr scan_flops }
 }
-if {$stitched == 0} {
-  lappend failures "scan chains: none of $scan_flops scan flops is stitched"
-} else {
-  set lengths {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
-    set net [$bterm getNet]
-    set length 0
-    set reached ""
-    while {$net ne "NULL" && $length <= $scan_flops} {
-      lassign [scan_successor $net] kind next
-      if {$kind eq "flop"} {
-        incr length
-      } elseif {$kind ne "latch"} {
-        set reached $next
-        break
-      }
-      set net $next
-    }
-    if {$reached ne "scan_out\[$index\]"} {
-      lappend failures "scan chain $index ends at '$reached', not scan_out\[$index\]"
-    }
-    lappend lengths $length
-  }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  if {$longest > $chain_limit} { lappend failures "scan chain of $longest flops, above $chain_limit" }
-  if {$longest - $shortest > $chain_balance * $longest} {
-    lappend failures "scan chains from $shortest to $longest flops, beyond [expr {int($chain_balance * 100)}]%"
-  }
-  set total [tcl::mathop::+ {*}$lengths]
-  puts "scan: [llength $lengths] chains of $shortest to $longest flops, $total of $scan_flops scan flops on chains"
-  if {$total != $scan_flops} { lappend failures "[expr {$scan_flops - $total}] scan flops on no chain" }
+set segments {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  lassign {0 end "" ""} flops kind reached last
+  if {$net ne "NULL"} { lassign [scan_segment $block $net] flops kind reached last }
+  dict set segments $index [list $flops [expr {$kind eq "port" ? $reached : ""}] $last]
 }
+check_chains "partition segment" $segments $segment_limit $chain_balance
+set total 0
+dict for {index segment} $segments { incr total [lindex $segment 0] }
+check "scan flops on segments" [expr {$total == $scan_flops}] "$total of $scan_flops"
 
-# VERDICT
-foreach failure $failures {
-  puts "FAIL $failure"
-}
-if {[llength $failures]} {
-  puts "check_floorplan: [llength $failures] failures"
-  exit 1
-}
-puts "check_floorplan: pass"
+check_done check_floorplan

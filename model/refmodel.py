@@ -418,6 +418,55 @@ def case_formats():
     return case
 
 
+def case_format_corners():
+    # Lane 0 reads the masks of ten groups in one walk, more than the eight mask slots. Lane 1
+    # walks two bitmap levels whose last level-2 position entry opens a block, with an unread
+    # block behind it. Lane 2 returns to a dense level whose base is above 2^25. Lanes 3 and 4
+    # use every mask and every position slot.
+    case = Case("format_corners", 28)
+    rng = case.rng
+    allocator = Allocator(case.memory, case.base + 0x10000)
+    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(), Level()]
+    levels[1].pos_base = allocator.place([3 * parent for parent in range(320)], 4)
+    levels[1].mask_base = allocator.place([1 << rng.randrange(64) | 1 << rng.randrange(64) for _ in range(320)], 8)
+    case.configure(0, levels)
+    for first in range(0, 320, 80):
+        case.add(0, first, first + 80, 2)
+
+    allocator = Allocator(case.memory, case.base + 0x20000)
+    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(fmt=BITMAP, dim=40), Level()]
+    levels[1].pos_base = allocator.place([8 * parent for parent in range(8)], 4)
+    levels[1].mask_base = allocator.place([0xFF for _ in range(8)], 8)
+    levels[2].pos_base = allocator.place([5 * position for position in range(64)], 4, offset=4)
+    levels[2].mask_base = allocator.place([rng.getrandbits(40) | 1 for _ in range(64)], 8)
+    case.configure(1, levels)
+    case.add(1, 0, 8, 3)
+
+    levels = [Level(fmt=DENSE), Level(fmt=DENSE, dim=16), Level(fmt=DENSE, dim=1), Level(fmt=DENSE, dim=2)]
+    case.configure(2, levels)
+    case.add(2, 0x0020_0000, 0x0020_0001, 4)
+
+    # lane 3: one level-1 mask group stays in use while level 2 reads nine more
+    allocator = Allocator(case.memory, case.base + 0x30000)
+    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(fmt=BITMAP, dim=16), Level()]
+    levels[1].pos_base = allocator.place([40 * parent for parent in range(8)], 4)
+    levels[1].mask_base = allocator.place([0xFF for _ in range(8)], 8)
+    levels[2].pos_base = allocator.place([3 * position for position in range(300)], 4)
+    levels[2].mask_base = allocator.place([1 << rng.randrange(16) | 1 << rng.randrange(16) for _ in range(300)], 8)
+    case.configure(3, levels)
+    case.add(3, 0, 8, 3)
+
+    # lane 4: one descriptor for each of 18 position groups
+    allocator = Allocator(case.memory, case.base + 0x40000)
+    levels = [Level(fmt=DENSE), Level(), Level(), Level()]
+    levels[1].pos_base = allocator.place([2 * (entry // 64) + (2 if entry % 64 else 0) for entry in range(64 * 18 + 2)], 4)
+    levels[1].crd_base = allocator.place(sorted_coordinates(rng, 38, 100), 4)
+    case.configure(4, levels)
+    for group in range(18):
+        case.add(4, 64 * group, 64 * group + 1, 2)
+    return case
+
+
 def case_backpressure(name, seed, per_lane, roots=12):
     case = Case(name, seed)
     rng = case.rng
@@ -484,20 +533,27 @@ def case_errors():
     case.add(3, 0, 4, 1)
     case.add(3, 0, 0, 1)
 
-    # lane 4: dense position overflow on the first child of the second root
-    levels = [Level(fmt=DENSE), Level(fmt=DENSE, dim=16), Level(), Level()]
+    # lane 4: dense position overflow on the first child of the second root, then overflows
+    # above the leaf and a dimension of 2^16 or more, whose product takes the parent as the
+    # narrow factor
+    levels = [Level(fmt=DENSE), Level(fmt=DENSE, dim=16), Level(fmt=DENSE, dim=0x10001), Level()]
     case.configure(4, levels)
     case.add(4, 0x0FFF_FFFF, 0x1000_0001, 2)
     case.add(4, 7, 9, 2)
+    case.add(4, 0x1000_0000, 0x1000_0001, 3)
+    case.add(4, 0x0100_0000, 0x0100_0001, 3)
+    case.add(4, 0x0100_0000, 0x0100_0001, 4)
+    case.add(4, 0x0020_0000, 0x0020_0001, 3)
 
-    # lane 5: bitmap position overflow on the second child
+    # lane 5: bitmap position overflow on the second child, at the leaf and above it
     allocator = Allocator(memory, case.base + 0x50000)
-    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(), Level()]
+    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(fmt=DENSE, dim=1), Level()]
     levels[1].pos_base = allocator.place([5, 0xFFFF_FFFF, 9], 4)
     levels[1].mask_base = allocator.place([0x11, 0x8000_0000_0000_0101, 0x6], 8)
     case.configure(5, levels)
     case.add(5, 0, 3, 2)
     case.add(5, 2, 3, 2)
+    case.add(5, 1, 3, 3)
 
     # lane 6: decreasing pointer pair in the middle of a walk
     allocator = Allocator(memory, case.base + 0x60000)
@@ -516,6 +572,25 @@ def case_errors():
     case.configure(7, csr_rows(allocator, [30, 31, 33, 2], rng))
     case.add(7, 0, 4, 2)
     case.add(7, 1, 3, 2)
+    return case
+
+
+def case_long_fiber():
+    # lane 0 walks one leaf fiber of 4,096 while the other lanes stream the workload's rows
+    case = Case("long_fiber", 27)
+    for lane in range(LANES):
+        allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x40000)
+        if lane == 0:
+            case.configure(lane, csr_rows(allocator, [4096], case.rng))
+            case.add(lane, 0, 1, 2)
+            continue
+        sizes = leaf_sizes(case.rng, 3600, 64, 512)
+        case.configure(lane, csr_rows(allocator, sizes, case.rng))
+        row = 0
+        while row < len(sizes):
+            span = min(case.rng.randint(1, 3), len(sizes) - row)
+            case.add(lane, row, row + span, 2)
+            row += span
     return case
 
 
@@ -645,6 +720,8 @@ def all_cases():
         case_prefetch(),
         case_hold(),
         case_race(),
+        case_long_fiber(),
+        case_format_corners(),
     ]
 
 

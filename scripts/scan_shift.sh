@@ -35,7 +35,7 @@ case $level in
     ;;
 esac
 
-work=$root/build/scan/shift_$level
+work=${SHIFT_WORK:-$root/build/verif/shift_$level}
 [[ $broken == 1 ]] && work=${work}_broken
 rm -rf "$work"
 mkdir -p "$work"

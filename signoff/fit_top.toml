@@ -48,3 +48,10 @@ load_ff = 10
 [[mutants.keep]]
 module = "clock_gate"
 reason = "its latch and AND make the gated clock; read by Yosys the latch turns into logic that races the flops it clocks"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops, the scan muxes of reset flops and the top's own chains are added after synthesis, and the clock gates' test enables move to scan_en then"

@@ -15,6 +15,7 @@ module fit_tb;
   // CLOCKS, RESETS AND TEST CONTROLS
   logic core_clk   = 1'b0;
   logic ring_clk   = 1'b0;
+  wire  ring_master_clk;          // ring_clk, or core_clk in test_mode as the ring then runs on it
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   logic test_mode  = 1'b0;
@@ -125,6 +126,8 @@ module fit_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  assign ring_master_clk = test_mode ? core_clk : ring_clk;
+
   // At 1.25 ns the ring clock is exactly eight core periods, so its phase
   // against core_clk stays where ring_offset and ring_shift put it.
   initial begin
@@ -165,7 +168,7 @@ module fit_tb;
   endtask
 
   task automatic wait_ring_cycles(int count);
-    repeat (count) @(posedge ring_clk);
+    repeat (count) @(posedge ring_master_clk);
   endtask
 
   // Every run ends well inside this bound.
@@ -206,11 +209,17 @@ module fit_tb;
   int          injected           = 0;
   bit          duplicate_armed    = 1'b0;     // repeat the next response for duplicate_part
   logic [2:0]  duplicate_part;
+  int          duplicate_gap      = 0;        // cycles from the response to its repeat
+  int          duplicate_rounds   = 0;        // repeats still to make, each a cycle later, 2 to 7
   bit          duplicate_pending  = 1'b0;
+  longint      duplicate_due;
   logic [TOP_TAG_BITS-1:0] duplicate_tag;
   logic [BLOCK_BITS-1:0]   duplicate_data;
   int          duplicates         = 0;
+  int          stale_sent [LANES];
   int          credit_waits       = 0;       // cycles with a response due and no credit
+  int          burst_part         = -1;      // partition whose responses leave in bursts of four
+  bit          burst_open         = 1'b0;
 
   function automatic bit block_in_flight(logic [ADDR_BITS-1:0] addr, logic [2:0] part);
     foreach (in_flight[i])
@@ -229,6 +238,9 @@ module fit_tb;
       req_ready  <= 1'b0;
     end else begin
       int pick;
+      int burst_due;
+      longint burst_oldest;
+      bit burst_hold;
 
       // requests
       if (req_valid && req_ready) begin
@@ -264,10 +276,25 @@ module fit_tb;
           fail($sformatf("credit count %0d above %0d", fabric_credits, RESP_CREDITS));
       end
 
-      // responses, the earliest due first
+      // responses, the earliest due first; those of burst_part wait until four are due, or
+      // until the oldest is 60 cycles late, and then leave until none is due
+      burst_due = 0;
+      burst_oldest = cycle;
+      foreach (in_flight[i])
+        if (in_flight[i].tag[11:9] == 3'(burst_part) && in_flight[i].due <= cycle) begin
+          burst_due++;
+          if (in_flight[i].due < burst_oldest)
+            burst_oldest = in_flight[i].due;
+        end
+      if (burst_due >= 4 || cycle - burst_oldest >= 60)
+        burst_open = 1'b1;
+      else if (burst_due == 0)
+        burst_open = 1'b0;
+      burst_hold = burst_part >= 0 && !burst_open;
       pick = -1;
       foreach (in_flight[i])
-        if (in_flight[i].due <= cycle && (pick < 0 || in_flight[i].due < in_flight[pick].due))
+        if (in_flight[i].due <= cycle && (pick < 0 || in_flight[i].due < in_flight[pick].due)
+            && !(burst_hold && in_flight[i].tag[11:9] == 3'(burst_part)))
           pick = i;
       resp_valid <= 1'b0;
       if (fabric_credits == 0 && pick >= 0)
@@ -279,13 +306,23 @@ module fit_tb;
         fabric_credits--;
         inject_pending = 1'b0;
         injected++;
-      end else if (fabric_credits > 0 && duplicate_pending) begin
-        resp_valid <= 1'b1;
-        resp_tag   <= duplicate_tag;
-        resp_data  <= duplicate_data;
-        fabric_credits--;
+      end else if (fabric_credits > 0 && duplicate_pending && cycle >= duplicate_due) begin
+        // A repeat whose tag has been asked for again would be a real response, so it is
+        // dropped instead.
+        if (!tag_busy[duplicate_tag]) begin
+          resp_valid <= 1'b1;
+          resp_tag   <= duplicate_tag;
+          resp_data  <= duplicate_data;
+          fabric_credits--;
+          duplicates++;
+          stale_sent[duplicate_tag[11:9]]++;
+        end
         duplicate_pending = 1'b0;
-        duplicates++;
+        if (duplicate_rounds > 0) begin
+          duplicate_rounds--;
+          duplicate_gap = duplicate_gap >= 7 ? 2 : duplicate_gap + 1;
+          duplicate_armed = 1'b1;
+        end
       end else if (fabric_credits > 0 && pick >= 0) begin
         logic [ADDR_BITS-1:0] addr;
         addr = in_flight[pick].addr;
@@ -295,6 +332,7 @@ module fit_tb;
         if (duplicate_armed && in_flight[pick].tag[11:9] == duplicate_part) begin
           duplicate_armed   = 1'b0;
           duplicate_pending = 1'b1;
+          duplicate_due     = cycle + duplicate_gap;
           duplicate_tag     = in_flight[pick].tag;
           duplicate_data    = image.exists(addr[ADDR_BITS-1:5]) ? image[addr[ADDR_BITS-1:5]] : '0;
         end
@@ -317,6 +355,8 @@ module fit_tb;
   int  source_next   = 0;
   int  desc_wait     = 0;
   bit  desc_live     = 1'b0;
+  int  extra_lane    = -1;        // lane that may get extra_count descriptors beyond its limit
+  int  extra_count   = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -335,7 +375,7 @@ module fit_tb;
       end
 
       // a descriptor may wait in desc_steer for two cycles at most
-      if (desc_valid && !desc_ready && desc_live && !bist_mode) begin
+      if (desc_valid && !desc_ready && desc_live && !bist_mode && extra_count == 0) begin
         desc_wait++;
         if (desc_wait > 2)
           fail($sformatf("descriptor for lane %0d refused for %0d cycles", desc_data[98:96], desc_wait));
@@ -346,7 +386,7 @@ module fit_tb;
         for (int i = 0; i < LANES; i++) begin
           int lane;
           lane = (source_next + i) % LANES;
-          if (source_queue[lane].size() != 0 && outstanding[lane] < contexts) begin
+          if (source_queue[lane].size() != 0 && outstanding[lane] < contexts + (lane == extra_lane ? extra_count : 0)) begin
             desc_valid <= 1'b1;
             desc_data  <= source_queue[lane].pop_front();
             source_next = lane + 1;
@@ -367,6 +407,9 @@ module fit_tb;
   longint first_coord  = -1;
   longint last_coord   = -1;
   longint coord_tokens = 0;
+  longint lane_first_coord [LANES];
+  longint lane_last_coord [LANES];
+  longint lane_coord_tokens [LANES];
   longint last_progress = 0;
   bit     capture [LANES];                       // keep tokens instead of checking them
   logic [TOKEN_BITS-1:0] captured [$];
@@ -401,6 +444,10 @@ module fit_tb;
             first_coord = cycle;
           last_coord = cycle;
           coord_tokens++;
+          if (lane_first_coord[lane] < 0)
+            lane_first_coord[lane] = cycle;
+          lane_last_coord[lane] = cycle;
+          lane_coord_tokens[lane]++;
         end
       end
     end
@@ -460,7 +507,7 @@ module fit_tb;
   int  ring_count     = 0;
   bit  ring_disturbed = 1'b0;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_master_clk) begin
     if (ring_out_valid) begin
       ring_collect[8*ring_count +: 8] = ring_out_data;
       ring_count++;
@@ -488,11 +535,11 @@ module fit_tb;
   task automatic ring_drive(logic [55:0] frames [$]);
     foreach (frames[i])
       for (int b = 0; b < 7; b++) begin
-        @(negedge ring_clk);
+        @(negedge ring_master_clk);
         ring_in_valid <= 1'b1;
         ring_in_data  <= frames[i][8*b +: 8];
       end
-    @(negedge ring_clk);
+    @(negedge ring_master_clk);
     ring_in_valid <= 1'b0;
     ring_in_data  <= '0;
   endtask
@@ -503,7 +550,7 @@ module fit_tb;
     ring_answer.delete();
     ring_drive(ring_batch);
     while (ring_answer.size() < ring_batch.size()) begin
-      @(posedge ring_clk);
+      @(posedge ring_master_clk);
       waited++;
       if (waited > RING_TIMEOUT)
         fail($sformatf("ring returned %0d of %0d frames", ring_answer.size(), ring_batch.size()));
@@ -661,6 +708,12 @@ module fit_tb;
   logic [51:0]            case_reads  [MAX_BLOCKS];
   logic [31:0]            case_info   [INFO_WORDS];
   logic [31:0]            shadow [logic [11:0]];
+
+  // A level register never written since the last core reset reads as its reset value. An
+  // absent key must not be read from the array, whose default the simulator may randomize.
+  function automatic logic [31:0] written(logic [3:0] hop, logic [7:0] addr);
+    return shadow.exists({hop, addr}) ? shadow[{hop, addr}] : 32'h0;
+  endfunction
 
   function automatic int info(string field, int lane = 0);
     case (field)
@@ -920,6 +973,18 @@ module fit_tb;
       read_identification();
   endtask
 
+  // A block shared by adjacent fibers or descriptors is fetched once, so a lane's refills stay
+  // within its distinct blocks plus a sixteenth and two.
+  task automatic check_refills();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int bound;
+      bound = info("distinct", lane) + info("distinct", lane) / 16 + 2;
+      $display("%s lane %0d: %0d refills for %0d distinct blocks", phase, lane, requests_per_lane[lane], info("distinct", lane));
+      if (requests_per_lane[lane] > bound)
+        fail($sformatf("lane %0d made %0d refills for %0d distinct blocks, bound %0d", lane, requests_per_lane[lane], info("distinct", lane), bound));
+    end
+  endtask
+
   // WORKLOAD RUNS
   task automatic run_workload();
     power_on();
@@ -930,6 +995,7 @@ module fit_tb;
     start_case();
     finish_case();
     measure = 1'b0;
+    check_refills();
     begin
       real rate;
       rate = real'(coord_tokens) / real'(last_coord - first_coord + 1);
@@ -949,7 +1015,24 @@ module fit_tb;
     start_case();
     finish_case();
     measure = 1'b0;
+    check_refills();
     $display("FIGURE short_row_coords_per_cycle %.2f", real'(coord_tokens) / real'(last_coord - first_coord + 1));
+  endtask
+
+  // One leaf fiber of 4,096 on lane 0 while the other lanes stream. The long-fiber script
+  // rebuilds the design at other CONTEXTS values for this run.
+  task automatic run_long_fiber();
+    power_on();
+    load_case("long_fiber");
+    configure_case();
+    measure = 1'b1;
+    start_case();
+    finish_case();
+    measure = 1'b0;
+    $display("FIGURE long_fiber_lane_coords_per_cycle %.3f", real'(lane_coord_tokens[0]) / real'(lane_last_coord[0] - lane_first_coord[0] + 1));
+    $display("FIGURE long_fiber_coords_per_cycle %.2f", real'(coord_tokens) / real'(last_coord - first_coord + 1));
+    $display("long_fiber: CONTEXTS %0d, lane 0 %0d coordinate tokens in %0d cycles, all lanes %0d in %0d cycles",
+             contexts, lane_coord_tokens[0], lane_last_coord[0] - lane_first_coord[0] + 1, coord_tokens, last_coord - first_coord + 1);
   endtask
 
   task automatic run_formats();
@@ -959,6 +1042,7 @@ module fit_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (part_value[lane] != info("lane_descs", lane))
         fail($sformatf("DESC_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], info("lane_descs", lane)));
+    run_case("format_corners");
   endtask
 
   task automatic run_backpressure();
@@ -968,7 +1052,9 @@ module fit_tb;
     req_ready_percent = 45;
     latency_min = 60;
     latency_max = 140;
+    burst_part = 1;
     run_case("backpressure");
+    burst_part = -1;
   endtask
 
   task automatic run_latency();
@@ -983,13 +1069,13 @@ module fit_tb;
     ring_in_valid = 1'b1;
     ring_in_data  = bytes[7:0];
     for (int b = 1; b < 7; b++) begin
-      @(posedge ring_clk);
-      @(negedge ring_clk);
+      @(posedge ring_master_clk);
+      @(negedge ring_master_clk);
       ring_in_valid <= 1'b1;
       ring_in_data  <= bytes[8*b +: 8];
     end
-    @(posedge ring_clk);
-    @(negedge ring_clk);
+    @(posedge ring_master_clk);
+    @(negedge ring_master_clk);
     ring_in_valid <= 1'b0;
     ring_in_data  <= '0;
   endtask
@@ -997,7 +1083,7 @@ module fit_tb;
   task automatic wait_ring_answer(int limit);
     int waited = 0;
     while (ring_answer.size() == 0 && waited < limit) begin
-      @(posedge ring_clk);
+      @(posedge ring_master_clk);
       waited++;
     end
   endtask
@@ -1078,7 +1164,7 @@ module fit_tb;
     finish_case();
 
     // resets at each phase of a ring read's handshake, with no traffic
-    for (int delay = 8; delay <= 15; delay++) begin
+    for (int delay = 3; delay <= 15; delay++) begin
       phase = $sformatf("core reset %0d ring cycles into a read", delay);
       read_across_core_reset(delay);
       wait_cycles(12);
@@ -1086,6 +1172,24 @@ module fit_tb;
       core_reset_leave(0);
       wait_ring_cycles(16);
     end
+    read_identification();
+
+    // a core reset between the address and the last data byte of a write frame
+    phase = "core reset during a write frame";
+    fork
+      ring_single(RING_WRITE, 4'd3, 8'h19, 32'h9, back);
+      begin
+        wait_ring_cycles(5);
+        #(core_period * 0.37);
+        core_reset_enter();
+      end
+    join
+    expect_status(back, RING_CORE_RESET, "write whose frame a core reset cut");
+    wait_cycles(12);
+    #(core_period * 0.3);
+    core_reset_leave(0);
+    wait_ring_cycles(16);
+    expect_register(4'd3, 8'h19, 32'h0);
     read_identification();
 
     // reset in traffic, with the fabric port released seven cycles late
@@ -1209,8 +1313,8 @@ module fit_tb;
     expect_register(4'd1, 8'h29, value);
 
     // core registers kept
-    expect_register(4'd1, 8'h1A, shadow[{4'd1, 8'h1A}]);
-    expect_register(4'd8, 8'h14, shadow[{4'd8, 8'h14}]);
+    expect_register(4'd2, 8'h1A, written(4'd2, 8'h1A));
+    expect_register(4'd8, 8'h14, written(4'd8, 8'h14));
     set_lanes(100);
     finish_case();
   endtask
@@ -1225,10 +1329,10 @@ module fit_tb;
         if (!value[1])
           fail($sformatf("BIST_RESULT_%0d of partition %0d reads %h: macro never compared", macro, lane, value));
         if (lane == bad_lane && macro == bad_macro) begin
-          if (!value[0] || value[15:8] != 8'(bad_address))
+          if (value != {16'd0, 8'(bad_address), 8'h03})
             fail($sformatf("BIST_RESULT_%0d of partition %0d reads %h, expected a fail at %h", macro, lane, value, bad_address));
-        end else if (value[0])
-          fail($sformatf("BIST_RESULT_%0d of partition %0d reads %h, expected clean", macro, lane, value));
+        end else if (value != 32'h2)
+          fail($sformatf("BIST_RESULT_%0d of partition %0d reads %h, expected clean with no failing address", macro, lane, value));
       end
     end
   endtask
@@ -1242,11 +1346,65 @@ module fit_tb;
     bist_done_last <= bist_done;
   end
 
+  // Runs March C- with one stuck bit in macro u_<wrapper> of a partition, started over the ring
+  // or by the pin, and checks that only that macro fails, at that address. The fault hook names
+  // the macro by its instance path, which synthesis and the flow spell in their own ways. The
+  // RTL's path comes first. A path that matches no macro gives a clean run, and the next is tried.
+  task automatic bist_fault(int lane, string wrapper, int macro, int address, int bit_index, bit value, bit by_ring);
+    string  paths [3];
+    string  part;
+    longint start;
+    logic [31:0] status;
+    int     runs;
+    part = $sformatf("u_part%0d", lane);
+    paths[0] = {part, ".u_", wrapper, ".u_macro"};
+    paths[1] = {part, ".u_u_", wrapper, ".u_macro"};
+    paths[2] = {part, ".u_", wrapper, "/u_macro"};
+    sram_fault_pkg::fault_address = address;
+    sram_fault_pkg::fault_bit     = bit_index;
+    sram_fault_pkg::fault_value   = value;
+    foreach (paths[i]) begin
+      sram_fault_pkg::fault_instance = paths[i];
+      runs = bist_runs;
+      if (by_ring)
+        ring_write(4'd0, REG_BIST_CTRL, 32'h1);
+      else begin
+        @(posedge core_clk);
+        #(core_period * 0.3);
+        bist_start = 1'b1;
+      end
+      start = cycle;
+      while (bist_done && cycle - start < 400)
+        @(posedge core_clk);
+      if (bist_done) begin
+        fail($sformatf("%s did not start a run", by_ring ? "a write of BIST_CTRL" : "a rising bist_start"));
+        bist_start = 1'b1;
+      end
+      while (bist_runs == runs || !bist_done) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000) begin
+          fail("BIST run with a fault did not finish");
+          break;
+        end
+      end
+      bist_start = 1'b0;
+      if (bist_fail)
+        break;
+    end
+    sram_fault_pkg::fault_instance = "";
+    if (!bist_fail)
+      fail($sformatf("bist_fail clear with a stuck bit in %s.u_%s", part, wrapper));
+    ring_read(4'd0, REG_BIST_STATUS, status);
+    if (status[2:0] != 3'b011)
+      fail($sformatf("BIST_STATUS reads %h after a failing run", status));
+    bist_results(lane, macro, address);
+    expect_register(4'(lane + 1), REG_STATUS, 32'h300, 32'h300);
+  endtask
+
   task automatic run_bist();
     longint start;
     longint cycles;
     logic [31:0] value;
-    int runs;
 
     set_lanes(100);
     core_reset_enter();
@@ -1291,36 +1449,12 @@ module fit_tb;
       fail($sformatf("BIST_STATUS counts %0d cycles, the bench %0d", value[31:16], cycles));
     bist_results(-1, -1, 0);
 
-    // stuck-at-1 bit in a coordinate SRAM of partition 3, started over the ring
+    // stuck-at-1 bit in a coordinate SRAM of partition 3, started over the ring, then a
+    // stuck-at-0 bit in the stack SRAM of partition 6, started by the pin
     phase = "bist fault";
-    sram_fault_pkg::fault_instance = "u_part3.u_crd1.u_macro";
-    sram_fault_pkg::fault_address  = 'h5A;
-    sram_fault_pkg::fault_bit      = 17;
-    sram_fault_pkg::fault_value    = 1'b1;
-    runs = bist_runs;
-    ring_write(4'd0, REG_BIST_CTRL, 32'h1);
-    start = cycle;
-    while (bist_done && cycle - start < 400)
-      @(posedge core_clk);
-    if (bist_done) begin
-      fail("a write of BIST_CTRL did not start a run");
-      bist_start = 1'b1;
-    end
-    while (bist_runs == runs || !bist_done) begin
-      @(posedge core_clk);
-      if (cycle - start > 20000) begin
-        fail("second BIST run did not finish");
-        break;
-      end
-    end
-    bist_start = 1'b0;
-    if (!bist_fail)
-      fail("bist_fail clear with a stuck bit in u_part3.u_crd1");
-    ring_read(4'd0, REG_BIST_STATUS, value);
-    if (value[2:0] != 3'b011)
-      fail($sformatf("BIST_STATUS reads %h after a failing run", value));
-    bist_results(3, 3, 'h5A);
-    expect_register(4'd4, REG_STATUS, 32'h300, 32'h300);
+    bist_fault(3, "crd1", 3, 'h5A, 17, 1'b1, 1'b1);
+    phase = "bist stack fault";
+    bist_fault(6, "stack", 5, 'h33, 40, 1'b0, 1'b0);
     sram_fault_pkg::fault_instance = "";
 
     // back to functional mode through a core reset
@@ -1336,10 +1470,41 @@ module fit_tb;
     run_case("ring_hold");
   endtask
 
+  // Cycles of the ring's clock from a no-op frame's first byte to its return. The bytes change
+  // just after a rising edge, so a ring that samples on the falling edge returns a cycle early.
+  task automatic ring_round_trip(output int cycles);
+    logic [55:0] bytes;
+    bytes = frame(RING_NOP, 4'hF, 8'h00, 32'h0);
+    cycles = 0;
+    fork
+      begin
+        for (int b = 0; b < 7; b++) begin
+          @(posedge ring_master_clk);
+          #0.1;
+          ring_in_valid = 1'b1;
+          ring_in_data  = bytes[8*b +: 8];
+        end
+        @(posedge ring_master_clk);
+        #0.1;
+        ring_in_valid = 1'b0;
+        ring_in_data  = '0;
+      end
+      begin
+        @(posedge ring_master_clk);
+        do begin
+          @(posedge ring_master_clk);
+          cycles++;
+        end while (!ring_out_valid && cycles < RING_TIMEOUT);
+      end
+    join
+    wait_ring_cycles(8);
+  endtask
+
   // RING PHASES AND RULES
   task automatic run_ring_phases();
     logic [55:0] back;
     logic [31:0] value;
+    int round_trip;
     bit none [LANES] = '{default: 1'b0};
 
     power_on(1'b0);
@@ -1347,6 +1512,8 @@ module fit_tb;
     ring_single(RING_FETCH, 4'd3, 8'h00, 32'h0, back);
     expect_status(back, RING_NOTHING, "first fetch");
     read_identification();
+    ring_round_trip(round_trip);
+    $display("ring round trip %0d ring cycles", round_trip);
 
     // reads and writes at eight core-to-ring phases
     for (int step = 0; step < 8; step++) begin
@@ -1383,6 +1550,10 @@ module fit_tb;
     if (back[47:16] != value)
       fail("repeated fetch returned other data");
     access_hop.push_back(4'd2);
+    access_addr.push_back(8'h30);
+    access_data.push_back(32'h0);
+    ring_accesses(RING_READ, RING_BAD_ADDRESS);
+    access_hop.push_back(4'd0);
     access_addr.push_back(8'h30);
     access_data.push_back(32'h0);
     ring_accesses(RING_READ, RING_BAD_ADDRESS);
@@ -1425,7 +1596,7 @@ module fit_tb;
     ring_write(4'd5, 8'h18, 32'h2, RING_REFUSED);
     ring_write(4'd5, 8'h1A, 32'h40, RING_REFUSED);
     expect_register(4'd5, 8'h18, 32'h0);
-    expect_register(4'd5, 8'h1A, shadow[{4'd5, 8'h1A}]);
+    expect_register(4'd5, 8'h1A, written(4'd5, 8'h1A));
     lane_stall[4] = 1'b0;
     finish_case();
     expect_register(4'd5, REG_STATUS, 32'h0, 32'hF1);
@@ -1442,7 +1613,7 @@ module fit_tb;
       logic [31:0] new_base;
       logic [31:0] base;
       phase = $sformatf("descriptor against a ring write, step %0d", step);
-      old_base = shadow[{4'd7, 8'h14}];
+      old_base = written(4'd7, 8'h14);
       new_base = old_base ^ 32'h40;
       captured.delete();
       fork
@@ -1463,7 +1634,7 @@ module fit_tb;
         shadow[{4'd7, 8'h14}] = new_base;
       else if (back[55:48] != RING_REFUSED)
         fail($sformatf("write against a descriptor fetched %s", status_name(back[55:48])));
-      base = shadow[{4'd7, 8'h14}];
+      base = written(4'd7, 8'h14);
       if (captured.size() != 6)
         fail($sformatf("descriptor against a ring write gave %0d tokens", captured.size()));
       for (int q = 0; q < 4 && q < captured.size(); q++)
@@ -1471,6 +1642,44 @@ module fit_tb;
           fail($sformatf("token %0d is %s with the write %s", q, token_text(captured[q]), status_name(back[55:48])));
     end
     capture[6] = 1'b0;
+
+    // test_mode with scan_en low: the ring runs on core_clk and the reset synchronizers pass
+    // their pins through
+    phase = "ring in test_mode";
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_reset_enter();
+    ring_rst_n = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    ring_rst_n = 1'b1;
+    core_reset_leave(0);
+    wait_cycles(16);
+    ring_single(RING_FETCH, 4'd6, 8'h00, 32'h0, back);
+    expect_status(back, RING_NOTHING, "first fetch in test_mode");
+    read_identification();
+    begin
+      int test_round_trip;
+      ring_round_trip(test_round_trip);
+      if (test_round_trip != round_trip)
+        fail($sformatf("a frame takes %0d core cycles round the ring in test_mode, and %0d ring cycles in func", test_round_trip, round_trip));
+    end
+    ring_write(4'd8, 8'h29, 32'h3C5);
+    expect_register(4'd8, 8'h29, 32'h3C5);
+
+    // the ring tasks end on a core_clk edge here, so the reset moves off it
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_reset_enter();
+    ring_rst_n = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    ring_rst_n = 1'b1;
+    core_reset_leave(0);
+    wait_ring_cycles(16);
+    read_identification();
   endtask
 
   // ERRORS AND DISCARDED RESPONSES
@@ -1482,27 +1691,34 @@ module fit_tb;
     load_case("errors");
     configure_case();
 
-    // stale tag into an idle partition, a second response right behind a
-    // real one for partition 0, then an unknown slot during traffic
+    // stale tag into an idle partition, then repeats of real responses for partition 1, right
+    // behind them and then 2 to 7 cycles later, so that some are checked just as the first
+    // lands, then an unknown slot during traffic
     inject_tag = {3'd7, 6'd20, 3'd5};
     inject_pending = 1'b1;
     wait_cycles(20);
-    duplicate_part = 3'd0;
+    stale_sent[7]++;
+    duplicate_part = 3'd1;
+    duplicate_gap = 0;
+    duplicate_rounds = 19;
     duplicate_armed = 1'b1;
     start_case();
     wait_cycles(60);
     inject_tag = {3'd2, 6'd45, 3'd1};
     inject_pending = 1'b1;
     finish_case();
-    if (injected != 2 || duplicates != 1)
-      fail("injected responses were not sent");
+    duplicate_armed = 1'b0;
+    duplicate_rounds = 0;
+    $display("errors: %0d repeated responses", duplicates);
+    if (injected != 2 || duplicates < 10)
+      fail($sformatf("%0d injected and %0d repeated responses sent", injected, duplicates));
 
     expect_register(4'd0, REG_RESP_DROP_COUNT, 32'd1);
-    expect_register(4'd0, REG_RESP_COUNT, 32'(responses_sent + 2));
+    expect_register(4'd0, REG_RESP_COUNT, 32'(responses_sent + 1 + duplicates));
     read_partitions(REG_STALE_COUNT);
     for (int lane = 0; lane < LANES; lane++)
-      if (part_value[lane] != (lane == 7 || lane == 0 ? 1 : 0))
-        fail($sformatf("STALE_COUNT of partition %0d reads %0d", lane, part_value[lane]));
+      if (part_value[lane] != stale_sent[lane])
+        fail($sformatf("STALE_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], stale_sent[lane]));
     read_partitions(REG_ERROR_COUNT);
     for (int lane = 0; lane < LANES; lane++)
       if (part_value[lane] != info("errors", lane))
@@ -1534,7 +1750,24 @@ module fit_tb;
     if (outstanding[3] != contexts)
       fail($sformatf("lane 3 holds %0d descriptors while stalled, expected %0d", outstanding[3], contexts));
     expect_register(4'd4, REG_STATUS, 32'h1 | 32'(contexts % 16) << 4, 32'hF1);
+
+    // two descriptors beyond the limit wait in desc_steer and hold the link until a context frees
+    phase = "limits_stall, beyond the limit";
+    extra_lane = 3;
+    extra_count = 2;
+    wait_cycles(20);
+    if (outstanding[3] == contexts)
+      fail("desc_steer took no descriptor for a lane at its limit");
+    for (int i = 0; i < 60; i++) begin
+      @(posedge core_clk);
+      if (desc_ready)
+        fail("desc_ready high while a descriptor waits for a lane at its limit");
+    end
     lane_stall[3] = 1'b0;
+    while (outstanding[3] > contexts && cycle - last_progress < 2000)
+      @(posedge core_clk);
+    extra_count = 0;
+    extra_lane = -1;
     finish_case();
 
     // adjacent unaligned rows share boundary blocks
@@ -1543,13 +1776,7 @@ module fit_tb;
     configure_case();
     start_case();
     finish_case();
-    for (int lane = 0; lane < LANES; lane++) begin
-      int bound;
-      bound = info("distinct", lane) + info("distinct", lane) / 16 + 2;
-      $display("limits_rows lane %0d: %0d refills for %0d distinct blocks", lane, requests_per_lane[lane], info("distinct", lane));
-      if (requests_per_lane[lane] > bound)
-        fail($sformatf("lane %0d made %0d refills for %0d distinct blocks, bound %0d", lane, requests_per_lane[lane], info("distinct", lane), bound));
-    end
+    check_refills();
 
     // oldest descriptor runs through empty fibers while younger ones wait
     run_case("limits_slots");
@@ -1567,12 +1794,16 @@ module fit_tb;
       requests_per_lane[lane] = 0;
       lane_held[lane] = 1'b0;
       capture[lane] = 1'b0;
+      stale_sent[lane] = 0;
+      lane_first_coord[lane] = -1;
+      lane_last_coord[lane] = -1;
+      lane_coord_tokens[lane] = 0;
     end
     req_held = 1'b0;
     #0.02;
     case (test_name)
       "workload":     begin watchdog_ns = 40000;  run_workload();     end
-      "formats":      begin watchdog_ns = 60000;  run_formats();      end
+      "formats":      begin watchdog_ns = 90000;  run_formats();      end
       "backpressure": begin watchdog_ns = 50000;  run_backpressure(); end
       "latency":      begin watchdog_ns = 50000;  run_latency();      end
       "core_reset":   begin watchdog_ns = 60000;  run_core_reset();   end
@@ -1582,6 +1813,7 @@ module fit_tb;
       "errors":       begin watchdog_ns = 40000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
       "short_rows":   begin watchdog_ns = 40000;  run_short_rows();   end
+      "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("run %s ends at cycle %0d, %0d refills answered", test_name, cycle, responses_sent);

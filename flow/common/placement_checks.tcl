@@ -1,3 +1,7 @@
+source [file join [file dirname [info script]] .. .. scripts checks common.tcl]
+
+proc format_slack {slack} { return [expr {$slack eq "none" ? $slack : [format %.1f $slack]}] }
+
 set mode $::env(CHECK_MODE)
 set out $::env(CHECK_OUT)
 file mkdir $out
@@ -128,14 +132,10 @@ foreach corner {slow fast} {
 }
 
 # SRAM PATHS
-foreach inst [get_cells -hierarchical -filter "is_memory"] {
-  set name [get_full_name $inst]
-  # Each search frees the paths of the one before, so a slack is read before the next search.
-  set paths [find_timing_paths -to [get_pins $name/*_in*] -path_delay max -corner slow]
-  set input_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  set paths [find_timing_paths -through [get_pins $name/rd_out*] -path_delay max -corner slow]
-  set output_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  puts $summary [format "%-6s SRAM %-24s input slack %8.1f ps  output slack %8.1f ps" $mode $name $input_slack $output_slack]
+foreach entry [sram_slacks slow] {
+  lassign $entry name input_slack input_start output_slack
+  puts $summary [format "%-6s SRAM %-24s input slack %8s ps  output slack %8s ps" $mode $name \
+    [format_slack $input_slack] [format_slack $output_slack]]
 }
 close $summary
 puts [exec cat $out/$mode.summary.txt]

@@ -111,6 +111,23 @@ proc pin_net {instance pin} {
 
 proc is_flop {cell} { return [regexp {^(SDF|DFF)} $cell] }
 
+# Flops of the reset synchronizers, which test_mode bypasses while they shift.
+proc is_reset_flop {name} { return [regexp {_reset\.stage[12]\y} $name] }
+
+proc reset_flop_count {module} {
+  global modules
+  set count 0
+  foreach instance [dict get $modules $module instances] {
+    set cell [lindex $instance 0]
+    if {[is_flop $cell] && [is_reset_flop [lindex $instance 1]]} {
+      incr count
+    } elseif {[dict exists $modules $cell]} {
+      incr count [reset_flop_count $cell]
+    }
+  }
+  return $count
+}
+
 # Flops in a module, hardened blocks included.
 proc flop_count {module} {
   global modules
@@ -126,7 +143,33 @@ proc flop_count {module} {
   return $count
 }
 
-# Follows one chain of a module and returns {flops inverts}.
+# Flops whose D a scan mux drives, through the buffers and inverters that repair may add.
+proc mux_flops {instances loads net parity} {
+  set result {}
+  set pending [list [list $net $parity]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] current current_parity
+    set pending [lrange $pending 1 end]
+    if {![dict exists $loads $current]} continue
+    foreach load [dict get $loads $current] {
+      if {[lindex $load 0] eq "assign"} {
+        lappend pending [list [lindex $load 1] $current_parity]
+        continue
+      }
+      set instance [lindex $instances [lindex $load 0]]
+      set cell [lindex $instance 0]
+      set pin [lindex $load 1]
+      if {$pin eq "D" && [is_flop $cell]} {
+        lappend result $instance $current_parity
+      } elseif {[regexp {^(BUF|HB|INV)} $cell] && $pin eq "A"} {
+        lappend pending [list [pin_net $instance Y] [expr {[string match INV* $cell] ? !$current_parity : $current_parity}]]
+      }
+    }
+  }
+  return $result
+}
+
+# Follows one chain of a module and returns {flops inverts reset_flops}.
 proc follow_chain {module chain} {
   global modules segments
   set instances [dict get $modules $module instances]
@@ -135,6 +178,7 @@ proc follow_chain {module chain} {
   set goal "scan_out\[$chain\]"
   set flops 0
   set inverts 0
+  set reset_flops 0
   set visited {}
   while {1} {
     # Search through buffers, inverters and latches for the next chain element.
@@ -160,20 +204,16 @@ proc follow_chain {module chain} {
         set cell [lindex $instance 0]
         set name [lindex $instance 1]
         if {[regexp {^SDF} $cell] && $pin eq "SI"} {
-          lappend found [list flop [pin_net $instance QN] [expr {!$parity}]]
-        } elseif {[string match *_scan_mux $name] && $pin eq "B1"} {
-          set selected [pin_net $instance Y]
-          foreach flop_load [dict get $loads $selected] {
-            set flop [lindex $instances [lindex $flop_load 0]]
-            if {[lindex $flop_load 1] eq "D" && [is_flop [lindex $flop 0]]} {
-              lappend found [list flop [pin_net $flop QN] [expr {!$parity}]]
-            }
+          lappend found [list flop [pin_net $instance QN] [expr {!$parity}] $name]
+        } elseif {[string match *_scan_mux $name] && $pin in {B1 B2}} {
+          foreach {flop flop_parity} [mux_flops $instances $loads [pin_net $instance Y] $parity] {
+            lappend found [list flop [pin_net $flop QN] [expr {!$flop_parity}] [lindex $flop 1]]
           }
         } elseif {[dict exists $modules $cell] && $pin eq "scan_in"} {
-          lassign [dict get $segments $cell $bit] length segment_inverts
+          lassign [dict get $segments $cell $bit] length segment_inverts segment_resets
           set out_bits [dict get [lindex $instance 2] scan_out]
           set out_net [lindex $out_bits [expr {[llength $out_bits] - 1 - $bit}]]
-          lappend found [list block $out_net [expr {$parity ^ $segment_inverts}] $length]
+          lappend found [list block $out_net [expr {$parity ^ $segment_inverts}] $length $segment_resets]
         } elseif {[regexp {^(BUF|HB|INV|DLL|DHL)} $cell] && $pin in {A D}} {
           set output [expr {[regexp {^(DLL|DHL)} $cell] ? "Q" : "Y"}]
           set next_parity [expr {[string match INV* $cell] ? !$parity : $parity}]
@@ -187,14 +227,16 @@ proc follow_chain {module chain} {
     }
     set step [lindex $found 0]
     switch [lindex $step 0] {
-      end { return [list $flops [lindex $step 1]] }
+      end { return [list $flops [lindex $step 1] $reset_flops] }
       flop {
         incr flops
+        incr reset_flops [is_reset_flop [lindex $step 3]]
         set net [lindex $step 1]
         set inverts [lindex $step 2]
       }
       block {
         incr flops [lindex $step 3]
+        incr reset_flops [lindex $step 4]
         set net [lindex $step 1]
         set inverts [lindex $step 2]
       }
@@ -233,10 +275,12 @@ if {$chains == 0} {
 set channel [open $output_file w]
 set total 0
 set lengths {}
+set reset_total 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [follow_chain $top_module $chain] length inverts
+  lassign [follow_chain $top_module $chain] length inverts resets
   puts $channel "$chain $length $inverts"
   incr total $length
+  incr reset_total $resets
   lappend lengths $length
 }
 close $channel
@@ -246,5 +290,13 @@ puts "scan chains: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::m
   $total of $flops flops on chains"
 if {$total != $flops} {
   puts "scan chains: [expr {$flops - $total}] flops are on no chain"
+  exit 1
+}
+
+# The shift only tests the reset bypass if the synchronizer flops are on the chains.
+set reset_flops [reset_flop_count $top_module]
+puts "scan chains: $reset_total of $reset_flops reset synchronizer flops on chains"
+if {$reset_flops == 0 || $reset_total != $reset_flops} {
+  puts "scan chains: the reset synchronizers are not all on the chains"
   exit 1
 }

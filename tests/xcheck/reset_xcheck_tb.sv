@@ -96,7 +96,11 @@ module reset_xcheck_tb;
   initial begin
     $timeformat(-9, 2, " ns", 10);
     #(CORE_PERIOD / 10);
+`ifdef NO_CORE_RESET
+    core_rst_n = 1'b1;
+`else
     core_rst_n = 1'b0;
+`endif
     ring_rst_n = 1'b0;
     #(2 * CORE_PERIOD);
     checking = 1'b1;
