@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Times are slow-corner setup with ideal clocks and placement parasitics unless a row says otherwise; hold is at the fast corner with ideal clocks, so it is not yet meaningful before the clock tree. Overflow is global-route overflow where a global route was made. No run has reached detailed routing, so there is no DRC count yet.
+One row for each run that decided something. Times are slow-corner setup with ideal clocks and placement parasitics unless a row says otherwise; hold is at the fast corner with ideal clocks, so it is not yet meaningful before the clock tree. Overflow is global-route overflow where a global route was made. The DRC column is the detailed router's count of violations left.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      -
      - 12,947 cells at synthesis, 4,203 um2 cells, 10.6% of the strip
      - 007
+   * - part-6
+     - 9be130f
+     - ``fit_part``
+     - GDS (flow reports, no sign-off run)
+     - -21.3 ps (flow SDC, extracted)
+     - -123.1 ps
+     - +4.5 ps
+     - 0
+     - 4
+     - 50,912 cells at synthesis, 61,013 routed, 8,564 um2 cells
+     - 009
    * - bench
      - 0366946
      - both
