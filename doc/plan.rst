@@ -879,7 +879,15 @@ That outline was used until the pipelining and area changes (section Cell counts
 - At 52% they need about 15,400 um2 of free core, and with the SRAM columns and their keep-out (4,411 um2) about 19,800 um2 of core.
 - At 1:2 that is 99.5 x 199 um, rounded to an outline of 100 x 200 um (core 97.84 x 197.84 um, 19,357 um2), which gives about 48% at placement and 52% after the tree and repair.
 
-The floorplans use 100 x 200 um from commit a61847b on. The outline is set finally at RTL freeze, from the routed partition's area in the same way. The floorplan check script measures the utilization of the placed partition and fails outside 40% to 52%.
+The floorplans use 100 x 200 um from commit a61847b on. The outline is set finally at RTL freeze, from the routed partition's area in the same way.
+
+The RTL is frozen at commit e0aa8c7. The first routed partition of that RTL (runs/, record 009) holds 8,564 um2 of standard cells, 57.4% of the free core at 100 x 200 um, above the 52% that the final partition must have. The final outline follows from that area:
+
+- At 52% the cells need 16,470 um2 of free core, and with the SRAM columns and their keep-out (4,411 um2) about 20,880 um2 of core.
+- At 1:2 that is a core of about 102.2 x 204.4 um, and with the 1.08 um margins an outline of 104 x 208 um (core 101.84 x 205.84 um, 20,963 um2), which gives 51.7%.
+- At the top, a partition pitch of 114.624 um (199 steps of the 0.576 um grid) leaves channels of 10.624 um, under the limit of 12 um. The row is then 7 x 114.624 + 104 = 906.4 um, the die about 911.2 um wide with the 2.4 um end margins, and 260.1 um high (1.08 + 48 + 2 + 208 + 1.02 um), 3.50:1.
+
+The floorplans still use 100 x 200 um. The next partition run moves to 104 x 208 um and leaves a small gap between the stacked SRAMs of a column (record 009). The floorplan check script measures the utilization of the placed partition and fails outside 40% to 52%.
 
 Cell counts and contexts
 ^^^^^^^^^^^^^^^^^^^^^^^^
