@@ -20,7 +20,9 @@ PART_REPORTS  := $(PART_WORK)/reports
 PART_STAMPS   := $(PART_WORK)/stamps
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PART_SDC      := $(wildcard constraints/fit_part/*.sdc)
-ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps go to its make as several goals that must run in order, so that make always
+# runs with -j1, even inside the parallel CI build.
+ORFS_PART = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fit_part/config.mk WORK_HOME=$(CURDIR)/$(PART_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PART_DONT_USE)'
 PART_SYNTH_VARS := VERILOG_FILES SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_ARGS ADDER_MAP_FILE \
@@ -92,7 +94,7 @@ model:
 # a change of a later stage reruns nothing up to placement.
 # The back end runs alone on the machine, with eight threads (pinned, so that runs repeat).
 BACK_CORES = 8
-ORFS_PART_BACK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_PART_BACK = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fit_part/backend.mk WORK_HOME=$(CURDIR)/$(PART_WORK) \
   NUM_CORES=$(BACK_CORES) DONT_USE_CELLS='$(PART_DONT_USE)'
 PART_LOGS := $(PART_WORK)/logs/asap7/fit_part/base
@@ -154,12 +156,18 @@ signoff-part: final-part
 # CONTINUOUS INTEGRATION
 # Function checks of both levels, both levels through placement with their checks, and the
 # early sign-off of each placed level. Each signoff run gets its own folder, since a run empties it.
+# The three parts share nothing, so they run side by side, each one's output held until it ends.
 CI_OUT := build/ci
-.PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+.PHONY: ci ci-function ci-function-part ci-function-top ci-layout
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function-part ci-function-top ci-layout
 
-ci-function:
+ci-function: ci-function-part ci-function-top
+
+ci-function-part:
 	signoff run signoff/fit_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fit_part
+
+ci-function-top:
 	signoff run signoff/fit_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fit_top
 
 ci-layout: place-part
