@@ -39,3 +39,13 @@ set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks
 # output budget, so the scan ports keep their clock but no external delay.
 set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+
+# SRAM PATHS
+# Every SRAM path needs 40 ps of func setup slack beyond the sign-off limits (requirements,
+# timing). The flow builds that margin in: the SRAM clock pins get 40 ps more setup uncertainty,
+# which tightens every path into an SRAM, and the SRAMs' late clock-to-output grows by 40 ps
+# (a derate of 1.10 + 40 / 218 on their 218 ps arc), which tightens every path out of one.
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {![llength $sram_cells]} { error "flow.sdc: no SRAM macro found" }
+foreach sram $sram_cells { set_clock_uncertainty -setup 75 [get_pins [get_full_name $sram]/clk] }
+set_timing_derate -late [expr {1.10 + 40.0 / 218}] -cell_delay $sram_cells

@@ -215,17 +215,25 @@ foreach chain $chains {
 
   # A partition's segment ends in a latch that is open while the clock is low, so the next
   # partition's first flop gets half a cycle of hold margin whatever the clock arrivals.
+  # The latch stands at its port: placed beside the last flop, its x1 output drove the wire to
+  # the edge and missed the 320 ps slew limit (up to 399 ps) in the first routed partition.
+  set port [lindex $scan_outputs $port_index]
   if {$lockups} {
-    set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_[threshold_of $last]] scan_lockup_$port_index]
+    set latch [odb::dbInst_create $block [$db findMaster DLLx2_ASAP7_75t_[threshold_of $last]] scan_lockup_$port_index]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     set net [odb::dbNet_create $block scan_lockup_${port_index}_q]
     [$latch findITerm Q] connect $net
-    place_beside $latch $last
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set width [[$latch getMaster] getWidth]
+    set x [expr {min(max([$pin_box xMin] - 4 * $width, [$core xMin]), [$core xMax] - 4 * $width)}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
   }
 
   # The RTL ties scan_out low. The tie and its buffers go.
-  set port [lindex $scan_outputs $port_index]
   set old [$port getNet]
   $port disconnect
   $port connect $net

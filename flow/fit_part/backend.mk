@@ -12,6 +12,11 @@ export POST_CTS_TCL           = $(PART_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PART_FLOW_SDC          = $(SDC_FILE)
 
+# REPAIR AFTER THE TREE
+# Routed wires took up to 20 ps of setup from what the tree's repair left in the first route
+# (clock-gate enables from -0.7 to -21.3 ps), so that repair keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
+
 # REPORTS
 # The ring budgets refer to a pin behind the test_mode clock mux, where report_checks -from
 # never ends, so the flow's own metric reports are skipped.

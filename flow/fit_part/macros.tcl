@@ -4,6 +4,9 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set track 0.048   ;# M4 pitch, so that the SRAM pins land on tracks
+# Stacked SRAMs stand apart: abutting, the pin wire of each one's lowest read-data pin had no
+# room beside the obstruction of the one below, four M4 spacing violations in the first route.
+set stack_gap 1.92
 
 proc find_macro {path master} {
   set found {}
@@ -16,7 +19,7 @@ proc find_macro {path master} {
 }
 
 # WEST COLUMN
-# Pointer and bitmap SRAMs hang from the north edge, abutting, mirrored so their pins face east.
+# Pointer and bitmap SRAMs hang from the north edge, a small gap apart, mirrored so their pins face east.
 # The south band below the column stays free for the link logic.
 set top $core_top
 foreach path {u_ptr0 u_ptr1 u_bmp} {
@@ -24,7 +27,7 @@ foreach path {u_ptr0 u_ptr1 u_bmp} {
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   set y [expr {floor(($top - $height) / $track) * $track}]
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
-  set top $y
+  set top [expr {$y - $stack_gap}]
 }
 
 # EAST COLUMN
@@ -36,5 +39,5 @@ foreach {path master} {u_crd0 fakeram_256x64 u_crd1 fakeram_256x64 u_stack faker
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   set y [expr {floor(($top - $height) / $track) * $track}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $y] -orientation R0 -exact
-  set top $y
+  set top [expr {$y - $stack_gap}]
 }
