@@ -84,7 +84,7 @@ Every input and output of ``fit_top`` except the clocks, resets and static test 
      - 1, 8
      - west
      - ``ring_clk``, 4 ns
-     - ring output
+     - ring output; ``ring_out_data`` is zero while ``ring_out_valid`` is low
    * - ``test_mode``
      - in
      - 1
@@ -536,7 +536,7 @@ Hop 0.
      - ``BIST_STATUS``
      - RO
      - 0
-     - ``[0]`` done, ``[1]`` fail, ``[2]`` running, ``[31:16]`` core cycles of the last run
+     - ``[0]`` done, ``[1]`` fail, ``[2]`` running, ``[31:16]`` core cycles of the last run, counting while it runs
    * - ``0x03``
      - ``ARB_ENABLE``
      - RW

@@ -21,6 +21,7 @@ The bench also checks these rules on every cycle:
 - a descriptor waits in ``desc_steer`` for at most two cycles while the source rule is kept
 - ``req_addr`` is 32-byte aligned, the tag names a slot below 40, no tag is outstanding twice, and a partition never has one block outstanding twice
 - the fabric never holds more than eight credits, and holds exactly eight once the walker is idle
+- ``ring_out_data`` is zero whenever ``ring_out_valid`` is low, from the first ring edge in reset on (every node sends a zero byte with its valid low, and the top registers the return from ``u_part7``)
 - a refill is for a block that the walk reads (the errors run allows any block of its image, since a stopped walk may have asked for its next fiber)
 
 A watchdog ends every run, and a run also fails after 20,000 cycles without a token while tokens are expected. The last line of a passing run is ``BENCH PASS``.
@@ -78,13 +79,13 @@ Runs
      - ring resets alone in traffic, mid-frame and at six phases of a write's handshake (to the top's ``ARB_ENABLE`` and an idle partition's ``DIM_3``): the write is done at once or never; a frame sent in the first ring cycle after a reset is dropped whole (nothing comes back, a fetch gives ``NOTHING``, and its data bytes, which look like a write header, write nothing); core registers and traffic unaffected
      - review fault 7, reset rules of the requirements
    * - ``bist``
-     - ``bist_mode`` set during core reset, level register writes refused, March C- started by ``bist_start``; prints ``FIGURE bist_cycles`` and fails above 5,200 cycles (plus three for the start synchronizer); all 48 ``BIST_RESULT`` registers compared and clean, with no failing address; then a stuck-at-1 bit in ``u_part3.u_crd1`` at address 0x5A, a run started through ``BIST_CTRL``, ``bist_fail`` set and only that macro's result failing, at 0x5A; then a stuck-at-0 bit in the stack SRAM ``u_part6.u_stack`` at 0x33, a run started by ``bist_start``, and only that macro failing
+     - ``bist_mode`` set during core reset, level register writes refused, March C- started by ``bist_start``; ``BIST_STATUS`` read 2,400 cycles into the run, which must show running, neither done nor fail, and the cycles counted so far (between the bench's count at the read's start less eight and at its fetch); prints ``FIGURE bist_cycles`` and fails above 5,200 cycles (plus three for the start synchronizer); all 48 ``BIST_RESULT`` registers compared and clean, with no failing address; then a stuck-at-1 bit in ``u_part3.u_crd1`` at address 0x5A, a run started through ``BIST_CTRL``, ``bist_fail`` set and only that macro's result failing, at 0x5A; then a stuck-at-0 bit in the stack SRAM ``u_part6.u_stack`` at 0x33, a run started by ``bist_start``, and only that macro failing
      - BIST target
    * - ``ring_phases``
      - ``NOTHING`` before any access; writes and reads on several hops at eight core-to-ring phases; repeated fetch; bad addresses in a partition and in the top, and writes to read-only registers; a frame with no target; ``BUSY`` while ``core_clk`` is stopped, with the refused write not performed; level register writes refused while a descriptor is held, and the walk uses the old values; a descriptor and a write of its coordinate base meeting in the core domain, swept a cycle at a time across the point where they cross (a write fetched as ``OK`` must give tokens from the new base, a ``REFUSED`` one from the old); ``test_mode`` with ``scan_en`` low, where the ring runs on ``core_clk`` and the reset synchronizers pass their pins through: ``NOTHING`` on the first fetch, ``ID`` read, a frame's round trip in core cycles equal to its round trip in ring cycles in ``func`` (bytes change just after a rising edge, so a ring that samples on the falling edge shows), a level register written and read back
      - review fault 6, second review case 5
    * - ``errors``
-     - every error code, intake checks in code order, errors in mid-walk on bitmap, dense and compressed levels with traffic on the other lanes; position overflow at a dense and a bitmap level above the leaf, and at a dense level whose ``dim`` is 2^16 or more, at the leaf and above it; a response with slot 45 (``RESP_DROP_COUNT``), a stale tag into an idle partition, and 20 repeats of real responses for ``u_part1``, right behind them and then 2 to 7 cycles later so that some are checked just as the first lands (``STALE_COUNT``, which must count every repeat); ``ERROR_COUNT``, ``LAST_ERROR``, ``DESC_COUNT`` and ``RESP_COUNT``
+     - every error code, intake checks in code order, errors in mid-walk on bitmap, dense and compressed levels with traffic on the other lanes; position overflow at a dense and a bitmap level above the leaf, and at a dense level whose ``dim`` is 2^16 or more, at the leaf and above it; a response with slot 45 (``RESP_DROP_COUNT``), a stale tag into an idle partition, and 20 repeats of real responses for ``u_part1``, right behind them and then 2 to 7 cycles later so that some are checked just as the first lands (``STALE_COUNT``, which must count every repeat); ``ERROR_COUNT``, ``LAST_ERROR``, ``DESC_COUNT`` and ``RESP_COUNT``; then three cases that run on every lane at once: the dense overflows with every descriptor check (``errors_dense``), the bitmap overflows with format code 3 at level 3 (``errors_bitmap``), and the decreasing pointer pair with a bitmap of ``dim`` 65 at level 2 (``errors_pointers``), each descriptor sent twice with complementary fiber identifiers; ``ERROR_COUNT``, ``LAST_ERROR`` and ``DESC_COUNT`` of every partition after each case
      - review fault 8
    * - ``limits``
      - every lane at its ``CONTEXTS`` limit with lane 3 held by ``lane_ready`` until all other lanes finish, then two more descriptors for lane 3, which wait in ``desc_steer`` with ``desc_ready`` low until a context frees; unaligned adjacent rows of 32 coordinates at offset 32r+4, one descriptor a row, with at most the distinct blocks plus 1/16 plus two refills per lane; the oldest descriptor walking 64 empty level-1 fibers of a compressed, compressed, bitmap tensor while younger ones wait; one-row descriptors of short fibers with a 150 to 320 cycle round trip, so blocks are outstanding when descriptors end
@@ -129,7 +130,7 @@ Sign-off runs every run of the bench on the synthesized netlist and on the final
    * - ``fit_part`` final
      - not run, the partition is not routed yet
 
-The ``limits`` failure is the design's. It shows on the RTL too, built with ``--x-initial unique`` and started with ``+verilator+rand+reset+2`` or ``+verilator+rand+reset+1``, and the value follows the seed and not the SRAM contents. The RTL passes from a start of zeros only because the expected coordinate is zero as well.
+The ``limits`` failure was the bench's. It read a block of its memory image with ``image.exists(a) ? image[a] : '0``, and Verilator evaluates the read ahead of the test, which adds the missing block with the array's default. From a random start that default is random, so a response for a block outside the image (position 80 of lane 5 lies in the gap after its coordinate array) carried random data. The bench now reads the image under an ``if``, and all eleven runs pass on the RTL built with ``--x-initial unique`` from ``+verilator+rand+reset+2`` (seeds 4 and 5), from ``+verilator+rand+reset+1`` and from zeros. The same runs showed a second start-up effect: the ring return register can start set, and its reset, low from the start, has no edge in simulation, so the bench collects ring frames only while ``ring_rst_n`` is released. The gate-level runs have not been repeated with these changes.
 
 Coverage
 --------
@@ -178,6 +179,14 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
      - ``formats``: ``format_corners`` fills every mask and position slot
    * - a bit of the base of a dense level restored from the stack
      - ``formats``: a dense level above 2^25 that the walker returns to
+   * - bit 27 of the top's register read, which only ``BIST_STATUS`` sets, as bit 11 of its cycle count
+     - ``bist``: ``BIST_STATUS`` read 2,400 cycles into a run
+   * - the top's ring return data without reset
+     - port rule on ``ring_out_data`` while ``ring_out_valid`` is low, failing in ``ring_reset`` when a reset cuts a returning frame
+   * - the large-product flag of a dense level (``u_part0``)
+     - ``errors``: ``errors_dense`` runs the dense overflows on every lane
+   * - bit 15 of the fiber identifier in a bad-pointer error token (``u_part1``)
+     - ``errors``: ``errors_pointers`` runs the bad pointer pair on every lane, with complementary fiber identifiers
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +202,28 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
    * - ``fit_part``
      - 26
      - 14
-     - 5.0 minutes
-   * - ``fit_top``
+     - 4.5 minutes
+   * - ``fit_top``, bench before the last four rows above
      - 20
      - 15
-     - 24.5 minutes
+     - 19.1 minutes
+   * - ``fit_top``
+     - 24
+     - 15
+     - 21.1 minutes
 
 The remaining survivors of ``fit_part`` change no output that the specification defines, or only timing. Two are in synchronizers (a reset synchronizer's first stage stuck at one, and a flag synchronizer's second stage without reset) and differ only within a cycle of a reset, which the top's own synchronizers and the ring handshake hide. The rest are in the walker's slot pool: the take rule and its slot view, which no run reaches, the wait for a full prefetch range queue, the mask free count, and holds, quotas and lookups whose loss costs a lookup again but neither a refill nor a cycle of the workload.
 
-At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. Of the ten survivors, four cannot show at the ports: bit 27 of a top register read, which no top register sets, a partition's BIST command valid stuck high while the controller sends no operation, a synchronizer stage without reset, and the ring return data without reset while its valid is low. The others are a mask lookup (``u_part1``), the large-product flag of a dense level (``u_part0``), a bit of an error token's fiber identifier (``u_part1``), two hold-matrix faults (``u_part2``, ``u_part4``) and a slot-busy flag (``u_part7``). Catching them needs the dense, bitmap and error cases on every lane, which would lengthen the bench beyond its budget, and fiber identifiers with high bits set.
+At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. The error cases therefore also run on every lane. Six survivors remain, and none of them changes a port in any run:
+
+- ``command_valid`` of ``u_part5`` stuck at one. The strip sends operation ``NONE`` in every cycle in which it sends no command, since its registers reset to zero and idle at that value, and a collar that takes ``NONE`` does nothing.
+- Bit 5 of the mask slot index in the data lookup of ``u_part1`` inverted. In the mutated netlist this is the read of lookup entry 10, whose mask branch is gated off by ``j < 8``, so the value read never reaches a match.
+- The ring-side first stage of the core reset flag synchronizer in ``u_part5`` without reset. It keeps sampling through a ring reset, so a core reset flag that is set when the ring leaves reset arrives one ring cycle sooner, and the cancellation handshake ends one cycle sooner. The interface note allows ``BUSY`` or ``CORE_RESET`` while the handshake clears and ``OK`` after it, so a frame that meets the shifted cycle gets an allowed answer either way.
+- Context 1 always released in the release of position slot 10 of ``u_part2``. Position slots are held only for the context being walked, and a context is walked once, so the hold that this clears early is one that nothing reads any more. The slot can only be reused sooner.
+- Bit 3 of the walker's position hold slot stuck at zero in the decode of slot 1 of ``u_part4``. While the walker holds slot 9 it also holds slot 1, until it lets slot 1 go or its walk ends, so slot 1 is reused later.
+- The busy flag of coordinate slot 17 of ``u_part7`` stuck at one. The slot is taken once while empty and never again, which leaves 15 coordinate slots.
+
+We ran every run of the bench on the mutated netlist with each of these six on, and every case ended in the same cycle as with none on. The last three change only when a slot is reused, and a test for them would need a rule on cycles or on slot use, which the interface note does not give.
 
 Running the bench
 -----------------
@@ -216,7 +238,7 @@ Running the bench
      build/bench/obj/Vfit_tb +test=$run +period_ns=1.25
    done
 
-``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The eleven runs take about 15 s together on the RTL, against the 40 s that sign-off allows.
+``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The eleven runs take about 11 s of simulation together on the RTL (10.5 s for ``fit_part`` and 11.9 s for ``fit_top`` in sign-off's ``rtl_simulation_s``), against the 40 s that sign-off allows. Sign-off's bench check builds the bench first, which takes another 20 to 30 s and does not count against that limit.
 
 Own sign-off scripts
 --------------------

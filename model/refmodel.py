@@ -268,13 +268,21 @@ class Case:
         self.sequence += 1
         return (self.seed & 0xFF) << 24 | lane << 20 | self.sequence
 
-    def add(self, lane, root_lo, root_hi, levels, reserved=0):
-        fiber_id = self.fiber_id(lane)
+    def add(self, lane, root_lo, root_hi, levels, reserved=0, fiber_id=None):
+        if fiber_id is None:
+            fiber_id = self.fiber_id(lane)
         desc = descriptor(root_lo, root_hi, fiber_id, lane, levels, reserved)
         config = self.levels[lane] or [Level() for _ in range(LEVELS)]
         self.descs.append(desc)
         self.tokens[lane] += walk(desc, config, self.memory, self.touched[lane])
         return desc
+
+    def add_twice(self, lane, root_lo, root_hi, levels, reserved=0):
+        # once with a fiber identifier and once with its complement, so that every bit of
+        # the terminal token's fiber field is seen at both values
+        pattern = (0x9E37_79B9 * (lane + 1) ^ self.fiber_id(lane)) & MASK32
+        self.add(lane, root_lo, root_hi, levels, reserved, fiber_id=pattern)
+        self.add(lane, root_lo, root_hi, levels, reserved, fiber_id=pattern ^ MASK32)
 
     def errors(self, lane):
         return [token for token in self.tokens[lane] if token[0] == ERROR]
@@ -533,45 +541,91 @@ def case_errors():
     case.add(3, 0, 4, 1)
     case.add(3, 0, 0, 1)
 
-    # lane 4: dense position overflow on the first child of the second root, then overflows
-    # above the leaf and a dimension of 2^16 or more, whose product takes the parent as the
-    # narrow factor
-    levels = [Level(fmt=DENSE), Level(fmt=DENSE, dim=16), Level(fmt=DENSE, dim=0x10001), Level()]
-    case.configure(4, levels)
-    case.add(4, 0x0FFF_FFFF, 0x1000_0001, 2)
-    case.add(4, 7, 9, 2)
-    case.add(4, 0x1000_0000, 0x1000_0001, 3)
-    case.add(4, 0x0100_0000, 0x0100_0001, 3)
-    case.add(4, 0x0100_0000, 0x0100_0001, 4)
-    case.add(4, 0x0020_0000, 0x0020_0001, 3)
-
-    # lane 5: bitmap position overflow on the second child, at the leaf and above it
-    allocator = Allocator(memory, case.base + 0x50000)
-    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(fmt=DENSE, dim=1), Level()]
-    levels[1].pos_base = allocator.place([5, 0xFFFF_FFFF, 9], 4)
-    levels[1].mask_base = allocator.place([0x11, 0x8000_0000_0000_0101, 0x6], 8)
-    case.configure(5, levels)
-    case.add(5, 0, 3, 2)
-    case.add(5, 2, 3, 2)
-    case.add(5, 1, 3, 3)
-
-    # lane 6: decreasing pointer pair in the middle of a walk
-    allocator = Allocator(memory, case.base + 0x60000)
-    levels = [Level() for _ in range(LEVELS)]
-    levels[0].crd_base = allocator.place([3, 8, 12, 40], 4)
-    levels[1].pos_base = allocator.place([0, 4, 9, 6, 12], 4)
-    levels[1].crd_base = allocator.place(list(range(100, 112)), 4)
-    case.configure(6, levels)
-    case.add(6, 0, 4, 2)
-    case.add(6, 0, 2, 2)
-    case.add(6, 2, 3, 2)
-    case.add(6, 3, 4, 2)
+    # lanes 4 to 6: dense and bitmap overflows, and a bad pointer pair
+    dense_overflows(case, 4, case.add)
+    bitmap_overflows(case, 5, Allocator(memory, case.base + 0x50000), case.add)
+    bad_pointers(case, 6, Allocator(memory, case.base + 0x60000), case.add)
 
     # lane 7: good traffic beside the stale response
     allocator = Allocator(memory, case.base + 0x70000)
     case.configure(7, csr_rows(allocator, [30, 31, 33, 2], rng))
     case.add(7, 0, 4, 2)
     case.add(7, 1, 3, 2)
+    return case
+
+
+def dense_overflows(case, lane, add):
+    # position overflow on the first child of the second root, then overflows above the
+    # leaf and a dimension of 2^16 or more, whose product takes the parent as the narrow factor
+    levels = [Level(fmt=DENSE), Level(fmt=DENSE, dim=16), Level(fmt=DENSE, dim=0x10001), Level()]
+    case.configure(lane, levels)
+    add(lane, 0x0FFF_FFFF, 0x1000_0001, 2)
+    add(lane, 7, 9, 2)
+    add(lane, 0x1000_0000, 0x1000_0001, 3)
+    add(lane, 0x0100_0000, 0x0100_0001, 3)
+    add(lane, 0x0100_0000, 0x0100_0001, 4)
+    add(lane, 0x0020_0000, 0x0020_0001, 3)
+
+
+def bitmap_overflows(case, lane, allocator, add, last=None):
+    # position overflow on the second child, at the leaf and above it
+    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(fmt=DENSE, dim=1), last or Level()]
+    levels[1].pos_base = allocator.place([5, 0xFFFF_FFFF, 9], 4)
+    levels[1].mask_base = allocator.place([0x11, 0x8000_0000_0000_0101, 0x6], 8)
+    case.configure(lane, levels)
+    add(lane, 0, 3, 2)
+    add(lane, 2, 3, 2)
+    add(lane, 1, 3, 3)
+
+
+def bad_pointers(case, lane, allocator, add, third=None):
+    # decreasing pointer pair in the middle of a walk
+    levels = [Level(), Level(), third or Level(), Level()]
+    levels[0].crd_base = allocator.place([3, 8, 12, 40], 4)
+    levels[1].pos_base = allocator.place([0, 4, 9, 6, 12], 4)
+    levels[1].crd_base = allocator.place(list(range(100, 112)), 4)
+    case.configure(lane, levels)
+    add(lane, 0, 4, 2)
+    add(lane, 0, 2, 2)
+    add(lane, 2, 3, 2)
+    add(lane, 3, 4, 2)
+
+
+def intake_errors(case, lane, add):
+    add(lane, 0, 2, 0)
+    add(lane, 0, 2, 5)
+    add(lane, 0, 2, 2, reserved=1 << 25)
+    add(lane, 3, 3, 2)
+
+
+def case_errors_dense():
+    # the dense overflows and the descriptor checks on every lane
+    case = Case("errors_dense", 29)
+    for lane in range(LANES):
+        dense_overflows(case, lane, case.add_twice)
+        intake_errors(case, lane, case.add_twice)
+    return case
+
+
+def case_errors_bitmap():
+    # the bitmap overflows on every lane, with format code 3 at level 3
+    case = Case("errors_bitmap", 30)
+    case.strict = 0
+    for lane in range(LANES):
+        allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x1000)
+        bitmap_overflows(case, lane, allocator, case.add_twice, last=Level(fmt=3))
+        case.add_twice(lane, 0, 1, 4)
+    return case
+
+
+def case_errors_pointers():
+    # the decreasing pointer pair on every lane, with a bitmap of dim 65 at level 2
+    case = Case("errors_pointers", 31)
+    case.strict = 0
+    for lane in range(LANES):
+        allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x1000)
+        bad_pointers(case, lane, allocator, case.add_twice, third=Level(fmt=BITMAP, dim=65))
+        case.add_twice(lane, 0, 1, 3)
     return case
 
 
@@ -714,6 +768,9 @@ def all_cases():
         case_reset_traffic("core_reset_resume", 24, 260),
         case_reset_traffic("ring_reset", 25, 700, idle=(0,)),
         case_errors(),
+        case_errors_dense(),
+        case_errors_bitmap(),
+        case_errors_pointers(),
         case_stall(),
         case_rows(),
         case_slots(),

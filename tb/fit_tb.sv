@@ -328,13 +328,19 @@ module fit_tb;
         addr = in_flight[pick].addr;
         resp_valid <= 1'b1;
         resp_tag   <= in_flight[pick].tag;
-        resp_data  <= image.exists(addr[ADDR_BITS-1:5]) ? image[addr[ADDR_BITS-1:5]] : '0;
+        // Written as an if, not a ?: expression: Verilator reads the image ahead of the exists test
+        // there, which adds the missing block with a default that a random start makes random.
+        resp_data  <= '0;
+        if (image.exists(addr[ADDR_BITS-1:5]))
+          resp_data <= image[addr[ADDR_BITS-1:5]];
         if (duplicate_armed && in_flight[pick].tag[11:9] == duplicate_part) begin
           duplicate_armed   = 1'b0;
           duplicate_pending = 1'b1;
           duplicate_due     = cycle + duplicate_gap;
           duplicate_tag     = in_flight[pick].tag;
-          duplicate_data    = image.exists(addr[ADDR_BITS-1:5]) ? image[addr[ADDR_BITS-1:5]] : '0;
+          duplicate_data    = '0;
+          if (image.exists(addr[ADDR_BITS-1:5]))
+            duplicate_data = image[addr[ADDR_BITS-1:5]];
         end
         tag_busy[in_flight[pick].tag] = 1'b0;
         in_flight.delete(pick);
@@ -507,8 +513,13 @@ module fit_tb;
   int  ring_count     = 0;
   bit  ring_disturbed = 1'b0;
 
+  // Frames are collected only while ring_rst_n is released. A random start can leave the return
+  // register set until the first ring clock edge, since an asynchronous reset that starts low never
+  // has an edge in simulation.
   always @(posedge ring_master_clk) begin
-    if (ring_out_valid) begin
+    if (!ring_rst_n) begin
+      ring_count = 0;
+    end else if (ring_out_valid) begin
       ring_collect[8*ring_count +: 8] = ring_out_data;
       ring_count++;
       if (ring_count == 7) begin
@@ -520,6 +531,17 @@ module fit_tb;
         fail($sformatf("ring_out gave a frame of %0d bytes", ring_count));
       ring_count = 0;
     end
+  end
+
+  // Every node sends a zero byte while its valid is low, and the top's return register
+  // follows part 7, so ring_out_data is judged in every cycle once the ring reset has acted.
+  bit ring_reset_seen = 1'b0;
+
+  always @(posedge ring_master_clk) begin
+    if (!ring_rst_n)
+      ring_reset_seen <= 1'b1;
+    if (ring_reset_seen && !ring_out_valid && ring_out_data != 8'd0)
+      fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
   end
 
   function automatic logic [55:0] frame(logic [1:0] command, logic [3:0] hop, logic [7:0] address, logic [31:0] data);
@@ -696,7 +718,9 @@ module fit_tb;
 
   function automatic logic [31:0] image_word(logic [ADDR_BITS-1:0] addr);
     logic [BLOCK_BITS-1:0] block;
-    block = image.exists(addr[ADDR_BITS-1:5]) ? image[addr[ADDR_BITS-1:5]] : '0;
+    block = '0;
+    if (image.exists(addr[ADDR_BITS-1:5]))
+      block = image[addr[ADDR_BITS-1:5]];
     return block[8*addr[4:0] +: 32];
   endfunction
 
@@ -1428,13 +1452,28 @@ module fit_tb;
     #(core_period * 0.3);
     bist_start = 1'b1;
     start = cycle;
-    while (!bist_done) begin
-      @(posedge core_clk);
-      if (cycle - start > 20000) begin
-        fail("bist_done not seen within 20,000 core cycles");
-        break;
+    fork
+      while (!bist_done) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000) begin
+          fail("bist_done not seen within 20,000 core cycles");
+          break;
+        end
       end
-    end
+
+      // status in mid-run, where the cycle count has bit 11 set
+      begin
+        longint read_begin;
+        logic [31:0] running;
+        wait_cycles(2400);
+        read_begin = cycle - start;
+        ring_read(4'd0, REG_BIST_STATUS, running);
+        if (running[2:0] != 3'b100)
+          fail($sformatf("BIST_STATUS reads %h during a run", running));
+        if (running[31:16] < read_begin - 8 || running[31:16] > cycle - start)
+          fail($sformatf("BIST_STATUS counts %0d cycles during a run, read between cycles %0d and %0d", running[31:16], read_begin, cycle - start));
+      end
+    join
     cycles = cycle - start;
     bist_start = 1'b0;
     $display("FIGURE bist_cycles %0d", cycles);
@@ -1719,18 +1758,41 @@ module fit_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (part_value[lane] != stale_sent[lane])
         fail($sformatf("STALE_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], stale_sent[lane]));
+    count_errors();
+
+    // the dense, bitmap and pointer errors and the descriptor checks on every lane
+    run_case("errors_dense");
+    count_errors();
+    run_case("errors_bitmap");
+    count_errors();
+    run_case("errors_pointers");
+    count_errors();
+  endtask
+
+  // Adds the loaded case to the expected counters and compares every partition's.
+  int          error_total [LANES];
+  int          desc_total [LANES];
+  logic [31:0] error_last [LANES];
+
+  task automatic count_errors();
+    for (int lane = 0; lane < LANES; lane++) begin
+      error_total[lane] += info("errors", lane);
+      desc_total[lane] += info("lane_descs", lane);
+      if (info("errors", lane) != 0)
+        error_last[lane] = info("last_error", lane);
+    end
     read_partitions(REG_ERROR_COUNT);
     for (int lane = 0; lane < LANES; lane++)
-      if (part_value[lane] != info("errors", lane))
-        fail($sformatf("ERROR_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], info("errors", lane)));
+      if (part_value[lane] != error_total[lane])
+        fail($sformatf("ERROR_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], error_total[lane]));
     read_partitions(REG_LAST_ERROR);
     for (int lane = 0; lane < LANES; lane++)
-      if (part_value[lane][9:0] != info("last_error", lane))
-        fail($sformatf("LAST_ERROR of partition %0d reads %h, expected %h", lane, part_value[lane], info("last_error", lane)));
+      if (part_value[lane][9:0] != error_last[lane][9:0])
+        fail($sformatf("LAST_ERROR of partition %0d reads %h, expected %h", lane, part_value[lane], error_last[lane]));
     read_partitions(REG_DESC_COUNT);
     for (int lane = 0; lane < LANES; lane++)
-      if (part_value[lane] != info("lane_descs", lane))
-        fail($sformatf("DESC_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], info("lane_descs", lane)));
+      if (part_value[lane] != desc_total[lane])
+        fail($sformatf("DESC_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], desc_total[lane]));
   endtask
 
   // LIMITS
@@ -1795,6 +1857,9 @@ module fit_tb;
       lane_held[lane] = 1'b0;
       capture[lane] = 1'b0;
       stale_sent[lane] = 0;
+      error_total[lane] = 0;
+      desc_total[lane] = 0;
+      error_last[lane] = 0;
       lane_first_coord[lane] = -1;
       lane_last_coord[lane] = -1;
       lane_coord_tokens[lane] = 0;
@@ -1810,7 +1875,7 @@ module fit_tb;
       "ring_reset":   begin watchdog_ns = 50000;  run_ring_reset();   end
       "bist":         begin watchdog_ns = 70000;  run_bist();         end
       "ring_phases":  begin watchdog_ns = 50000;  run_ring_phases();  end
-      "errors":       begin watchdog_ns = 40000;  run_errors();       end
+      "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
       "short_rows":   begin watchdog_ns = 40000;  run_short_rows();   end
       "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
