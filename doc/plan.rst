@@ -887,7 +887,7 @@ The RTL is frozen at commit e0aa8c7. The first routed partition of that RTL (run
 - At 1:2 that is a core of about 102.2 x 204.4 um, and with the 1.08 um margins an outline of 104 x 208 um (core 101.84 x 205.84 um, 20,963 um2), which gives 51.7%.
 - At the top, a partition pitch of 114.624 um (199 steps of the 0.576 um grid) leaves channels of 10.624 um, under the limit of 12 um. The row is then 7 x 114.624 + 104 = 906.4 um, the die about 911.2 um wide with the 2.4 um end margins, and 260.1 um high (1.08 + 48 + 2 + 208 + 1.02 um), 3.50:1.
 
-The floorplans still use 100 x 200 um. The next partition run moves to 104 x 208 um and leaves a small gap between the stacked SRAMs of a column (record 009). The floorplan check script measures the utilization of the placed partition and fails outside 40% to 52%.
+The floorplans use 104 x 208 um from commit de84dd6 on, and the top 911.2 x 260.1 um from commit 46015cd. The SRAMs of a column stand 1.92 um apart, since abutting ones left no room for the wire of each lowest read-data pin (record 009). The floorplan check script measures the utilization of the placed partition and fails outside 40% to 52%.
 
 Cell counts and contexts
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -105,6 +105,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 4
      - 50,912 cells at synthesis, 61,013 routed, 8,564 um2 cells
      - 009
+   * - part-7
+     - 105e736
+     - ``fit_part``
+     - GDS and a whole ``signoff run``
+     - -15.1 ps (sign-off, func and bist, slow)
+     - -30.4 ps
+     - +4.8 ps
+     - 0
+     - 0
+     - 50,906 cells at synthesis, 61,483 routed, 8,551 um2 cells, 52.6% of free core
+     - 010
    * - bench
      - 0366946
      - both
