@@ -68,13 +68,28 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
 set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]
 
+# PARTITION RING PORTS
+# The partitions' views time their ring ports on core_clk as well, since their ring registers run on it in test_mode.
+# At the top those arcs meet the ring node's ring_clk registers, a pair that never occurs: in func both sides run on
+# ring_clk, and in shift both on core_clk.
+set_false_path -from [get_clocks core_clk] -through [get_pins {u_part*/ring_out_valid u_part*/ring_out_data[*]}] \
+  -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_pins {u_part*/ring_in_valid u_part*/ring_in_data[*]}] \
+  -to [get_clocks core_clk]
+
 # SCAN
-# The shift budget (4 ns of a 10 ns shift cycle) is scaled to the core period, so the chain ends keep a setup bound
-# and get hold repair.
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+# Chains shift at 10 ns and are timed there by the shift constraints. Here the one clock runs at 1.25 ns, where the
+# partitions' lockup latches, which open on the falling edge, could never meet a share of the period, so the chain
+# ends keep their clock and hold repair but no external delay.
+set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Scan data reaches the ring registers only while scan_en is high, in shift, where they run on core_clk. The
+# scan ports' pairs with ring_clk never occur.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
 
 # RESETS AND TEST CONTROLS
 # Resets and bist_start are asynchronous and enter through synchronizers, so each is bounded to one core period and

@@ -17,7 +17,7 @@ TOP_RTL     ?= $(CURDIR)/rtl/fit_pkg.sv \
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TOP_VIEWS := $(TOP_PART_VIEWS)/fit_part.lef $(TOP_PART_VIEWS)/fit_part_slow.lib $(TOP_PART_VIEWS)/fit_part_fast.lib
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/fit_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' TOP_SYNTH_DIR=$(TOP_BUILD)/synth \
   PART_LEF=$(word 1,$(TOP_VIEWS)) PART_LIB_SLOW=$(word 2,$(TOP_VIEWS)) PART_LIB_FAST=$(word 3,$(TOP_VIEWS))
@@ -68,3 +68,50 @@ check-floorplan-top-fails:
 	    openroad -exit -no_init -no_splash flow/fit_top/check_floorplan.tcl > $(TOP_BUILD)/broken/check.log 2>&1; then \
 	  echo "check_floorplan passed a broken setting"; exit 1; \
 	else grep FAIL $(TOP_BUILD)/broken/check.log; echo "check_floorplan failed as it should"; fi
+
+# FIT_TOP BACK END
+# From the clock tree on, the flow reads backend.mk, so a change there reruns nothing up to placement. The back
+# end runs on eight threads, pinned so that runs repeat.
+TOP_BACK_CORES ?= 8
+TOP_ORFS_BACK = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/fit_top/backend.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_BACK_CORES) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(TOP_RTL)' TOP_SYNTH_DIR=$(TOP_BUILD)/synth \
+  PART_LEF=$(word 1,$(TOP_VIEWS)) PART_LIB_SLOW=$(word 2,$(TOP_VIEWS)) PART_LIB_FAST=$(word 3,$(TOP_VIEWS)) \
+  PART_GDS=$(TOP_PART_VIEWS)/fit_part.gds
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/fit_top/base
+TOP_CTS_FILES   := flow/fit_top/backend.mk flow/fit_top/cts.tcl flow/fit_top/cts_repair.tcl \
+  flow/fit_top/clock_balance.tcl constraints/fit_top/flow.sdc
+TOP_GRT_FILES   := flow/fit_top/backend.mk flow/fit_top/global_route.tcl
+TOP_FINAL_FILES := flow/fit_top/backend.mk flow/fit_top/final_report.tcl flow/fit_top/final_corners.tcl
+TOP_VIEW_FILES  := flow/fit_top/views.sh flow/fit_top/views.tcl $(wildcard constraints/fit_top/*.sdc)
+
+.PHONY: cts-top grt-top route-top final-top views-top signoff-top
+cts-top: place-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/cts.stamp -i $(TOP_STAMPS)/place.stamp $(addprefix -i ,$(TOP_CTS_FILES)) \
+	  -s "$(TOP_BACK_CORES)" -r $(TOP_RESULTS)/4_cts.odb -- $(TOP_ORFS_BACK) do-cts
+
+grt-top: cts-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/grt.stamp -i $(TOP_STAMPS)/cts.stamp $(addprefix -i ,$(TOP_GRT_FILES)) \
+	  -s "$(TOP_BACK_CORES)" -r $(TOP_RESULTS)/5_1_grt.odb -- $(TOP_ORFS_BACK) do-grt
+
+route-top: grt-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/route.stamp -i $(TOP_STAMPS)/grt.stamp -i flow/fit_top/backend.mk \
+	  -s "$(TOP_BACK_CORES)" -r $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The partition's GDS is merged into the top's, so the top's layout follows it.
+final-top: route-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/final.stamp -i $(TOP_STAMPS)/route.stamp -i $(TOP_PART_VIEWS)/fit_part.gds \
+	  $(addprefix -i ,$(TOP_FINAL_FILES)) -s "$(TOP_BACK_CORES)" \
+	  -r $(TOP_RESULTS)/6_final.odb -r $(TOP_RESULTS)/6_final.gds -- $(TOP_ORFS_BACK) do-finish do-gds
+	@head -3 $(TOP_BUILD)/reports/asap7/fit_top/base/6_final_corners.rpt
+
+views-top: final-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/views.stamp -i $(TOP_RESULTS)/6_final.odb -i $(TOP_RESULTS)/6_final.spef \
+	  $(addprefix -i ,$(TOP_VIEWS) $(TOP_VIEW_FILES)) -r $(TOP_BUILD)/views/fit_top.lef \
+	  -r $(TOP_BUILD)/views/fit_top.gds -- \
+	  flow/fit_top/views.sh $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/views $(TOP_RESULTS)/6_final.spef $(word 1,$(TOP_VIEWS))
+
+# The whole sign-off of the top, on the routed partition's views. It takes hours, so it stays out of CI.
+signoff-top: final-top
+	signoff run signoff/fit_top.toml --out build/signoff/fit_top

@@ -1,0 +1,33 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# The stages from the clock tree on read this file, so a change here reruns nothing up to placement.
+
+# CLOCK TREE
+# The trunk, its taps and the tree builder's arguments come from the PRE hook.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_SDC                = $(SDC_FILE)
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+export TNS_END_PERCENT    = 100
+
+# REPORTS
+# The ring budgets refer to a pin behind the test_mode clock mux, where report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# ASAP7's technology LEF has no antenna rules, so check_antennas and the repair see nothing at either level, and
+# the partition's abstract needs no antenna values added here.
+
+# FINISH
+# M8 and M9 get resistance before the report and each corner reads the extracted parasitics itself.
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_corners.tcl
+
+# The routed partition's GDS is merged into the top's. Without it the merge stops.
+export PART_GDS ?= $(TOP_ROOT)/build/fit_part/views/fit_part.gds
+export ADDITIONAL_GDS = $(PART_GDS)

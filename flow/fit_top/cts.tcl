@@ -1,0 +1,180 @@
+# CLOCK WIRES
+# The platform's clock wire estimate is 51 ohm/um. The tree is routed on M4 and up, and M5's 19 ohm/um is the
+# nearer figure.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set ::trunk_step 60.0   ;# um between trunk repeaters, at most
+set trunk_depth 3.0   ;# um from the top of the strip to the trunk row
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc centre_x {box} {
+  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Repeaters at equal steps from x_from to x_to; the last one stands at x_to and drives what follows.
+proc trunk_segment {input x_from x_to y prefix} {
+  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / $::trunk_step)))}]
+  set net $input
+  for {set i 1} {$i <= $steps} {incr i} {
+    set x [expr {$x_from + ($x_to - $x_from) * $i / double($steps)}]
+    set net [clock_buffer $::trunk_master ${prefix}_$i $x $y $net]
+  }
+  return $net
+}
+
+# Splits the columns in two halves, each fed from its own mean, down to one column a branch.
+proc trunk_branch {input x y columns prefix} {
+  if {[llength $columns] == 1} {
+    return [list [list [lindex $columns 0] $input]]
+  }
+  set half [expr {[llength $columns] / 2}]
+  set leaves {}
+  foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] side {w e} {
+    set centre [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+    set net [trunk_segment $input $x $centre $y ${prefix}$side]
+    lappend leaves {*}[trunk_branch $net $centre $y $part ${prefix}$side]
+  }
+  return $leaves
+}
+
+# PARTITIONS AND STRIP
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fit_part"} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set strip_top 0
+foreach row [$block getRows] {
+  set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+}
+set strip_top [um $strip_top]
+set core [$block getCoreArea]
+
+# TRUNK
+# core_clk enters on the west edge and is carried to the middle of the strip, from where a binary trunk along the
+# top rows of the strip reaches the middle of every partition column with the same number of repeaters and the
+# same wire. Each column end feeds its partition's tap and the strip's leaf taps under the partition.
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks [$clock_net getITerms]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk_y [expr {$strip_top - $trunk_depth}]
+set root_x [expr {[um [$core xMin]] + 2.0}]
+set root_net [clock_buffer $::trunk_master clk_trunk_root $root_x [um [$pin_box yMin]] $clock_net]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+set columns [lmap inst $partitions { centre_x [$inst getBBox] }]
+set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+set feed_net [trunk_segment $root_net $root_x $middle $trunk_y clk_trunk_feed]
+set column_nets [trunk_branch $feed_net $middle $trunk_y $columns clk_trunk_]
+
+# COLUMN TAPS
+# Each column end drives its partition's tap and a strip root. The strip root drives a tap for the strip's clock
+# gates and two leaf taps for the strip's other registers, one in the middle of each half of the column. The
+# balance step delays the strip root by what the whole column lacks and each tap below it by the rest.
+set leaf_taps {}
+set gate_taps {}
+set strip_taps {}
+set leaf_y [expr {([um [$core yMin]] + $strip_top) / 2.0}]
+set column_width [expr {[lindex $columns 1] - [lindex $columns 0]}]
+foreach inst $partitions entry $column_nets index [lsearch -all $partitions *] {
+  lassign $entry x column_net
+  set pin [$inst findITerm core_clk]
+  set pin_x [centre_x [$pin getBBox]]
+  set tap_net [clock_buffer $tap_master clk_tap_part$index $pin_x [expr {$strip_top - 1.0}] $column_net]
+  $pin connect $tap_net
+  set strip_net [clock_buffer $tap_master clk_strip$index $x [expr {$trunk_y - 3.0}] $column_net]
+  lappend strip_taps [list $x $strip_net]
+  lappend gate_taps [list $x [clock_buffer $tap_master clk_gate$index $x $leaf_y $strip_net]]
+  foreach offset [list -0.25 0.25] side {w e} {
+    set leaf_x [expr {$x + $offset * $column_width}]
+    lappend leaf_taps [list $leaf_x [clock_buffer $tap_master clk_leaf${index}$side $leaf_x $leaf_y $strip_net]]
+  }
+}
+
+# LEAF CLUSTERS
+# Every other sink of core_clk joins the tap nearest along the strip: clock gates their column's gate tap, flops a
+# leaf tap. The clock mux hangs on the strip root itself, since its two gates and the ring tree behind it take
+# about as long as a leaf tap and its tree.
+proc nearest {taps x} {
+  set best {}
+  set best_distance 1e9
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 0] - $x)}]
+    if {$distance < $best_distance} {
+      set best [lindex $tap 1]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach iterm $sinks {
+  set master [[$iterm getInst] getMaster]
+  if {$master eq [[lindex $partitions 0] getMaster]} continue
+  set x [centre_x [$iterm getBBox]]
+  if {[string match ICG* [$master getName]]} {
+    $iterm connect [nearest $gate_taps $x]
+  } elseif {[$master isSequential]} {
+    $iterm connect [nearest $leaf_taps $x]
+  } else {
+    $iterm connect [nearest $strip_taps $x]
+  }
+}
+
+# NETS FOR THE TREE BUILDER
+# Only the listed nets get a tree, so the leaf nets, every gated clock and the clock mux output are named here,
+# and ring_clk gets a small tree of its own. The trunk is left as built.
+set pending [lmap tap [concat $leaf_taps $gate_taps] { lindex $tap 1 }]
+set tree_nets [lmap net $pending { $net getName }]
+lappend pending [[$block findBTerm ring_clk] getNet]
+lappend tree_nets ring_clk
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] eq [[lindex $partitions 0] getMaster] || [[$inst getMaster] isSequential] && ![string match ICG* $master]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set gated [$output getNet]
+      if {[lsearch -exact $tree_nets [$gated getName]] >= 0} continue
+      lappend tree_nets [$gated getName]
+      lappend pending $gated
+    }
+  }
+}
+utl::info FLW 40 [format "clock trunk: %d columns, trunk at y %.2f um, %d leaf and %d gate taps, %d nets for the tree builder" \
+  [llength $columns] $trunk_y [llength $leaf_taps] [llength $gate_taps] [llength $tree_nets]]
+
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
