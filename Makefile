@@ -156,7 +156,8 @@ signoff-part: final-part
 # CONTINUOUS INTEGRATION
 # Function checks of both levels, both levels through placement with their checks, and the
 # early sign-off of each placed level. Each signoff run gets its own folder, since a run empties it.
-# The three parts share nothing, so they run side by side, each one's output held until it ends.
+# The three parts share nothing, so they run side by side, each one's output held until it ends. Each part's own
+# steps run one after another (-j1).
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-function-part ci-function-top ci-layout
 ci:
@@ -171,7 +172,7 @@ ci-function-top:
 	signoff run signoff/fit_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fit_top
 
 ci-layout: place-part
-	$(MAKE) --no-print-directory check-floorplan-part check-floorplan-part-fails
+	$(MAKE) -j1 --no-print-directory check-floorplan-part check-floorplan-part-fails
 	signoff run signoff/fit_part.toml --early $(PART_WORK)/placed.odb --out $(CI_OUT)/fit_part-early
-	$(MAKE) --no-print-directory views-placed-part place-top check-floorplan-top TOP_PART_VIEWS=$(CURDIR)/$(PART_WORK)/views-placed
+	$(MAKE) -j1 --no-print-directory views-placed-part place-top check-floorplan-top TOP_PART_VIEWS=$(CURDIR)/$(PART_WORK)/views-placed
 	signoff run signoff/fit_top.toml --early build/fit_top/placed.odb --out $(CI_OUT)/fit_top-early

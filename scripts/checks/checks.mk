@@ -69,9 +69,10 @@ $(CHECKS_FLAT): check-flat-%:
 # top are reported by the flat run in func and bist.
 check-sram-paths:
 	@libs=$$($(CHECKS_LIBS) | sed -n 's/^SLOW_LIB_FILES: //p'); \
-	SRAM_LIBS="$$libs" SRAM_DB=$(CHECKS_PART_DB) SRAM_SPEF=$(CHECKS_PART_SPEF_SLOW) \
+	SRAM_LIBS="$$libs" SRAM_NETLIST=$(CHECKS_PART_NETLIST) SRAM_SPEF=$(CHECKS_PART_SPEF_SLOW) \
 	SRAM_SDC=constraints/fit_part/func.sdc SRAM_OUT=$(CHECKS_WORK)/sram \
-	$(CHECKS_RUN) $(CHECKS_WORK)/sram.log $(CHECKS_TIMEOUT) $(OPENROAD_CHECK) scripts/checks/sram_paths.tcl
+	$(CHECKS_RUN) $(CHECKS_WORK)/sram.log $(CHECKS_TIMEOUT) \
+	  sta -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/sram_paths.tcl
 
 # FLOORPLAN, UTILIZATION AND CHANNELS
 # The floorplan checks that CI runs on the placed levels, here on the final ones.

@@ -63,7 +63,7 @@ proc trial_run {variable} {
 }
 
 # A net whose name differs between netlist and SPEF is left without parasitics. A driver with no
-# load (an unused input port) has nothing to extract and is left out.
+# load (an unused input port, a dummy load of the clock tree) has nothing to extract and is left out.
 proc check_annotation {item} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -82,8 +82,9 @@ proc check_annotation {item} {
         set term [[sta::get_port_pin_error driver $port] term]
         if {$term ne "NULL"} { set net [$term net] }
       }
-      if {$net ne "NULL" && [get_pins -quiet -of_objects $net -filter "direction==input"] eq "" &&
-          "output" ni [lmap port [$net ports] { get_property $port direction }]} {
+      # The tree's dummy loads (clkload*) drive no net at all.
+      if {$net eq "NULL" || ([get_pins -quiet -of_objects $net -filter "direction==input"] eq "" &&
+          "output" ni [lmap port [$net ports] { get_property $port direction }])} {
         incr unloaded
       }
     }

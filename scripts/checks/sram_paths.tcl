@@ -7,14 +7,19 @@ file mkdir $out
 # A trial runs on the placed database with placement parasitics and ideal clocks.
 set trial [trial_run SRAM_TRIAL]
 set label [expr {$trial ? "TRIAL SRAM" : "SRAM"}]
-set database [input_file SRAM_DB]
 set sdc [input_file SRAM_SDC]
 if {!$trial} { set spef [input_file SRAM_SPEF] }
 
 # DESIGN AND PARASITICS
+# A routed partition is read as its final netlist, whose net names are the ones its SPEF uses. The database
+# escapes the hierarchy separator in flat names differently, which left 1,724 drivers without parasitics.
 read_libraries SRAM_LIBS
-read_db $database
-if {[[ord::get_db_block] getName] ne "fit_part"} { check_stop input "the database holds [[ord::get_db_block] getName], not fit_part" }
+if {$trial} {
+  read_db [input_file SRAM_DB]
+} else {
+  read_verilog [input_file SRAM_NETLIST]
+  if {![link_design fit_part]} { check_stop link "fit_part did not link" }
+}
 if {$trial} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
