@@ -178,4 +178,13 @@ Runs
      - pass, 103 chains of 672 to 737 flops (within 8.8% of the longest), all 69,942 flops on chains, 32 of 32 reset synchronizer flops, 13,488 bits compared
      - 18 minutes
 
-The placed netlists are written from the placed databases by ``make placed-netlists``. Neither check has run on a final netlist yet, since neither level is routed. Clock tree and routing add buffers and may resize and swap pins, which the chain trace follows, so the runs on the final netlists are expected to behave alike but remain to be made.
+   * - scan shift, ``fit_part``
+     - final netlist of record 010 (routed partition, ``S`` = 96)
+     - pass, 96 chains of 90 to 91, all 8,649 flops on chains, 4 of 4 reset synchronizer flops, 7,095 bits compared
+     - 57 seconds
+   * - scan shift, ``fit_part``, broken
+     - the same netlist, ``test_mode`` low
+     - fails as it must, 2,995 mismatches
+     - 60 seconds
+
+The placed netlists are written from the placed databases by ``make placed-netlists``. On final netlists only the partition's scan shift has run. The top's scan shift and the reset check on the final netlists wait for the routed top.

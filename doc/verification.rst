@@ -257,13 +257,13 @@ The ``signoff`` command times each level on its own, with the partition as a Lib
      - Both final netlists linked flat, the top's SPEF and the partition's SPEF read under each of the eight copies, the top's SDC of the mode with propagated clocks. One session for each of ``func``, ``shift`` and ``bist`` at SS and at FF. Worst setup (recovery included) and hold (removal included) slack must not be negative. At SS in ``func`` and ``bist`` it also reports every SRAM copy, as below.
      - Pulse width, slew, capacitance and unconstrained endpoints, which sign-off judges at each level.
    * - ``check-sram-paths``, ``sram_paths.tcl``
-     - The partition alone, from its final database and SS parasitics with its ``func`` SDC. The worst setup slack into the input pins and out of the read data of each macro must be at least 40 ps, and each figure names the far end of that path. The partition's ``func`` leaves ``bist_mode`` free, so the collar paths are timed with the functional ones.
+     - The partition alone, from its final netlist and SS parasitics with its ``func`` SDC. The worst setup slack into the input pins and out of the read data of each macro must be at least 40 ps, and each figure names the far end of that path. The partition's ``func`` leaves ``bist_mode`` free, so the collar paths are timed with the functional ones.
      - Hold and the FF corner, which the timing checks cover.
    * - ``check-floorplan-part-final``, ``flow/check_floorplan.tcl``
-     - Routing layers, the outline (100 x 200 um, 1:2), SRAM orientation and position, keep-outs, utilization, pin sides and layers, ring and scan pins below the SRAM columns, and every segment from ``scan_in[k]`` to ``scan_out[k]``.
+     - Routing layers, the outline (104 x 208 um, 1:2), SRAM orientation and position, keep-outs, utilization, pin sides and layers, ring and scan pins below the SRAM columns, and every segment from ``scan_in[k]`` to ``scan_out[k]``.
      - The order of the south pins.
    * - ``check-floorplan-top-final``, ``flow/fit_top/check_floorplan.tcl``
-     - Routing layer, the outline (874.9 x 250.16 um) and its aspect, the partitions fixed in one row at R0, each channel (at most 12 um), the strip's height, no cells outside the strip, every pin on its edge, layer and order, the partition chain pins level with the partition's own, and the supply pins on M9.
+     - Routing layer, the outline's aspect (3.0 to 4.0), the partitions fixed in one row at R0, each channel (at most 12 um), the strip's height (at least 45 um), no cells outside the strip, every pin on its edge and in order, and the supply pins on M9. It prints ``FAIL`` lines and a verdict but not the summary line that ``run.sh`` looks for, and it takes no ``CHECK_LIMITS``, so ``check-floorplan-top-final`` and the top half of ``checks-fail-floorplan`` fail as written.
      - The partition origins against the plan's table.
    * - ``check-slvt``, ``slvt_share.tcl``
      - SLVT cells over standard cells at each level, at most 32%.
@@ -274,8 +274,8 @@ The ``signoff`` command times each level on its own, with the partition as a Lib
 
 A few limits are derived here:
 
-- The floorplan script holds the placed partition to the plan's 40% to 52% utilization. On the final partition (``FLOORPLAN_STAGE=final``) the band runs from the figure that the next smaller outline would give up to 52%. The outline moves in steps of 1 x 2 um to keep 1:2, and at 100 x 200 um the next smaller core has 391.5 um2 less free area, so the band is 50.6% to 52.0%. A lower figure means that the outline is larger than the target needs.
-- The requirement's 3.5:1 is taken to its last stated digit, so the top's aspect must lie within 3.45 to 3.55.
+- The floorplan script holds the placed partition to the plan's 40% to 52% utilization. On the final partition (``FLOORPLAN_STAGE=final``) the band runs from the figure that the next smaller outline would give up to 52%. The outline moves in steps of 1 x 2 um to keep 1:2, and at 104 x 208 um the band is 50.7% to 52.0%. A lower figure means that the outline is larger than the target needs.
+- The top's script accepts an aspect of 3.0 to 4.0, wider than the requirement's 3.5:1. The outline of 911.2 x 260.1 um gives 3.50:1.
 - A partition segment holds at most 100 flops, one eighth of the 800 that a chain may hold. Balance is checked on segments and on chains.
 - Taps, fill and decap are left out of the SLVT share. The flow places them in one threshold and they carry no logic. The log gives the share with them as well.
 
@@ -284,6 +284,8 @@ The flat run reads the top's SDC, which sees the partitions as blocks and so giv
 A scan mux of a reset flop has the chain on ``B1`` and ``scan_en`` on ``B2``, but timing repair may swap the two. The trace takes the pin whose partner is on the ``scan_en`` tree.
 
 Before the routed levels exist, ``FLAT_TRIAL=1`` and ``SRAM_TRIAL=1`` run the two timing scripts on placed netlists with ideal clocks (no parasitics in the flat run, placement estimates for the SRAM run). Every item of such a run is labelled ``TRIAL`` and fails, so a trial is never taken for a result.
+
+On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`` passes (worst 364.4 ps, out of ``u_ptr0``), ``check-slvt-part`` passes (11.5%), and ``check-floorplan-part-final`` fails on utilization alone (52.6% against 52.0%). ``checks-fail-sram`` and ``checks-fail-slvt`` failed as they should. The flat run, the chain trace across both levels and the top's scripts wait for the routed top.
 
 ``make checks-fail`` runs each script once on a bad input, and passes only when each of them prints the ``FAIL`` line of the item that the input breaks:
 
