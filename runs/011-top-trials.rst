@@ -31,3 +31,10 @@ Open after the trials:
 
 - Eight clock-gate enables in the strip fed from ``resp_tag`` miss setup by up to 203 ps. The gates are clocked about 60 ps ahead of their registers, and the path from the south pins across the strip takes about 400 ps of the 590 ps left by the 625 ps input budget.
 - With the chain nets untouched, hold at the partition ``scan_in`` pins stays at -51 ps, so the nets are released to hold repair once the tree is built.
+
+Run on the routed partition's views (top-3)
+-------------------------------------------
+
+Run: ``make final-top`` on the views of record 010 (eight threads), commit 3072212 with the chain nets kept untouched through hold repair. The clock tree put the partition registers at 1,127 to 1,129 ps and the strip's groups at 1,036 to 1,145 ps (289 pad cells). After the tree's repair: setup -77.4 ps at ``_18819_/ENA``, one of the strip's clock gates fed from ``resp_tag``, and hold -43.8 ps at ``u_part0/scan_in[85]``. Global routing: no overflow. After its repair: setup -102.9 ps at ``u_part4/scan_in[94]`` and hold -51.4 ps at ``u_part0/scan_in[85]``; 455 hold buffers went in.
+
+The ``scan_in`` setup miss is a chain link between neighbouring partitions, launched by a lockup latch on the falling edge and timed at 1.25 ns by the flow SDC; it exists only in ``shift``, at 10 ns. The hold misses at ``u_part0``'s chain inputs need delay that the top cannot place beside the pins, so the partition must take it, with a negative minimum input delay on ``scan_in`` in its own SDC. Hold repair spent most of the global-route stage (about 25 minutes) on these endpoints, which it cannot touch.

@@ -116,6 +116,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 50,906 cells at synthesis, 61,483 routed, 8,551 um2 cells, 52.6% of free core
      - 010
+   * - top-3
+     - 3072212
+     - ``fit_top``
+     - global route, then detailed route
+     - -102.9 ps (flow SDC, global route)
+     - -472.3 ps
+     - -51.4 ps
+     - 0
+     -
+     - strip 911.2 x 260.1 um
+     - 011
    * - bench
      - 0366946
      - both

@@ -12,15 +12,15 @@ The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run si
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` -15.1 ps in `func` and `bist` (four clock-gate enables in `u_crd_reader`), `shift` met; `fit_top` TOP_SETUP | part-7, TOP_RUN |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +4.8 ps; `fit_top` TOP_HOLD | part-7, TOP_RUN |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` -15.1 ps in `func` and `bist` (four clock-gate enables in `u_crd_reader`), `shift` met; `fit_top` -102.9 ps at global route (flow SDC; partition `scan_in` pins and clock-gate enables fed from `resp_tag`) | part-7, top-3 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +4.8 ps; `fit_top` -51.4 ps at global route (partition chain inputs, whose nets the top leaves untouched) | part-7, top-3 |
 | detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass | part-7 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 364 ps (`u_ptr0` read data), own SRAM script on the flow's files | part-7 |
 | static IR drop | 2% a rail (0.5% in the partition) | `fit_part` passes (`ir`) | part-7 |
 | cells per partition | about 24,000 | 50,906 at synthesis, `CONTEXTS` = 4; sign-off `size` passes | part-7 |
 | partition utilization | 52% on the final partition | 52.6% (8,627 um2 of cells in the free core of 104 x 208 um, floorplan check), a miss of 0.6 points | part-7 |
-| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes | TOP_RUN |
-| channels | at most 12 um | 10.624 um | TOP_RUN |
+| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes | top-3 |
+| channels | at most 12 um | 10.624 um | top-3 |
 | SLVT share | at most 32% | `fit_part` 11.5% (own script) | part-7 |
 | scan chains | at most 800 flops, within 10% | partition segments of 90 to 91 flops (96 segments, 8,649 flops) | part-7 |
 | March C- on all 48 macros | at most 20,000 core cycles | 5,140 | part-7 |
@@ -31,7 +31,7 @@ The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run si
 
 ## Status
 
-The block is not signed off. `fit_part` ends `SIGNOFF OPEN`: every failed item stands in signoff/pending. TOP_STATUS
+The block is not signed off. `fit_part` ends `SIGNOFF OPEN`: every failed item stands in signoff/pending. `fit_top` was routed in the last run of this state and has no whole sign-off run yet.
 
 Closed:
 
@@ -43,12 +43,12 @@ Closed:
 Open:
 
 - `fit_part` (signoff/pending): setup -15.1 ps at four clock-gate enables; 19 data pins over the 320 ps slew limit; 41 lockup latch clock pins over the 60 ps clock slew limit, since the latches now stand at their ports; the `scan_in` ports have no buffer; `rtl` cannot pair 1,194 registers of unpacked arrays with the RTL's names (cause not yet found; `equiv` and `gatesim` pass); utilization 52.6% against 52%.
-- TOP_OPEN
+- `fit_top` (record 011): eight clock-gate enables fed from `resp_tag` miss setup by about 77 ps after repair; hold at the partition `scan_in` pins (-51 ps), which the partitions must take over; the partition chains between neighbours are timed at 1.25 ns in the flow SDC; no whole `signoff run`.
 - An ECO round on the routed partition was tried and stopped (its detailed route rerouted every net); the last violations are not yet fixed by ECO.
 - Own scripts: the floorplan, SLVT and SRAM scripts ran on the partition's flow files; flat timing, chains across both levels and `make signoff` have not run, and `make checks-fail` was not shown this time.
 - Not run on the final netlists: the scan shift simulation and the four-state reset simulation (own scripts).
 - `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
-- CI runs the function checks and the layout side by side; its time on this machine is CI_TIME.
+- CI runs the function checks and the layout side by side; it has not yet been timed on a clean clone in this state.
 - Weaknesses: the `level_seq` model took 374 s on four threads, above the five-minute bound; the eight port maps of `fit_top` repeat, since the plan names each instance; the top's clock insertion is about 1.13 ns at the slow corner (565 ps of trunk and 538 ps inside the partition), and the strip's registers reach it through chains of up to 30 pad cells.
 
 ## Tools
