@@ -48,7 +48,7 @@ Open:
 - Own scripts: the floorplan, SLVT and SRAM scripts ran on the partition's flow files; flat timing, chains across both levels and `make signoff` have not run, and `make checks-fail` was not shown this time.
 - Not run on the final netlists: the scan shift simulation and the four-state reset simulation (own scripts).
 - `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
-- CI runs the function checks and the layout side by side; it has not yet been timed on a clean clone in this state.
+- CI runs the function checks and the layout side by side; a clean clone of commit 11bb5b4 passed `.ci/run` with an empty HOME in 28 minutes on this machine, above the 20-minute aim.
 - Weaknesses: the `level_seq` model took 374 s on four threads, above the five-minute bound; the eight port maps of `fit_top` repeat, since the plan names each instance; the top's clock insertion is about 1.13 ns at the slow corner (565 ps of trunk and 538 ps inside the partition), and the strip's registers reach it through chains of up to 30 pad cells.
 
 ## Tools
