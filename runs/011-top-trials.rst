@@ -38,3 +38,11 @@ Run on the routed partition's views (top-3)
 Run: ``make final-top`` on the views of record 010 (eight threads), commit 3072212 with the chain nets kept untouched through hold repair. The clock tree put the partition registers at 1,127 to 1,129 ps and the strip's groups at 1,036 to 1,145 ps (289 pad cells). After the tree's repair: setup -77.4 ps at ``_18819_/ENA``, one of the strip's clock gates fed from ``resp_tag``, and hold -43.8 ps at ``u_part0/scan_in[85]``. Global routing: no overflow. After its repair: setup -102.9 ps at ``u_part4/scan_in[94]`` and hold -51.4 ps at ``u_part0/scan_in[85]``; 455 hold buffers went in.
 
 The ``scan_in`` setup miss is a chain link between neighbouring partitions, launched by a lockup latch on the falling edge and timed at 1.25 ns by the flow SDC; it exists only in ``shift``, at 10 ns. The hold misses at ``u_part0``'s chain inputs need delay that the top cannot place beside the pins, so the partition must take it, with a negative minimum input delay on ``scan_in`` in its own SDC. Hold repair spent most of the global-route stage (about 25 minutes) on these endpoints, which it cannot touch.
+
+Detailed routing of top-3 went from 15,674 violations after the first pass to 3,527, then 58 by the fifth pass, and stalled at 53: 51 shorts and 2 spacing violations, all on M3 in the strip, nearly all between a signal wire and ``VDD`` or ``VSS``::
+
+  violation type: Short
+    srcs: net:VDD net:net3615
+    bbox = (225.1800, 32.6530) - (225.1980, 32.6870) on Layer M3
+
+They sit on the via stacks that join the M2 rails straight to the M7 straps (``add_pdn_connect -layers {M2 M7}``), which block M3 to M6 at every crossing, 0.54 um apart along each strap. The next top grid needs intermediate straps (M5 and M6, as in the partition) so that the stacks are fewer, or a wider cut pitch on that connect. The route was still running when this record was written.
