@@ -15,7 +15,7 @@ The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run si
 | core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` -15.1 ps in `func` and `bist` (four clock-gate enables in `u_crd_reader`), `shift` met; `fit_top` -102.9 ps at global route (flow SDC; partition `scan_in` pins and clock-gate enables fed from `resp_tag`) | part-7, top-3 |
 | hold at the fast corner, 8 ps uncertainty | met | `fit_part` +4.8 ps; `fit_top` -51.4 ps at global route (partition chain inputs, whose nets the top leaves untouched) | part-7, top-3 |
 | detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 53 after five passes (stalled) | part-7, top-3 |
-| SRAM path setup slack in `func`, collars in | at least 40 ps | worst 364 ps (`u_ptr0` read data), own SRAM script on the flow's files | part-7 |
+| SRAM path setup slack in `func`, collars in | at least 40 ps | worst 364 ps (`u_ptr0` read data), own SRAM script on the sign-off exports | part-7 |
 | static IR drop | 2% a rail (0.5% in the partition) | `fit_part` passes (`ir`) | part-7 |
 | cells per partition | about 24,000 | 50,906 at synthesis, `CONTEXTS` = 4; sign-off `size` passes | part-7 |
 | partition utilization | 52% on the final partition | 52.6% (8,627 um2 of cells in the free core of 104 x 208 um, floorplan check), a miss of 0.6 points | part-7 |
@@ -45,7 +45,7 @@ Open:
 - `fit_part` (signoff/pending): setup -15.1 ps at four clock-gate enables; 19 data pins over the 320 ps slew limit; 41 lockup latch clock pins over the 60 ps clock slew limit, since the latches now stand at their ports; the `scan_in` ports have no buffer; `rtl` cannot pair 1,194 registers of unpacked arrays with the RTL's names (cause not yet found; `equiv` and `gatesim` pass); utilization 52.6% against 52%.
 - `fit_top` (record 011): detailed routing stalls at 53 M3 shorts where the M2 rails join the M7 straps through via stacks, so the top grid needs intermediate straps; eight clock-gate enables fed from `resp_tag` miss setup by about 77 ps after repair; hold at the partition `scan_in` pins (-51 ps), which the partitions must take over; the partition chains between neighbours are timed at 1.25 ns in the flow SDC; no whole `signoff run`.
 - An ECO round on the routed partition was tried and stopped (its detailed route rerouted every net); the last violations are not yet fixed by ECO.
-- Own scripts: the floorplan, SLVT and SRAM scripts ran on the partition's flow files; flat timing, chains across both levels and `make signoff` have not run, and `make checks-fail` was not shown this time.
+- Own scripts: the floorplan, SLVT and SRAM scripts ran on the partition's sign-off exports; flat timing, chains across both levels and `make signoff` have not run, and `make checks-fail` was not shown this time.
 - Not run on the final netlists: the scan shift simulation and the four-state reset simulation (own scripts).
 - `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
 - CI runs the function checks and the layout side by side; a clean clone of commit 11bb5b4 passed `.ci/run` with an empty HOME in 28 minutes on this machine, above the 20-minute aim.
