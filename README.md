@@ -45,7 +45,7 @@ Open:
 - `fit_part` (signoff/pending): setup -15.1 ps at four clock-gate enables; 19 data pins over the 320 ps slew limit; 41 lockup latch clock pins over the 60 ps clock slew limit, since the latches now stand at their ports; the `scan_in` ports have no buffer; `rtl` cannot pair 1,194 registers of unpacked arrays with the RTL's names (cause not yet found; `equiv` and `gatesim` pass); utilization 52.6% against 52%.
 - `fit_top` (record 011): detailed routing stalls at 53 M3 shorts where the M2 rails join the M7 straps through via stacks, so the top grid needs intermediate straps; eight clock-gate enables fed from `resp_tag` miss setup by about 77 ps after repair; hold at the partition `scan_in` pins (-51 ps), which the partitions must take over; the partition chains between neighbours are timed at 1.25 ns in the flow SDC; no whole `signoff run`.
 - An ECO round on the routed partition was tried and stopped (its detailed route rerouted every net); the last violations are not yet fixed by ECO.
-- Own scripts: the floorplan, SLVT and SRAM scripts ran on the partition's sign-off exports; flat timing, chains across both levels and `make signoff` have not run, and `make checks-fail` was not shown this time.
+- Own scripts: the floorplan, SLVT and SRAM scripts ran on the partition's sign-off exports; flat timing, chains across both levels and `make signoff` have not run, and of `make checks-fail` only the SRAM and SLVT parts ran (both failed as they should); the top floorplan script lacks the summary line that the check runner needs.
 - Not run on the final netlists: the scan shift simulation and the four-state reset simulation (own scripts).
 - `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
 - CI runs the function checks and the layout side by side; a clean clone of commit 11bb5b4 passed `.ci/run` with an empty HOME in 28 minutes on this machine, above the 20-minute aim.
