@@ -2,13 +2,22 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# ARRAYS
+# Unpacked arrays are mapped to flops word by word before coarse synthesis, so every flop keeps its
+# RTL name (slot_group[39][27]). The memory pass of synth would pack the words into wide rows and
+# number the flops by row instead.
+procs
+memory_collect
+memory_map
+
 # COARSE SYNTHESIS
 # Modules above SYNTH_MINIMUM_KEEP_SIZE keep their boundary, so cells keep their unit's name.
+# FSM extraction is off because it recodes state registers (one-hot level_seq state) away from the RTL.
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine
+synth -run :fine -nofsm
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$synth_args
+synth -flatten -run coarse:fine -nofsm {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 
 chformal -remove

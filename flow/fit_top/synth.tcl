@@ -16,8 +16,16 @@ read_slang --top fit_top -D SYNTHESIS --ignore-assertions --compat=vcs {*}$::env
 setattr -unset init
 hierarchy -check -top fit_top
 
+# ARRAYS
+# Unpacked arrays become flops word by word ahead of synthesis, so every flop keeps its RTL name. The memory pass of
+# synth would pack the words into wide rows and number the flops by row.
+procs
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
-synth -top fit_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# FSM extraction is off because it recodes state registers away from the RTL's encoding.
+synth -top fit_top -flatten -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # CLOCK GATES
