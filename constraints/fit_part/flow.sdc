@@ -40,6 +40,11 @@ set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks
 set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
 
+# The first partition's chains come straight from the top's scan_in ports, and the top keeps no
+# buffer beside those pins. It missed hold there by 51 ps at the fast corner, so the partition
+# adds that delay itself: the data may arrive 80 ps before the mean clock arrival.
+set_input_delay {*}$core -min -80 [get_ports {scan_in[*]}]
+
 # SRAM PATHS
 # Every SRAM path needs 40 ps of func setup slack beyond the sign-off limits (requirements,
 # timing). The flow builds that margin in: the SRAM clock pins get 40 ps more setup uncertainty,

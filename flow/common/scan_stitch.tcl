@@ -187,16 +187,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCHING
+# Each scan port meets a buffer of its own, as port buffering gives the functional ports.
+proc pin_anchor {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 set lockups [expr {$partition_segments == 0}]
 set lengths {}
 set port_index $first_port
 foreach chain $chains {
   set scan_in_port [lindex $scan_inputs $port_index]
-  set net [$scan_in_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block scan_in_$port_index]
-    $scan_in_port connect $net
+  set port_net [$scan_in_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in_$port_index]
+    $scan_in_port connect $port_net
   }
+  set first [lindex $chain 0]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_[threshold_of $first]] scan_in_buffer_$port_index]
+  lassign [pin_anchor $scan_in_port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block scan_in_${port_index}_buffered]
+  [$buffer findITerm Y] connect $net
 
   foreach flop $chain {
     [dict get $scan_inputs_of $flop] connect $net
@@ -215,23 +232,25 @@ foreach chain $chains {
 
   # A partition's segment ends in a latch that is open while the clock is low, so the next
   # partition's first flop gets half a cycle of hold margin whatever the clock arrivals.
-  # The latch stands at its port: placed beside the last flop, its x1 output drove the wire to
-  # the edge and missed the 320 ps slew limit (up to 399 ps) in the first routed partition.
-  set port [lindex $scan_outputs $port_index]
+  # The latch stays beside the last flop, on the same clock leaf. Placed at the port, its clock
+  # pin hung at the end of a long wire and missed the 60 ps clock slew limit (179 ps).
   if {$lockups} {
     set latch [odb::dbInst_create $block [$db findMaster DLLx2_ASAP7_75t_[threshold_of $last]] scan_lockup_$port_index]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     set net [odb::dbNet_create $block scan_lockup_${port_index}_q]
     [$latch findITerm Q] connect $net
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set width [[$latch getMaster] getWidth]
-    set x [expr {min(max([$pin_box xMin] - 4 * $width, [$core xMin]), [$core xMax] - 4 * $width)}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
-    $latch setLocation $x $y
-    $latch setPlacementStatus PLACED
+    place_beside $latch $last
+    set last $latch
   }
+
+  # The output buffer drives the wire to the east edge from beside the chain's end.
+  set port [lindex $scan_outputs $port_index]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_[threshold_of $last]] scan_out_buffer_$port_index]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_out_${port_index}_buffered]
+  [$buffer findITerm Y] connect $net
+  place_beside $buffer $last
 
   # The RTL ties scan_out low. The tie and its buffers go.
   set old [$port getNet]
@@ -261,6 +280,6 @@ puts "scan stitch: $flop_count flops on $chain_count chains from scan port $firs
   [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
   $added_muxes scan muxes added, [dict size $second_stage] synchronizer pairs"
 if {$lockups} {
-  puts "scan stitch: lockup latch at each of the $chain_count scan_out ports"
+  puts "scan stitch: lockup latch at the end of each of the $chain_count chains"
 }
 puts "scan stitch: chain lengths $lengths"

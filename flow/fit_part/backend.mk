@@ -13,9 +13,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PART_FLOW_SDC          = $(SDC_FILE)
 
 # REPAIR AFTER THE TREE
-# Routed wires took up to 20 ps of setup from what the tree's repair left in the first route
-# (clock-gate enables from -0.7 to -21.3 ps), so that repair keeps 20 ps in hand.
-export SETUP_SLACK_MARGIN = 20
+# Routed wires took 21 ps of setup from what the tree's repair left in the first route, and
+# 35 ps at the clock-gate enables of the second (+20 at global route, -15.1 ps routed), so that
+# repair keeps 40 ps in hand.
+export SETUP_SLACK_MARGIN = 40
 
 # REPORTS
 # The ring budgets refer to a pin behind the test_mode clock mux, where report_checks -from

@@ -63,6 +63,8 @@ export POST_GLOBAL_PLACE_TCL  = $(COMMON)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(PART_FLOW)/place_repair.tcl
 
 # REPAIR
+# Slew was repaired to the limit on estimated wires, and 19 pins ended up to 78 ps over it once routed.
+export SLEW_MARGIN        = 20
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
