@@ -889,6 +889,14 @@ The RTL is frozen at commit e0aa8c7. The first routed partition of that RTL (run
 
 The floorplans use 104 x 208 um from commit de84dd6 on, and the top 911.2 x 260.1 um from commit 46015cd. The SRAMs of a column stand 1.92 um apart, since abutting ones left no room for the wire of each lowest read-data pin (record 009). The floorplan check script measures the utilization of the placed partition and fails outside 40% to 52%.
 
+The routed partition at 104 x 208 um (record 010) holds 8,551 um2 of standard cells, 52.6% of its free core, so the SRAM columns with their gaps and keep-out take 4,706 um2 of the 20,963 um2 core. The outline is derived once more from that area:
+
+- At 52% the cells need 16,444 um2 of free core, and with the columns about 21,150 um2 of core.
+- At 1:2 and with the 1.08 um margins that is an outline of 104.5 x 209 um, rounded up to 105 x 210 um (core 102.84 x 207.84 um, 21,375 um2), which gives 51.3% at the same area.
+- At the top, a 9.5 um channel rounded up to the 0.576 um grid gives the same pitch of 114.624 um and channels of 9.624 um. The row is 7 x 114.624 + 105 = 907.4 um, which fits the 911.2 um die with about 1.7 um at the ends. The partitions stand from y = 48.768 to 258.768 um, which leaves a strip of 45.7 um under the row keep-out. The die stays 911.2 x 260.1 um (3.50:1).
+
+The partition and the top use these from the commit of record 012 on.
+
 Cell counts and contexts
 ^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. scripts checks common.tcl]
 # TARGETS
 # The utilization band is 40% to 52% on the placed partition. On the final one (FLOORPLAN_STAGE
 # final) it runs from the figure that the next smaller outline would give up to 52%.
-set outline [limit partition_outline_um {104.0 208.0}]
+set outline [limit partition_outline_um {105.0 210.0}]
 set utilization_target [limit utilization_pct 52.0]
 set utilization_floor [limit utilization_floor_pct 40.0]
 set keep_out 2.0              ;# um around every SRAM

@@ -39,8 +39,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1250
 
 # FLOORPLAN
 # Outline from the placed cell area at 52% utilization, derived in the plan, section Partition outline.
-export DIE_AREA  = 0 0 104 208
-export CORE_AREA = 1.08 1.08 102.92 206.92
+export DIE_AREA  = 0 0 105 210
+export CORE_AREA = 1.08 1.08 103.92 208.92
 export FOOTPRINT_TCL      = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
 

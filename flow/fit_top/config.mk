@@ -31,7 +31,7 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_LIB_FAST)
 
 # FLOORPLAN
-# Outline for a partition of 104 x 208 um, derived in the plan, section Top outline and strip.
+# Outline for a partition of 105 x 210 um, derived in the plan, section Top outline and strip.
 export DIE_AREA            = 0 0 911.2 260.1
 export CORE_AREA           = 1.026 1.08 910.116 259.08
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -42,7 +42,7 @@ export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
-export TOP_CHANNEL_UM      = 10.5
+export TOP_CHANNEL_UM      = 9.5
 export TOP_STRIP_MIN_UM    = 45
 
 # ROUTING LAYERS
