@@ -62,6 +62,62 @@ proc trunk_branch {input x y columns prefix} {
   return $leaves
 }
 
+# CLOCK GATE CLONES
+# A gate that drives a whole partition slice (268 registers) needs a tree of about 210 ps behind it, so its enable is
+# checked that much before the registers' edge. The response-tag enables then missed setup by up to 123 ps after the
+# tree. Such gates are cloned, one for each run of at most 72 registers along the strip, each beside its registers,
+# and every clone takes the same clock, enable and test enable.
+set clock_net [[$block findBTerm core_clk] getNet]
+set clone_limit 72
+set cloned 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} { lappend loads [list [centre_x [$load getBBox]] $load] }
+  }
+  set groups [expr {int(ceil([llength $loads] / double($clone_limit)))}]
+  if {$groups < 2} continue
+  set loads [lsort -real -index 0 $loads]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$group == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$group"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block "[$gated getName]_clone$group"]
+      $output setSigType CLOCK
+      [$clone findITerm GCLK] connect $output
+      foreach member $members {
+        set load [lindex $member 1]
+        $load disconnect
+        $load connect $output
+      }
+      incr cloned
+    }
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set box [[lindex $member 1] getBBox]
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    $clone setLocation [dbu [expr {$x / [llength $members]}]] [dbu [expr {$y / [llength $members]}]]
+    $clone setPlacementStatus PLACED
+  }
+}
+if {$cloned} {
+  global_connect
+  detailed_placement
+}
+utl::info FLW 41 "clock gates: $cloned clones for gates of more than $clone_limit registers"
+
 # PARTITIONS AND STRIP
 set partitions {}
 foreach inst [$block getInsts] {
@@ -81,7 +137,6 @@ set core [$block getCoreArea]
 # core_clk enters on the west edge and is carried to the middle of the strip, from where a binary trunk along the
 # top rows of the strip reaches the middle of every partition column with the same number of repeaters and the
 # same wire. Each column end feeds its partition's tap and the strip's leaf taps under the partition.
-set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set trunk_y [expr {$strip_top - $trunk_depth}]
