@@ -124,7 +124,7 @@ Without further arguments it reads ``6_final.v`` of the level's flow results (fo
 
 The script then holds the lengths to the specification's limit of 800 flops a chain, all within 10% of the longest. On ``fit_part`` the limit is 100 flops a segment, an eighth of a chain, with the same balance. The check fails on a mismatch, a missing netlist, a chain of no flops, a compile error, a timeout or a length beyond these limits. The kit's cell models have no delay. The script gives flop and latch outputs 10 ps in a run-time copy of the models, because a flop behind a clock buffer would otherwise capture its neighbour's new value in the same time step.
 
-``scripts/scan_shift.sh --broken LEVEL`` runs the same netlist with ``test_mode`` held low, which removes both bypasses. The shifted pattern then reaches the resets through the synchronizers and the ring domain stays on ``ring_clk``, so the run must fail. The script passes only if it does.
+``scripts/scan_shift.sh --broken LEVEL`` runs the same netlist with ``test_mode`` held low, which removes both bypasses. The shifted pattern then reaches the resets through the synchronizers and the ring domain stays on ``ring_clk``, so the run must fail. The script passes only if the simulation reaches its summary line with mismatches, so a compile error, a crash or a timeout of the broken run fails the script as well. Note that the run removes both bypasses at once, and the ring domain alone would make it fail, so it does not show on its own that the reset bypass is needed.
 
 Four-state reset simulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -137,7 +137,7 @@ Four-state reset simulation
 
 From two core cycles after the first assertion to the end, the control outputs ``desc_ready``, ``req_valid``, ``resp_credit``, ``lane_valid``, ``ring_out_valid``, ``bist_done`` and ``bist_fail`` are sampled every core cycle, and any unknown bit fails the check.
 
-``scripts/reset_xcheck.sh --broken`` gives the registers of ``desc_steer`` an active-high reset, as if the unit's reset were wired with the wrong polarity. ``desc_ready`` is then unknown while the core is in reset, so the run must fail, and the script passes only if it does. On netlists the broken run never asserts ``core_rst_n`` in its first phase, so the core flops and the control outputs stay unknown.
+``scripts/reset_xcheck.sh --broken`` gives the registers of ``desc_steer`` an active-high reset, as if the unit's reset were wired with the wrong polarity. ``desc_ready`` is then unknown while the core is in reset, so the run must fail. On netlists the broken run never asserts ``core_rst_n`` in its first phase, so the core flops and the control outputs stay unknown. The script passes only if the simulation reaches its summary line with unknown samples.
 
 Runs
 ^^^^
@@ -187,4 +187,21 @@ Runs
      - fails as it must, 2,995 mismatches
      - 60 seconds
 
-The placed netlists are written from the placed databases by ``make placed-netlists``. On final netlists only the partition's scan shift has run. The top's scan shift and the reset check on the final netlists wait for the routed top.
+   * - reset xcheck
+     - placed netlist of ``fit_top`` and final netlist of ``fit_part`` (record 010)
+     - pass, 184 samples, none unknown
+     - about 2 minutes
+   * - reset xcheck, broken
+     - the same netlists, no core reset in the first phase
+     - fails as it must, 72 unknown samples
+     - about 2 minutes
+   * - scan shift, ``fit_top``
+     - placed netlist of ``fit_top`` (``T`` = 7) and final netlist of ``fit_part`` (record 010) in all eight places
+     - pass, 103 chains of 720 to 737 flops (within 2.3% of the longest), all 74,350 flops on chains, 32 of 32 reset synchronizer flops, 9,080 bits compared
+     - 17 minutes
+   * - scan shift, ``fit_top``, broken
+     - the same netlists, ``test_mode`` low
+     - fails as it must, 7,038 mismatches
+     - 10 minutes
+
+The placed netlists are written from the placed databases by ``make placed-netlists``. The last four runs read the routed partition of record 010 (104 x 208 um) in every place, with the top as placed before its clock tree around the 105 x 210 um abstract. The partition's ports, its 96 scan segments among them, are the same in both. The top's routed netlist has not been simulated.

@@ -263,8 +263,8 @@ The ``signoff`` command times each level on its own, with the partition as a Lib
      - Routing layers, the outline (104 x 208 um, 1:2), SRAM orientation and position, keep-outs, utilization, pin sides and layers, ring and scan pins below the SRAM columns, and every segment from ``scan_in[k]`` to ``scan_out[k]``.
      - The order of the south pins.
    * - ``check-floorplan-top-final``, ``flow/fit_top/check_floorplan.tcl``
-     - Routing layer, the outline's aspect (3.0 to 4.0), the partitions fixed in one row at R0, each channel (at most 12 um), the strip's height (at least 45 um), no cells outside the strip, every pin on its edge and in order, and the supply pins on M9. It prints ``FAIL`` lines and a verdict but not the summary line that ``run.sh`` looks for, and it takes no ``CHECK_LIMITS``, so ``check-floorplan-top-final`` and the top half of ``checks-fail-floorplan`` fail as written.
-     - The partition origins against the plan's table.
+     - Routing layers (M2 to M7), the die against the flow's ``DIE_AREA`` and its aspect (3.0 to 4.0), the eight partitions fixed in one row at R0, each channel (at most 12 um), the strip's height (at least 45 um) with no rows under the partitions and no cells above the strip, every pin on its edge, the south pins in order, signal pins on M2 to M7 and supply pins on M9. Each chain below the segment count must run through ``u_part0`` to ``u_part7`` to its own ``scan_out``, and the top's own chains are held to the chain limits among themselves, with every scan flop of the top on a chain.
+     - The partition origins against the plan's table, and the flops inside the partitions, since the top's database holds only their abstract. The chain check counts them.
    * - ``check-slvt``, ``slvt_share.tcl``
      - SLVT cells over standard cells at each level, at most 32%.
      - The share of the whole block.
@@ -285,7 +285,7 @@ A scan mux of a reset flop has the chain on ``B1`` and ``scan_en`` on ``B2``, bu
 
 Before the routed levels exist, ``FLAT_TRIAL=1`` and ``SRAM_TRIAL=1`` run the two timing scripts on placed netlists with ideal clocks (no parasitics in the flat run, placement estimates for the SRAM run). Every item of such a run is labelled ``TRIAL`` and fails, so a trial is never taken for a result.
 
-On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`` passes (worst 364.4 ps, out of ``u_ptr0``), ``check-slvt-part`` passes (11.5%), and ``check-floorplan-part-final`` fails on utilization alone (52.6% against 52.0%). ``checks-fail-sram`` and ``checks-fail-slvt`` failed as they should. The flat run, the chain trace across both levels and the top's scripts wait for the routed top.
+On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`` passes (worst 364.4 ps, out of ``u_ptr0``), ``check-slvt-part`` passes (11.5%), and ``check-floorplan-part-final`` fails on utilization alone (52.6% against 52.0%). ``checks-fail-sram`` and ``checks-fail-slvt`` failed as they should. On the placed top with that partition, ``check-floorplan-top-final`` passes all 28 items (channels of 9.624 um, a strip of 45.6 um, 3.50:1) and ``check-scan-chains`` passes all 12: 103 chains of 720 to 737 flops, 2.3% apart, with all 74,350 scan flops on them. ``checks-fail-floorplan`` and ``checks-fail-chains`` failed as they should. The flat run and the top's scripts on its final database wait for the routed top.
 
 ``make checks-fail`` runs each script once on a bad input, and passes only when each of them prints the ``FAIL`` line of the item that the input breaks:
 
@@ -302,7 +302,7 @@ On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`
      - a margin of 2,000 ps given on the command line
      - ``SRAM input``
    * - ``checks-fail-floorplan``
-     - a 30% utilization target and a 100 x 190 um outline; a 10 um channel limit and an aspect of 3.0 to 3.4
+     - a 30% utilization target and a 100 x 190 um outline; a 5 um channel limit and an aspect of 3.0 to 3.4
      - ``utilization``; ``channel west of u_part1``
    * - ``checks-fail-slvt``
      - a 5% limit on the partition

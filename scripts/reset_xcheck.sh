@@ -95,9 +95,11 @@ grep '^reset xcheck' "$work/xcheck.log" | head -15
 
 passed=0
 [[ $status == 0 ]] && grep -qx 'reset xcheck: PASS' "$work/xcheck.log" && passed=1
+# The broken run counts only when it ran to its summary and saw unknown values.
 if [[ $broken == 1 ]]; then
-  if [[ $passed == 1 ]]; then
-    echo "reset xcheck: FAIL, the broken run passed"
+  unknown=$(sed -nE 's/^reset xcheck: [0-9]+ samples of .*, ([0-9]+) with an unknown value$/\1/p' "$work/xcheck.log")
+  if [[ $passed == 1 || -z $unknown || $unknown == 0 ]]; then
+    echo "reset xcheck: FAIL, the broken run did not fail on unknown outputs (exit $status)"
     exit 1
   fi
   echo "reset xcheck: the broken run failed, as it must"

@@ -64,7 +64,8 @@ models=("$cells"/asap7sc7p5t_AO_RVT_TT_*.v "$cells"/asap7sc7p5t_INVBUF_RVT_TT_*.
         "$root/tb/sram_fault_pkg.sv" "$root/models/fakeram_256x64.sv" "$root/models/fakeram7_128x64.sv")
 
 # CHAINS
-tclsh "$root/tests/scan/scan_chains.tcl" "$level" "$work/chains.txt" "${prepared[@]}" | tee "$work/chains.log"
+tclsh "$root/tests/scan/scan_chains.tcl" "$level" "$work/chains.txt" "${prepared[@]}" | tee "$work/chains.log" \
+  || { echo "scan shift: FAIL, chain trace"; exit 1; }
 chains=$(wc -l < "$work/chains.txt")
 
 # SIMULATION
@@ -84,9 +85,12 @@ grep '^scan shift' "$work/shift.log" | head -25
 passed=0
 [[ $status == 0 ]] && grep -qx 'scan shift: PASS' "$work/shift.log" && passed=1
 
+# The broken run counts only when it ran to its summary and found mismatches. A timeout or a
+# crash there says nothing about the bypasses.
 if [[ $broken == 1 ]]; then
-  if [[ $passed == 1 ]]; then
-    echo "scan shift: FAIL, the broken run passed"
+  mismatches=$(sed -nE 's/^scan shift: .* bits compared, ([0-9]+) mismatches$/\1/p' "$work/shift.log")
+  if [[ $passed == 1 || -z $mismatches || $mismatches == 0 ]]; then
+    echo "scan shift: FAIL, the broken run did not fail on mismatches (exit $status)"
     exit 1
   fi
   echo "scan shift: the broken run failed, as it must"

@@ -1,16 +1,19 @@
-# TARGETS
-set channel_limit 12.0   ;# um between neighbouring partitions
-set strip_floor 45.0     ;# um of rows under the partitions
-set aspect_range {3.0 4.0}
-set signal_top_layer M7
-set supply_pin_layer M9
+source [file join [file dirname [info script]] .. .. scripts checks common.tcl]
 
-set failures {}
-read_db $::env(FLOORPLAN_DB)
+# TARGETS
+set channel_limit [limit channel_um 12.0]
+set strip_floor [limit strip_um 45.0]     ;# rows under the partitions
+set aspect_range [limit top_aspect {3.0 4.0}]
+set signal_layers {M2 M3 M4 M5 M6 M7}
+set supply_pin_layer M9
+set chain_limit [limit chain_flops 800]
+set chain_balance [limit chain_balance 0.10]
+
+read_db [input_file FLOORPLAN_DB]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+if {[$block getName] ne "fit_top"} { check_stop input "the database holds [$block getName], not fit_top" }
 
 proc bits {name width} {
   set names {}
@@ -19,88 +22,88 @@ proc bits {name width} {
 }
 
 # FLOW SETTINGS
-set config [read [open $::env(FLOORPLAN_CONFIG)]]
-if {![regexp -line {^export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config -> value]} {
-  lappend failures "setting MAX_ROUTING_LAYER is missing"
-} elseif {$value ne $signal_top_layer} {
-  lappend failures "setting MAX_ROUTING_LAYER is $value, not $signal_top_layer"
+set config [read [open [input_file FLOORPLAN_CONFIG]]]
+foreach {name expected} [list MIN_ROUTING_LAYER [lindex $signal_layers 0] MAX_ROUTING_LAYER [lindex $signal_layers end]] {
+  set value missing
+  regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $config -> value
+  check "setting $name" [expr {$value eq $expected}] "$value (expected $expected)"
 }
 
 # OUTLINE
-set aspect [expr {double([$die dx]) / [$die dy]}]
-if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
-  lappend failures [format "outline aspect %.2f outside %s to %s" $aspect {*}$aspect_range]
+set die_setting {}
+regexp -line {^export\s+DIE_AREA\s*\??=\s*(.+)$} $config -> die_setting
+set die_um [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set matches [expr {[llength $die_setting] == 4}]
+foreach value $die_um setting $die_setting {
+  if {$setting eq "" || ![string is double $setting] || abs($value - $setting) >= 0.001} { set matches 0 }
 }
+check "top outline" $matches [format "%.3f x %.3f um (DIE_AREA %s)" [um [$die dx]] [um [$die dy]] \
+  [expr {$die_setting eq "" ? "missing" : [string trim $die_setting]}]]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+lassign $aspect_range aspect_low aspect_high
+check "top aspect" [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+  [format "%.2f:1 (band %s to %s)" $aspect $aspect_low $aspect_high]
 
 # PARTITION ROW
 set partitions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {(\d+)\D*$} [$inst getName] -> index]} {
-    lappend failures "macro [$inst getName] carries no index"
-    continue
-  }
+  set index [expr {[regexp {(\d+)\D*$} [$inst getName] -> number] ? $number : -1}]
   lappend partitions [list $index $inst]
 }
-if {[llength $partitions] != 8} {
-  lappend failures "[llength $partitions] partitions, not 8"
-}
 set partitions [lsort -integer -index 0 $partitions]
-set previous {}
+set names [lmap entry $partitions { [lindex $entry 1] getName }]
+check "partition count" [expr {[llength $partitions] == 8 && [lindex $partitions 0 0] == 0 && [lindex $partitions end 0] == 7}] \
+  "[llength $partitions] blocks[examples $names]"
+
+set misplaced {}
+set previous ""
 foreach entry $partitions {
   lassign $entry index inst
   set box [$inst getBBox]
-  if {[$inst getOrient] ne "R0"} { lappend failures "[$inst getName] is [$inst getOrient], not R0" }
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend failures "[$inst getName] is not fixed" }
+  set name [$inst getName]
+  if {[$inst getOrient] ne "R0"} { lappend misplaced "$name [$inst getOrient]" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend misplaced "$name [$inst getPlacementStatus]" }
   if {$previous ne ""} {
+    if {[$box yMin] != [$previous yMin]} { lappend misplaced "$name out of the row" }
     set channel [um [expr {[$box xMin] - [$previous xMax]}]]
-    if {$channel <= 0 || $channel > $channel_limit} {
-      lappend failures [format "channel west of %s is %.3f um" [$inst getName] $channel]
-    }
-    if {[$box yMin] != [$previous yMin]} { lappend failures "[$inst getName] is out of the row" }
+    check "channel west of $name" [expr {$channel > 0 && $channel <= $channel_limit}] \
+      [format "%.3f um (at most %s um)" $channel $channel_limit]
   }
   set previous $box
 }
+check "partition placement" [expr {![llength $misplaced]}] \
+  "[llength $misplaced] faults in [llength $partitions] blocks fixed at R0 in one row[examples $misplaced]"
 
 # STRIP
-set row_top 0
-foreach row [$block getRows] { set row_top [expr {max($row_top, [[$row getBBox] yMax])}] }
 set row_bottom [$core yMax]
-foreach row [$block getRows] { set row_bottom [expr {min($row_bottom, [[$row getBBox] yMin])}] }
-set strip [um [expr {$row_top - $row_bottom}]]
-if {$strip < $strip_floor} { lappend failures [format "strip of %.1f um, below %.0f um" $strip $strip_floor] }
-if {[llength $partitions] && $row_top > [[[lindex $partitions 0 1] getBBox] yMin]} {
-  lappend failures "rows reach under the partitions"
+set row_top [$core yMin]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_bottom [expr {min($row_bottom, [$box yMin])}]
+  set row_top [expr {max($row_top, [$box yMax])}]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
-set stray 0
+set strip [um [expr {$row_top - $row_bottom}]]
+check "strip height" [expr {$strip >= $strip_floor}] [format "%.2f um of rows (at least %s um)" $strip $strip_floor]
+set partition_bottom [expr {[llength $partitions] ? [[[lindex $partitions 0 1] getBBox] yMin] : [$core yMax]}]
+check "rows under the partitions" [expr {$row_top <= $partition_bottom}] \
+  [format "rows end at y = %.3f um, partitions start at y = %.3f um" [um $row_top] [um $partition_bottom]]
+
+set stray {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[[$inst getBBox] yMax] > $row_top} { incr stray }
+  if {[[$inst getBBox] yMax] > $row_top} { lappend stray [$inst getName] }
 }
-if {$stray} { lappend failures "$stray cells outside the strip" }
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
-}
-puts [format "outline %.2f x %.2f um (%.2f:1), strip %.1f um, cells %.1f um2 in %.1f um2 of rows (%.1f%%)" \
-  [um [$die dx]] [um [$die dy]] $aspect $strip $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+check "cells in the strip" [expr {![llength $stray]}] "[llength $stray] above the strip[examples $stray]"
+puts [format "strip: cells %.1f um2 in %.1f um2 of rows (%.1f%%)" $cell_area $row_area [expr {100.0 * $cell_area / max($row_area, 1.0)}]]
 
 # PINS
-proc pin_centre {bterm} {
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName]
-}
-proc edge_of {x y die} {
-  if {$y == [$die yMin] || $y - [$die yMin] < 200} { return south }
-  if {[$die xMax] - $x < 200} { return east }
-  if {$x - [$die xMin] < 200} { return west }
-  return north
-}
-
+# The south edge holds the pin order of the intersect unit and the fabric, west to east.
 set south [concat \
   desc_valid [bits desc_data 128] desc_ready \
   req_valid [bits req_addr 48] [bits req_tag 12] req_ready \
@@ -116,24 +119,46 @@ set west [concat core_clk ring_clk core_rst_n ring_rst_n ring_in_valid [bits rin
   [bits scan_in $chains]]
 set east [bits scan_out $chains]
 
+set wrong_side {}
+set wrong_layer {}
+set out_of_order {}
+set sides {}
 set last_x -1
-foreach name $south {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { lappend failures "pin $name is missing or unplaced"; continue }
-  lassign [pin_centre $bterm] x y layer
-  if {[edge_of $x $y $die] ne "south"} { lappend failures "pin $name is not on the south edge" }
-  if {$x <= $last_x} { lappend failures "pin $name is out of the south order" }
-  set last_x $x
-}
-foreach {side names} [list west $west east $east] {
-  foreach name $names {
+foreach side {south west east} {
+  foreach name [set $side] {
     set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { lappend failures "pin $name is missing or unplaced"; continue }
-    lassign [pin_centre $bterm] x y layer
-    if {[edge_of $x $y $die] ne $side} { lappend failures "pin $name is not on the $side edge" }
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      lappend wrong_side "$name [expr {$bterm eq "NULL" ? "missing" : "unplaced"}]"
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni $signal_layers} { lappend wrong_layer "$name on $layer" }
+    if {[$box yMin] == [$die yMin]} {
+      set found south
+    } elseif {[$box xMin] == [$die xMin]} {
+      set found west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set found east
+    } else {
+      set found north
+    }
+    if {$found ne $side} { lappend wrong_side "$name $found" }
+    dict incr sides $found
+    if {$side eq "south"} {
+      if {[$box xMin] <= $last_x} { lappend out_of_order $name }
+      set last_x [$box xMin]
+    }
   }
 }
+set counts [join [lmap {side count} $sides {format "%s %d" $side $count}] {, }]
+check "pin sides" [expr {![llength $wrong_side]}] "$counts, [llength $wrong_side] misplaced[examples $wrong_side]"
+check "south pin order" [expr {![llength $out_of_order]}] \
+  "[llength $out_of_order] of [llength $south] west of the pin before them[examples $out_of_order]"
+check "pin layers" [expr {![llength $wrong_layer]}] "[llength $wrong_layer] off M2 to M7[examples $wrong_layer]"
+
 set signal_pins 0
+set wrong_supply {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     incr signal_pins
@@ -141,20 +166,44 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-        lappend failures "supply pin [$bterm getName] on [[$box getTechLayer] getName]"
-        break
-      }
+      if {[[$box getTechLayer] getName] ne $supply_pin_layer} { lappend wrong_supply "[$bterm getName] on [[$box getTechLayer] getName]" }
     }
   }
 }
+check "supply pin layer" [expr {![llength $wrong_supply]}] "[llength $wrong_supply] shapes off $supply_pin_layer[examples [lsort -unique $wrong_supply]]"
 set named [expr {[llength $south] + [llength $west] + [llength $east]}]
-if {$signal_pins != $named} { lappend failures "$signal_pins signal pins, against $named in the interface" }
+check "signal pin count" [expr {$signal_pins == $named}] "$signal_pins (the interface names $named)"
 
-# VERDICT
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 19] { puts "FAIL $failure" }
-  if {[llength $failures] > 20} { puts "FAIL ... [expr {[llength $failures] - 20}] more" }
-  exit 1
+# SCAN CHAINS
+# The partition is an abstract here, so its segments count no flops and the chain check script
+# measures the whole chains. Chains below the segment count must pass u_part0 to u_part7 in order,
+# and the top's own chains above it are held to the chain limits.
+set segments {}
+if {[llength $partitions]} {
+  foreach mterm [[[lindex $partitions 0 1] getMaster] getMTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$mterm getName] -> index]} {
+      dict set segments $index [list 0 port [$mterm getName] ""]
+    }
+  }
 }
-puts "check_floorplan: top floorplan passes"
+set own_chains {}
+set misrouted {}
+set own_flops 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  lassign [scan_top_chain $block [$bterm getNet] $segments [llength [$block getInsts]]] flops own end last passed
+  incr own_flops $own
+  if {$index >= [dict size $segments]} {
+    dict set own_chains $index [list $flops $end $last]
+    if {[llength $passed]} { lappend misrouted "$index through [join $passed ,]" }
+  } elseif {$passed ne $names || $end ne "scan_out\[$index\]"} {
+    lappend misrouted "$index through [expr {[llength $passed] ? [join $passed ,] : "no partition"}] to [expr {$end eq "" ? "nothing" : $end}]"
+  }
+}
+check "partition chain route" [expr {[dict size $segments] > 0 && ![llength $misrouted]}] \
+  "[llength $misrouted] of $chains chains off their partitions or ports, [dict size $segments] segments a partition[examples $misrouted]"
+check_chains "top own chain" $own_chains $chain_limit $chain_balance
+set scan_flops [scan_flop_count $block]
+check "top scan flops on chains" [expr {$own_flops == $scan_flops}] "$own_flops of $scan_flops"
+
+check_done check_floorplan

@@ -126,7 +126,7 @@ checks-fail-floorplan:
 	  CHECK_LIMITS="utilization_pct 30 partition_outline_um {100 190}" \
 	  CHECKS_RUN="$(CHECKS_RUN) --expect-fail 'utilization'"
 	@$(MAKE) --no-print-directory check-floorplan-top-final CHECKS_WORK=$(CHECKS_BAD) \
-	  CHECK_LIMITS="channel_um 10 top_aspect {3.0 3.4}" \
+	  CHECK_LIMITS="channel_um 5 top_aspect {3.0 3.4}" \
 	  CHECKS_RUN="$(CHECKS_RUN) --expect-fail 'channel west of u_part1'"
 
 checks-fail-slvt:

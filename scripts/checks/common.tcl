@@ -195,6 +195,55 @@ proc synchronizer_first_stage {inst} {
   return [expr {$inst ne "" && [regexp {(^|[./])stage1([^0-9A-Za-z_]|$)} [$inst getName]]}]
 }
 
+proc scan_flop_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+
+# Follows a chain of the top from its scan_in net. At a partition's scan_in[j] the chain takes
+# segment j from the dict of index to {flops kind end last} and goes on from the pin where that
+# segment leaves. Returns the flop count, the top's own flops among them, the end, the last flop
+# and the partitions passed.
+proc scan_top_chain {top net segments bound} {
+  set flops 0
+  set own 0
+  set end ""
+  set last ""
+  set passed {}
+  while {$net ne "NULL" && $net ne "" && $flops <= $bound} {
+    lassign [scan_successor $top $net] kind net reached
+    if {$kind eq "flop"} {
+      incr flops
+      incr own
+      set last $reached
+    } elseif {$kind eq "block"} {
+      set inst [$reached getInst]
+      set pin [[$reached getMTerm] getName]
+      lappend passed [$inst getName]
+      if {![regexp {\[(\d+)\]} $pin -> segment] || ![dict exists $segments $segment]} {
+        set end "[$inst getName]/$pin"
+        break
+      }
+      lassign [dict get $segments $segment] segment_flops segment_kind segment_end segment_last
+      incr flops $segment_flops
+      if {$segment_last ne ""} { set last $segment_last }
+      if {$segment_kind ne "port"} {
+        set end "[$inst getName]/$pin"
+        break
+      }
+      set output [$inst findITerm $segment_end]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    } elseif {$kind ne "latch"} {
+      set end $reached
+      break
+    }
+  }
+  return [list $flops $own $end $last $passed]
+}
+
 # Chains as a dict of index to {flops end last}: the flop count, the port or pin where the chain
 # left, and its last flop. Chain k must leave at scan_out[k].
 proc check_chains {label chains limit balance} {

@@ -4,14 +4,6 @@ set chain_limit [limit chain_flops 800]
 set segment_limit [limit segment_flops 100]
 set chain_balance [limit chain_balance 0.10]
 
-proc scan_flop_count {block} {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} { incr count }
-  }
-  return $count
-}
-
 # PARTITION SEGMENTS
 # The partition's database is read beside the top's, and each scan_in[k] followed to its scan_out.
 read_db [input_file CHAIN_TOP_DB]
@@ -50,40 +42,7 @@ set flop_bound [expr {[llength [$top getInsts]] + [llength $partitions] * [lleng
 set top_flops_on_chains 0
 foreach bterm [$top getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
-  set net [$bterm getNet]
-  set flops 0
-  set own 0
-  set end ""
-  set last ""
-  set passed {}
-  while {$net ne "NULL" && $net ne "" && $flops <= $flop_bound} {
-    lassign [scan_successor $top $net] kind net reached
-    if {$kind eq "flop"} {
-      incr flops
-      incr own
-      set last $reached
-    } elseif {$kind eq "block"} {
-      set inst [$reached getInst]
-      set pin [[$reached getMTerm] getName]
-      lappend passed [$inst getName]
-      if {![regexp {\[(\d+)\]} $pin -> segment] || ![dict exists $segments $segment]} {
-        set end "[$inst getName]/$pin"
-        break
-      }
-      lassign [dict get $segments $segment] segment_flops segment_kind segment_end segment_last
-      incr flops $segment_flops
-      if {$segment_last ne ""} { set last $segment_last }
-      if {$segment_kind ne "port"} {
-        set end "[$inst getName]/$pin"
-        break
-      }
-      set output [$inst findITerm $segment_end]
-      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
-    } elseif {$kind ne "latch"} {
-      set end $reached
-      break
-    }
-  }
+  lassign [scan_top_chain $top [$bterm getNet] $segments $flop_bound] flops own end last passed
   dict set chains $index [list $flops $end $last]
   incr top_flops_on_chains $own
   set expected [expr {$index < [dict size $segments] ? $partitions : {}}]
