@@ -723,7 +723,7 @@ Floorplan
 Top
 ^^^
 
-The top is 874.9 x 250.16 um (3.50:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 10.016 um between them. The top logic fills a strip 48 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
+The top is 911.2 x 260.1 um (3.50:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 9.624 um between them. The top logic fills a strip about 46 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
 
 The channels hold no cells. Their rows are removed before the taps go in, since a row 10 um long is shorter than the 14 um that a tap needs beside a macro. A channel carries only the ring hop, the scan segments and the supply straps between two neighbours, and ``ring_out`` and ``scan_out`` of one partition face ``ring_in`` and ``scan_in`` of the next at the same height. The ring enters the top's node in the strip, runs through the partitions west to east, and returns along the strip to ``ring_out`` on the west edge.
 
@@ -927,12 +927,12 @@ At ``CONTEXTS`` = 8 the worst register-to-register slack is -3 ps at global plac
 Top outline and strip
 ^^^^^^^^^^^^^^^^^^^^^
 
-The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um with 4 um at each end, and 160 um of partitions over the 48 um strip with 2 um at the north edge. The top now follows the 100 x 200 um partition:
+The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um with 4 um at each end, and 160 um of partitions over the 48 um strip with 2 um at the north edge. The top now follows the final 105 x 210 um partition (section Partition outline):
 
 - Partition origins sit on a 0.576 um grid in x, a multiple of every vertical pitch (M3, M5, M7), and on a 0.192 um grid in y, a multiple of the M4 and M6 pitches, so the partition's tracks and pins lie on the top's tracks.
-- The 10 um channel, rounded up to that grid, gives a partition pitch of 110.016 um and a channel of 10.016 um. The row is 7 x 110.016 + 100 = 870.112 um wide.
-- An edge margin of about 2.4 um at each end takes the west and east pins, so the die is 874.9 um wide.
-- The height is a 1.08 um margin at the south edge, the 48 um strip, the 2 um row keep-out under the partitions, the 200 um row and a 1.02 um margin at the north edge, 250.16 um in all.
+- The 9.5 um channel, rounded up to that grid, gives a partition pitch of 114.624 um and a channel of 9.624 um. The row is 7 x 114.624 + 105 = 907.368 um wide.
+- An edge margin of about 1.7 um at each end takes the west and east pins, so the die is 911.2 um wide.
+- The height is a 1.08 um margin at the south edge, the strip, the 2 um row keep-out under the partitions, the 210 um row and the north margin, 260.1 um in all.
 
 .. list-table::
    :header-rows: 1
@@ -940,13 +940,13 @@ The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um wit
    * - item
      - value
    * - die
-     - 874.9 x 250.16 um (3.50:1)
+     - 911.2 x 260.1 um (3.50:1)
    * - core
-     - (1.026, 1.08) to (873.822, 249.14) um
+     - (1.026, 1.08) to (910.116, 259.08) um
    * - partition row
-     - x from 2.304 um at a pitch of 110.016 um, y from 48.96 to 248.96 um
+     - x from 1.728 um at a pitch of 114.624 um, y from 48.768 to 258.768 um
    * - channels
-     - 10.016 um
+     - 9.624 um
    * - strip rows
      - 169 rows from 1.08 to 46.71 um (45.6 um)
 
@@ -970,14 +970,14 @@ The strip is sized by its horizontal tracks, not by its cells. The worst cut, un
    * - BIST commands and ring return
      - 60
 
-That is about 860 wires, and about 900 with the handshakes and controls. The long wires use the horizontal layers M4 (0.048 um pitch, 20.8 tracks a um) and M6 (0.064 um, 15.6 tracks a um), 36.4 tracks a um together. M2 is left to the cells, and the via stacks from the M2 rails to the M7 straps block part of the M4 and M6 tracks at every strap. With half of the M4 and M6 tracks counted as usable for long wires, 900 wires need 900 / 18.2 = 49 um, and the strip is 48 um.
+That is about 860 wires, and about 900 with the handshakes and controls. The long wires use the horizontal layers M4 (0.048 um pitch, 20.8 tracks a um) and M6 (0.064 um, 15.6 tracks a um), 36.4 tracks a um together. M2 is left to the cells, and the grid's M5 and M6 straps (5.4 um pitch, as in the partition) and their vias take part of the M4 and M6 tracks. With half of the M4 and M6 tracks counted as usable for long wires, 900 wires need 900 / 18.2 = 49 um, and the strip is 48 um.
 
 A global route of the first placed top (948.4 x 266.16 um, before the partition outline was derived again), before the clock tree, found no overflow in the strip, with M4 at 26% and M6 at 20% of their capacity over the whole die (see runs/). Its 1,390 overflowed routing cells all lie over the partitions and at the west and east edges of the die, where a partition's ring and chain pins then stood 96 nm apart on M4 and the router had no room beside the partition's blockage. The congestion came from the pin spacing on those edges, not from the strip, and those pins now stand on every eighth M4 track. At the first synthesis the strip's cells are about 3,400 um2 in 43,000 um2 of rows, about 8% before the scan swap, taps and repair, so its utilization is not a concern.
 
 Channels
 ^^^^^^^^
 
-The channels are 10.016 um wide, under the limit of 12 um. A channel has no cells. It carries the ``S`` scan segments (96) and the 9 ring wires straight across from one partition's east edge to the next one's west edge, and these short wires need no buffer. The floorplan check script measures the width on the placed top.
+The channels are 9.624 um wide, under the limit of 12 um. A channel has no cells. It carries the ``S`` scan segments (96) and the 9 ring wires straight across from one partition's east edge to the next one's west edge, and these short wires need no buffer. The floorplan check script measures the width on the placed top.
 
 IR drop
 ^^^^^^^
