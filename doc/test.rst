@@ -115,7 +115,7 @@ Scan shift simulation
    scripts/scan_shift.sh fit_part
    scripts/scan_shift.sh fit_top
 
-Without further arguments it reads ``6_final.v`` of the level's flow results (for the top, the top's and the partition's). Other netlists can be named after the level. ``make scan-shift`` runs both levels and the broken partition run on the netlists in ``VERIF_PART_NETLIST`` and ``VERIF_TOP_NETLIST``, by default the final ones. ``make placed-netlists`` writes the netlists of the placed databases to ``build/verif/placed`` for use before routing. The script works as follows:
+Without further arguments it reads ``6_final.v`` of the level's flow results (for the top, the top's and the partition's). Other netlists can be named after the level. ``make scan-shift`` runs both levels and the two broken partition runs on the netlists in ``VERIF_PART_NETLIST`` and ``VERIF_TOP_NETLIST``, by default the final ones. ``make placed-netlists`` writes the netlists of the placed databases to ``build/verif/placed`` for use before routing. The script works as follows:
 
 - It follows every chain of the netlist from ``scan_in[k]`` to ``scan_out[k]`` through scan inputs, scan muxes, buffers, inverters and lockup latches, and into the partitions' own chains (``tests/scan/scan_chains.tcl``). Timing repair may put buffers between a scan mux and its flop and swap the two inputs of the mux's scan pair, so the trace follows buffers and inverters there too and takes the chain on either input. It fails if a chain forks, breaks, holds no flop, or if any flop is on no chain, and writes each chain's length and inversion.
 - It counts the flops of the reset synchronizers (``stage1`` and ``stage2`` of every ``reset_sync``) on the chains and fails unless every one is there. The shift then passes ``0011 0101`` through each of them, which is the case of design review fault 9, while the tester holds both resets released and ``test_mode`` keeps the synchronizer outputs on the reset pins.
@@ -124,7 +124,10 @@ Without further arguments it reads ``6_final.v`` of the level's flow results (fo
 
 The script then holds the lengths to the specification's limit of 800 flops a chain, all within 10% of the longest. On ``fit_part`` the limit is 100 flops a segment, an eighth of a chain, with the same balance. The check fails on a mismatch, a missing netlist, a chain of no flops, a compile error, a timeout or a length beyond these limits. The kit's cell models have no delay. The script gives flop and latch outputs 10 ps in a run-time copy of the models, because a flop behind a clock buffer would otherwise capture its neighbour's new value in the same time step.
 
-``scripts/scan_shift.sh --broken LEVEL`` runs the same netlist with ``test_mode`` held low, which removes both bypasses. The shifted pattern then reaches the resets through the synchronizers and the ring domain stays on ``ring_clk``, so the run must fail. The script passes only if the simulation reaches its summary line with mismatches, so a compile error, a crash or a timeout of the broken run fails the script as well. Note that the run removes both bypasses at once, and the ring domain alone would make it fail, so it does not show on its own that the reset bypass is needed.
+Two broken runs show that the bypasses of design review fault 9 are needed. Each passes only if the simulation reaches its summary line with mismatches, so a compile error, a crash or a timeout of a broken run fails the script as well.
+
+- ``scripts/scan_shift.sh --broken LEVEL`` runs the same netlist with ``test_mode`` held low, which removes both bypasses. The shifted pattern then reaches the resets through the synchronizers and the ring domain stays on ``ring_clk``, so the run must fail. The ring domain alone would make it fail, so this run does not show that the reset bypass is needed.
+- ``scripts/scan_shift.sh --broken-reset LEVEL`` removes the reset bypass alone. ``test_mode`` stays high, so the ring domain shifts on ``core_clk`` as in the passing run. In a run-time copy of the netlists, the script walks back from every ``core_rst_sync_n`` and ``ring_rst_sync_n`` net through the output mux of its ``reset_sync`` and ties each input that comes from the ``test_mode`` buffers low. Each synchronized reset then follows its ``stage2`` flop, and the shifted pattern resets the flops behind it. The script fails if it finds none of these nets, or one whose mux has no such input, and it prints the number of tied pins for each net.
 
 Four-state reset simulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -186,6 +189,10 @@ Runs
      - the same netlist, ``test_mode`` low
      - fails as it must, 2,995 mismatches
      - 60 seconds
+   * - scan shift, ``fit_part``, broken reset
+     - the same netlist, ``test_mode`` tied low on the 4 pins of the two reset muxes
+     - fails as it must, 2,561 mismatches
+     - 35 seconds
 
    * - reset xcheck
      - placed netlist of ``fit_top`` and final netlist of ``fit_part`` (record 010)
@@ -203,5 +210,9 @@ Runs
      - the same netlists, ``test_mode`` low
      - fails as it must, 7,038 mismatches
      - 10 minutes
+   * - scan shift, ``fit_top``, broken reset
+     - the same netlists, ``test_mode`` tied low on the 4 reset mux pins of the top and the 4 of the partition
+     - fails as it must, 3,983 mismatches
+     - 9 minutes
 
-The placed netlists are written from the placed databases by ``make placed-netlists``. The last four runs read the routed partition of record 010 (104 x 208 um) in every place, with the top as placed before its clock tree around the 105 x 210 um abstract. The partition's ports, its 96 scan segments among them, are the same in both. The top's routed netlist has not been simulated.
+The placed netlists are written from the placed databases by ``make placed-netlists``. The last five runs read the routed partition of record 010 (104 x 208 um) in every place, with the top as placed before its clock tree around the 105 x 210 um abstract. The partition's ports, its 96 scan segments among them, are the same in both. The top's routed netlist has not been simulated.

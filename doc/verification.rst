@@ -269,7 +269,7 @@ The ``signoff`` command times each level on its own, with the partition as a Lib
      - SLVT cells over standard cells at each level, at most 32%.
      - The share of the whole block.
    * - ``check-scan-chains``, ``scan_chains.tcl``
-     - Every partition segment and every top chain, traced through the netlists of both levels, with its flop count, balance, end and route. No segment or chain ends on the first stage of a ``sync_2ff``, and every scan flop is on a chain.
+     - Every partition segment and every top chain, traced through the netlists of both levels, with its flop count, balance, end and route. No segment or chain ends on the first stage of a ``sync_2ff``, and every scan flop is on a chain. In the partition, every ``scan_in`` port must reach, through buffers and hold cells alone, only the ``SI`` pin of an SDFH whose ``SE`` is on the ``scan_en`` tree or the chain input of a scan mux.
      - Shifting, which the scan shift simulation checks, and the timing of the lockup latches.
 
 A few limits are derived here:
@@ -283,9 +283,11 @@ The flat run reads the top's SDC, which sees the partitions as blocks and so giv
 
 A scan mux of a reset flop has the chain on ``B1`` and ``scan_en`` on ``B2``, but timing repair may swap the two. The trace takes the pin whose partner is on the ``scan_en`` tree.
 
+The top's ``func``, ``bist`` and ``flow`` constraints cut the links between partitions at ``u_part*/scan_in``, although launch and capture are on one clock. That exception rests on the partition's scan input item. With ``scan_en`` low, every pin that a ``scan_in`` port reaches is deselected, so no functional path starts at the port. A buffer on the way that also drives another load, an output port or an inverter fails the item, as does a port that reaches no scan data input.
+
 Before the routed levels exist, ``FLAT_TRIAL=1`` and ``SRAM_TRIAL=1`` run the two timing scripts on placed netlists with ideal clocks (no parasitics in the flat run, placement estimates for the SRAM run). Every item of such a run is labelled ``TRIAL`` and fails, so a trial is never taken for a result.
 
-On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`` passes (worst 364.4 ps, out of ``u_ptr0``), ``check-slvt-part`` passes (11.5%), and ``check-floorplan-part-final`` fails on utilization alone (52.6% against 52.0%). ``checks-fail-sram`` and ``checks-fail-slvt`` failed as they should. On the placed top with that partition, ``check-floorplan-top-final`` passes all 28 items (channels of 9.624 um, a strip of 45.6 um, 3.50:1) and ``check-scan-chains`` passes all 12: 103 chains of 720 to 737 flops, 2.3% apart, with all 74,350 scan flops on them. ``checks-fail-floorplan`` and ``checks-fail-chains`` failed as they should. The flat run and the top's scripts on its final database wait for the routed top.
+On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`` passes (worst 364.4 ps, out of ``u_ptr0``), ``check-slvt-part`` passes (11.5%), and ``check-floorplan-part-final`` fails on utilization alone (52.6% against 52.0%). ``checks-fail-sram`` and ``checks-fail-slvt`` failed as they should. On the placed top with that partition, ``check-floorplan-top-final`` passes all 28 items (channels of 9.624 um, a strip of 45.6 um, 3.50:1) and ``check-scan-chains`` passes all 13: 103 chains of 720 to 737 flops, 2.3% apart, with all 74,350 scan flops on them. Its scan input item finds 96 ``scan_in`` ports reaching 81 SDFH ``SI`` pins and 15 scan mux inputs through 118 buffers, and no other load. ``checks-fail-floorplan``, ``checks-fail-chains`` and ``checks-fail-scan-inputs`` failed as they should. In the last, ``scan_in[0]`` of the copy also drives ``_2638_/A``, and the item reports that load. The flat run and the top's scripts on its final database wait for the routed top.
 
 ``make checks-fail`` runs each script once on a bad input, and passes only when each of them prints the ``FAIL`` line of the item that the input breaks:
 
@@ -310,3 +312,6 @@ On the partition of record 010 (sign-off exports of part-7), ``check-sram-paths`
    * - ``checks-fail-chains``
      - a chain limit of 700 flops
      - ``top chain length``
+   * - ``checks-fail-scan-inputs``
+     - a copy of the partition's database in which ``scan_in[0]`` also drives the ``A`` input of the first 2-input gate
+     - ``partition scan inputs``

@@ -86,6 +86,11 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# A link between neighbouring partitions starts at a lockup latch that opens on the falling edge and ends inside the
+# next partition on scan data inputs only. At 1.25 ns it can never meet setup, and repair spent half an hour on the
+# links it may not touch. Their setup is left to the shift constraints, at 10 ns, and their hold stays here.
+set_false_path -setup -to [get_pins {u_part*/scan_in[*]}]
+
 # Scan data reaches the ring registers only while scan_en is high, in shift, where they run on core_clk. The
 # scan ports' pairs with ring_clk never occur.
 set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]

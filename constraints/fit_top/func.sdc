@@ -76,6 +76,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+# A link between neighbouring partitions ends inside the next one on scan data inputs only, which scan_en held low
+# deselects (the scan chain check proves that structure on the final netlists). The partition's timing view cannot
+# see that, so the links are cut at the partition pins.
+set_false_path -to [get_pins {u_part*/scan_in[*]}]
 
 # RESETS AND BIST
 # Resets and bist_start are asynchronous and enter through synchronizers, so each is bounded to one core period and

@@ -105,8 +105,10 @@ check-scan-chains:
 # Every script runs once on an input that it must fail, and each run passes only on the FAIL line
 # of the item that the input breaks.
 CHECKS_BAD := $(CHECKS_WORK)/bad
-.PHONY: checks-fail-flat checks-fail-sram checks-fail-floorplan checks-fail-slvt checks-fail-chains
-checks-fail: checks-fail-floorplan checks-fail-chains checks-fail-slvt checks-fail-sram checks-fail-flat
+.PHONY: checks-fail-flat checks-fail-sram checks-fail-floorplan checks-fail-slvt checks-fail-chains \
+        checks-fail-scan-inputs
+checks-fail: checks-fail-floorplan checks-fail-chains checks-fail-scan-inputs checks-fail-slvt checks-fail-sram \
+             checks-fail-flat
 	@echo "checks-fail: every own check failed on its bad input"
 
 # A copy of the func SDC with 2 ns of setup uncertainty.
@@ -136,6 +138,32 @@ checks-fail-slvt:
 checks-fail-chains:
 	@$(MAKE) --no-print-directory check-scan-chains CHECKS_WORK=$(CHECKS_BAD) CHECK_LIMITS="chain_flops 700" \
 	  CHECKS_RUN="$(CHECKS_RUN) --expect-fail 'top chain length'"
+
+# A copy of the partition in which scan_in[0] also drives the A input of the first 2-input gate.
+define CHECKS_SCAN_LOAD
+read_db $(CHECKS_PART_DB)
+set block [ord::get_db_block]
+set net [[$$block findBTerm {scan_in[0]}] getNet]
+foreach gate [$$block getInsts] {
+  if {[regexp {^(NAND2|NOR2|AND2|OR2)x} [[$$gate getMaster] getName]]} break
+}
+set input [$$gate findITerm A]
+$$input disconnect
+$$input connect $$net
+puts "scan_in\[0\] also drives [$$gate getName]/A"
+write_db $(CHECKS_BAD)/part_scan_load.odb
+endef
+export CHECKS_SCAN_LOAD
+
+checks-fail-scan-inputs:
+	@mkdir -p $(CHECKS_BAD)
+	@printf '%s\n' "$$CHECKS_SCAN_LOAD" > $(CHECKS_BAD)/part_scan_load.tcl
+	@$(OPENROAD_CHECK) $(CHECKS_BAD)/part_scan_load.tcl > $(CHECKS_BAD)/part_scan_load.log 2>&1 \
+	  || { tail -20 $(CHECKS_BAD)/part_scan_load.log; exit 1; }
+	@grep 'also drives' $(CHECKS_BAD)/part_scan_load.log
+	@$(MAKE) --no-print-directory check-scan-chains CHECKS_WORK=$(CHECKS_BAD)/scan_load \
+	  CHECKS_PART_DB=$(CHECKS_BAD)/part_scan_load.odb \
+	  CHECKS_RUN="$(CHECKS_RUN) --expect-fail 'partition scan inputs'"
 
 # WHOLE SIGN-OFF
 # Every level from synthesis to GDS, both whole sign-off runs, then the own checks on their exports.

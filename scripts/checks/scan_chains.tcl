@@ -27,6 +27,59 @@ foreach bterm [$part getBTerms] {
 check_chains "partition segment" $segment_ends $segment_limit $chain_balance
 set part_flops [scan_flop_count $part]
 
+# PARTITION SCAN INPUTS
+# The top cuts the links between partitions at u_part*/scan_in in func, bist and flow. That holds
+# only while every scan_in port reaches, through buffers alone, scan data inputs that scan_en low
+# deselects: SI of an SDFH whose SE is on the scan_en tree, or the chain input of a scan mux.
+set enable_nets [scan_enable_nets $part]
+set ports 0
+set flop_inputs 0
+set mux_inputs 0
+set buffers 0
+set other_loads {}
+foreach bterm [$part getBTerms] {
+  if {![regexp {^scan_in\[\d+\]$} [$bterm getName]]} continue
+  incr ports
+  set port [$bterm getName]
+  set reached 0
+  set pending [expr {[$bterm getNet] eq "NULL" ? {} : [list [$bterm getNet]]}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach other [$net getBTerms] {
+      if {$other ne $bterm} { lappend other_loads "$port->port [$other getName]" }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} $cell]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+        continue
+      }
+      set enable [$inst findITerm SE]
+      if {[string match SDFH* $cell] && $pin eq "SI" && [$enable getNet] ne "NULL" &&
+          [dict exists $enable_nets [$enable getNet]]} {
+        incr flop_inputs
+        incr reached
+      } elseif {[string match AO22* $cell] && [string match *_scan_mux [$inst getName]] &&
+                [scan_mux_input $part $inst $pin]} {
+        incr mux_inputs
+        incr reached
+      } else {
+        lappend other_loads "$port->[$inst getName]/$pin"
+      }
+    }
+  }
+  if {!$reached} { lappend other_loads "$port->no scan data input" }
+}
+check "partition scan inputs" [expr {$ports > 0 && ![llength $other_loads]}] \
+  "$ports scan_in ports reach $flop_inputs SDFH SI and $mux_inputs scan mux inputs through $buffers buffers,\
+   [llength $other_loads] other loads[examples $other_loads]"
+
 # TOP CHAINS
 # A chain that reaches a partition's scan_in[j] takes segment j and goes on from the pin where
 # that segment leaves. Chains below the segment count must pass u_part0 to u_part7 in order.

@@ -12,6 +12,7 @@ long-fiber:
 scan-shift:
 	scripts/scan_shift.sh fit_part $(VERIF_PART_NETLIST)
 	scripts/scan_shift.sh --broken fit_part $(VERIF_PART_NETLIST)
+	scripts/scan_shift.sh --broken-reset fit_part $(VERIF_PART_NETLIST)
 	scripts/scan_shift.sh fit_top $(VERIF_TOP_NETLIST) $(VERIF_PART_NETLIST)
 
 reset-xcheck:
