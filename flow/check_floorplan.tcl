@@ -140,15 +140,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {$layer ni $signal_layers} { lappend wrong_layer "$name on $layer" }
-  if {[$box yMin] == [$die yMin]} {
-    set side south
-  } elseif {[$box xMin] == [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] == [$die xMax]} {
-    set side east
-  } else {
-    set side north
-  }
+  set side [pin_side $box $die]
   if {[regexp {^(ring_in_|scan_in)} $name]} {
     set expected west
   } elseif {[regexp {^(ring_out_|scan_out)} $name]} {

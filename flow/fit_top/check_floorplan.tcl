@@ -134,15 +134,7 @@ foreach side {south west east} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
     if {$layer ni $signal_layers} { lappend wrong_layer "$name on $layer" }
-    if {[$box yMin] == [$die yMin]} {
-      set found south
-    } elseif {[$box xMin] == [$die xMin]} {
-      set found west
-    } elseif {[$box xMax] == [$die xMax]} {
-      set found east
-    } else {
-      set found north
-    }
+    set found [pin_side $box $die]
     if {$found ne $side} { lappend wrong_side "$name $found" }
     dict incr sides $found
     if {$side eq "south"} {

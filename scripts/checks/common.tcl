@@ -97,6 +97,14 @@ proc check_annotation {item} {
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # The first few names of a list, for a figure.
+# The die edge that a pin box touches.
+proc pin_side {box die} {
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return north
+}
+
 proc examples {names} {
   if {![llength $names]} { return "" }
   return ": [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? " ..." : ""}]"
