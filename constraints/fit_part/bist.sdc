@@ -14,7 +14,9 @@ set ring_clock ring_clk
 source constraints/fit_part/ports.sdc
 
 # SCAN PORTS
-# Chains carry data only in shift, and scan_en is held low here, so the segments' ports are cut.
-# The shift constraints time them.
-set_false_path -from [get_ports {scan_in[*]}]
+# Chains carry data only in shift, and scan_en is held low here. The shift constraints time them.
+# Some segments begin at a ring-domain flop, and a crossing must keep a bound, so scan_in is
+# bounded by the shift period rather than cut.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
