@@ -78,8 +78,10 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 # A link between neighbouring partitions ends inside the next one on scan data inputs only, which scan_en held low
 # deselects (the scan chain check proves that structure on the final netlists). The partition's timing view cannot
-# see that, so the links are cut at the partition pins.
+# see that, so the links are cut at the partition pins. Flat timing, which reads the partitions' netlists, sees
+# the same pins inside the path.
 set_false_path -to [get_pins {u_part*/scan_in[*]}]
+set_false_path -through [get_pins {u_part*/scan_in[*]}]
 
 # RESETS AND BIST
 # Resets and bist_start are asynchronous and enter through synchronizers, so each is bounded to one core period and

@@ -71,22 +71,21 @@ proc check_annotation {item} {
   if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $report -> count listed partial]} {
     check_stop $item "report_parasitic_annotation gave no count"
   }
+  # Every listed driver is looked at, since flat timing lists each partition copy's dummy loads.
   set unloaded 0
-  if {$count <= 1000} {
-    foreach name [split [string trim $listed] \n] {
-      set name [string trim $name]
-      set net NULL
-      if {[set pin [get_pins -quiet $name]] ne ""} {
-        set net [$pin net]
-      } elseif {[set port [get_ports -quiet $name]] ne ""} {
-        set term [[sta::get_port_pin_error driver $port] term]
-        if {$term ne "NULL"} { set net [$term net] }
-      }
-      # The tree's dummy loads (clkload*) drive no net at all.
-      if {$net eq "NULL" || ([get_pins -quiet -of_objects $net -filter "direction==input"] eq "" &&
-          "output" ni [lmap port [$net ports] { get_property $port direction }])} {
-        incr unloaded
-      }
+  foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set net NULL
+    if {[set pin [get_pins -quiet $name]] ne ""} {
+      set net [$pin net]
+    } elseif {[set port [get_ports -quiet $name]] ne ""} {
+      set term [[sta::get_port_pin_error driver $port] term]
+      if {$term ne "NULL"} { set net [$term net] }
+    }
+    # The tree's dummy loads (clkload*) drive no net at all.
+    if {$net eq "NULL" || ([get_pins -quiet -of_objects $net -filter "direction==input"] eq "" &&
+        "output" ni [lmap port [$net ports] { get_property $port direction }])} {
+      incr unloaded
     }
   }
   set missing [expr {$count - $unloaded}]
