@@ -117,9 +117,3 @@ scheme = "qualified"
 from = ["u_ring_node.core_rdata", "u_ring_node.core_status"]
 reason = "held in the core domain from the access until the acknowledge, and read by the ring side only on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_lockup_*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "a segment that ends among the ring registers has its lockup latch on their clock; scan_out is read only in shift, where that clock is core_clk"
