@@ -127,6 +127,39 @@ One row for each run that decided something. Times are slow-corner setup with id
      -
      - strip 911.2 x 260.1 um
      - 011
+   * - top-4
+     - c67fe49 and the grid change
+     - ``fit_top``
+     - detailed route, stopped after two passes
+     - -135.7 ps (flow SDC, global route)
+     -
+     - -53.5 ps
+     - 0
+     - 2,356 after two passes
+     - views of record 010
+     - 013
+   * - part-8
+     - d76042f
+     - ``fit_part``
+     - GDS and a whole ``signoff run``
+     - +21.9 ps (sign-off, func and bist, slow)
+     - 0
+     - +2.6 ps
+     - 0
+     - 0
+     - 50,509 cells at synthesis, 60,472 routed, 8,553 um2 cells, 50.9% of free core
+     - 012
+   * - top-5
+     - eb2b140
+     - ``fit_top``
+     - GDS and a whole ``signoff run``
+     - -97.3 ps (flow final report, clock-gate enables)
+     - -3,606.8 ps
+     - -9.1 ps
+     - 0
+     - 0
+     - 12,955 cells at synthesis, 36,887 routed (top cells), die 911.2 x 260.1 um
+     - 013
    * - bench
      - 0366946
      - both

@@ -1,5 +1,7 @@
 include = ["signoff/fit_top.limits.toml", "flow/fit_top/power_sources.toml"]
 design = "design.json"
+# The top holds eight partitions and 48 SRAMs, so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/fit_top/results/asap7/fit_top/base/1_2_yosys.v"

@@ -1,0 +1,64 @@
+Top routed to GDS on the 105 x 210 um partition
+================================================
+
+Runs top-4 and top-5, ``make`` of the top flow stages on eight threads (top-4 on seven).
+
+Trial top-4 (grid only)
+-----------------------
+
+Top-4 is top-3 of record 011 with one change, the top grid climbing from the M2 rails to the M7 straps through M5 and M6 straps at 5.4 um, as in the partition, instead of via stacks straight from M2 to M7. It ran on the views of record 010 at commit c67fe49 with that change. Clock tree and global route gave the figures of top-3 again (-77.4 ps setup and -43.8 ps hold after the tree, no overflow), and detailed routing went from 16,162 violations after its first pass to 2,356 after the second (top-3: 15,674 and 3,527). It was stopped there to free the cores for top-5, which carried the same grid.
+
+Top-5
+-----
+
+Top-5 ran on the flow of commit eb2b140, with the partition of record 012 as a macro. To start before the partition was routed it read the partition's clock-tree views (LEF and Liberty of ``4_cts``, each corner in its own session), and its GDS merged the routed partition's GDS. The LEF abstracts of the two are identical. Changes against top-3:
+
+- The grid change of top-4.
+- Partition 105 x 210 um, channel 9.624 um.
+- Each clock gate of more than 72 registers is cloned, one clone for each run of at most 72 registers along the strip (29 clones). The eight response-tag gates each drove 268 registers through about 210 ps of tree, so their enables were checked that early.
+- The flow SDC leaves the setup of the chain links between partitions to the shift constraints (a lockup latch opening on the falling edge cannot meet 1.25 ns).
+- Synthesis maps arrays word by word (12,955 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (slow)
+     - TNS
+     - hold WNS (fast)
+     - other
+   * - clock tree and repair
+     - -30.3 ps (``_18823_/ENA``)
+     - -119.3 ps
+     - +14.3 ps
+     - partition registers at 1,096 to 1,099 ps, strip groups 1,006 to 1,114 ps; 345 pads, 6,172 hold buffers
+   * - global route and repair
+     - -139.5 ps (``_18798_/ENA``)
+     - -612.9 ps
+     - +15.0 ps
+     - 0 overflow; 191 hold buffers
+   * - detailed route, finish
+     - -97.3 ps (``_18823_/ENA``)
+     - -3,606.8 ps
+     - -9.1 ps
+     - 0 violations; 36,887 cells
+
+Detailed routing went from 16,007 violations to 2,096, 1,313, 22, 7, 6, 6 and 0 in 1 h 17 min, so the grid change removed the stall of top-3. The stages took 13 s (synthesis), 167 s (global placement), 469 s (clock tree), 1,055 s (global route) and 4,593 s (detailed route).
+
+Hold at the partition chain inputs, which stood at -51 ps in top-3, is met: the partition now takes that delay itself. The clock-gate enables fed from ``resp_tag`` still miss setup after routing::
+
+  _18823_/ENA (ICGx1_ASAP7_75t_R)      2164.2 2261.5  -97.3 (VIOLATED)
+  _18825__clone3/ENA (ICGx1_ASAP7_75t_R) 2183.7 2272.0  -88.3 (VIOLATED)
+
+The clones took about 47 ps off these paths after the tree (from -77.4 to -30.3 ps), but routing took 67 ps back. The path from the ``resp_tag`` pins runs through eight cells to the enables (top-4, after the tree), and the clock gate's own setup is 68 ps at the slow corner. The enable of ``_18798_``, fed from ``lane_ready[7]``, crosses the strip through four repeaters. The final report also lists 308 max-slew misses, the worst 728 ps on strip-long descriptor nets (``part_desc_data[18]``, driven by an ``INVx5``), which the repair at global route did not see.
+
+The picture ``fit_top_routed.png`` beside this record shows this run.
+
+Open after top-5:
+
+- Setup of the response-tag and lane-ready clock-gate enables, and the slew of the strip-long broadcast nets. Both need repair on the routed database (an ECO stage) or placement of the gates and broadcast buffers nearer their pins.
+- The top was built on the partition's clock-tree views, which the routed views replace for sign-off.
+
+Sign-off
+--------
+
