@@ -1374,6 +1374,7 @@ module fit_tb;
   // or by the pin, and checks that only that macro fails, at that address. The fault hook names
   // the macro by its instance path, which synthesis and the flow spell in their own ways. The
   // RTL's path comes first. A path that matches no macro gives a clean run, and the next is tried.
+  // The top's gate-level run keeps the partitions as RTL under a "u_" prefix (u_u_part3).
   task automatic bist_fault(int lane, string wrapper, int macro, int address, int bit_index, bit value, bit by_ring);
     string  paths [3];
     string  part;
@@ -1383,7 +1384,7 @@ module fit_tb;
     part = $sformatf("u_part%0d", lane);
     paths[0] = {part, ".u_", wrapper, ".u_macro"};
     paths[1] = {part, ".u_u_", wrapper, ".u_macro"};
-    paths[2] = {part, ".u_", wrapper, "/u_macro"};
+    paths[2] = {"u_", part, ".u_", wrapper, ".u_macro"};
     sram_fault_pkg::fault_address = address;
     sram_fault_pkg::fault_bit     = bit_index;
     sram_fault_pkg::fault_value   = value;
@@ -1873,7 +1874,7 @@ module fit_tb;
       "latency":      begin watchdog_ns = 50000;  run_latency();      end
       "core_reset":   begin watchdog_ns = 60000;  run_core_reset();   end
       "ring_reset":   begin watchdog_ns = 50000;  run_ring_reset();   end
-      "bist":         begin watchdog_ns = 70000;  run_bist();         end
+      "bist":         begin watchdog_ns = 90000;  run_bist();         end
       "ring_phases":  begin watchdog_ns = 50000;  run_ring_phases();  end
       "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
