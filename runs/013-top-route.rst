@@ -62,3 +62,44 @@ Open after top-5:
 Sign-off
 --------
 
+Run: ``signoff run signoff/fit_top.toml --record`` (whole) on top-5, with the routed partition of record 012 and its views. Two starts of this run were stopped by the kernel's out-of-memory killer (the run's own process at 10 to 12 GB, with CI and flat timing beside it), the first after 17 checks and the second after 20. The checks that ended gave the same results in both:
+
+- pass: ``lock``, ``design``, ``size``, ``bench``, ``placement``, ``structure``, ``equiv``, ``coverage``, ``parasitics``, ``corners``, ``grid``, ``macros``, ``power``, and ``gatesim`` after the bench fix below;
+- open under signoff/pending: ``slack`` (setup -188 ps at the slow corner in func and bist, hold -76 ps in shift from ``scan_en``, output hold -7 ps on six ring ports) and ``crossings`` (the top's configuration lists no crossing yet);
+- failed: ``electrical``, with slew up to 728 ps on 304 pins, two capacitance misses and 192 chain ports without buffers, all now listed in signoff/pending.
+
+``rtl``, ``mutants``, ``drc``, ``lvs``, ``ir``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` had not ended in either start.
+
+The top's gate-level BIST run first failed on both netlists: the bench's fault hook never matched the macro, because the top's gate-level simulation keeps the partitions as RTL under a ``u_`` prefix (``u_u_part3.u_crd1.u_macro``). With the bench's third candidate path changed to that spelling, ``signoff run --only gatesim`` on this layout passes all 22 runs.
+
+Flat timing
+-----------
+
+Run: ``make check-flat-timing`` (own script, both levels' final netlists linked flat, each partition copy's parasitics read under its path from the sign-off exports, the top's constraints of each mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func SS
+     - -411.8 ps
+     - +0.2 ps
+   * - bist SS
+     - -411.8 ps
+     - +0.2 ps
+   * - shift SS
+     - +649.5 ps
+     - -87.2 ps
+   * - shift FF
+     - +759.1 ps
+     - -48.8 ps
+   * - bist FF
+     - +94.6 ps
+     - -5.9 ps
+   * - func FF
+     - not run
+     - not run
+
+The -411.8 ps path runs from a strip register through the descriptor broadcast to ``u_part7``: the long wire arrives with a slew far over the limit, and the partition's first hold cell then takes 725 ps. The shift hold misses start at ``scan_en``, as in sign-off. Every run reads 48 SRAMs with at least 40 ps of SRAM path slack (worst 590 ps). The func FF run was stopped by the out-of-memory killer and not repeated. A first run of func SS on the flow's parasitics failed on the chain links between partitions, since the cut in the top's constraints named the partition pins as endpoints, which are hierarchical pins once the partitions' netlists are read; the constraints now cut them with ``-through`` as well.
