@@ -78,10 +78,11 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 # A link between neighbouring partitions ends inside the next one on scan data inputs only, which scan_en held low
 # deselects (the scan chain check proves that structure on the final netlists). The partition's timing view cannot
-# see that, so the links are cut at the partition pins. Flat timing, which reads the partitions' netlists, sees
-# the same pins inside the path.
-set_false_path -to [get_pins {u_part*/scan_in[*]}]
-set_false_path -through [get_pins {u_part*/scan_in[*]}]
+# see that, so the links are bounded by the shift period at the partition pins instead of the core period. They are
+# bounded rather than cut because some segments begin at a ring-domain flop, and a crossing must keep a bound. Flat
+# timing, which reads the partitions' netlists, sees the same pins inside the path.
+set_max_delay 10000 -ignore_clock_latency -to [get_pins {u_part*/scan_in[*]}]
+set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_part*/scan_in[*]}]
 
 # RESETS AND BIST
 # Resets and bist_start are asynchronous and enter through synchronizers, so each is bounded to one core period and
