@@ -62,13 +62,13 @@ Open after top-5:
 Sign-off
 --------
 
-Run: ``signoff run signoff/fit_top.toml --record`` (whole) on top-5, with the routed partition of record 012 and its views. Two starts of this run were stopped by the kernel's out-of-memory killer (the run's own process at 10 to 12 GB, with CI and flat timing beside it), the first after 17 checks and the second after 20. The checks that ended gave the same results in both:
+Run: ``signoff run signoff/fit_top.toml --record`` (whole) on top-5, with the routed partition of record 012 and its views, at commit 652acde. Two earlier starts were stopped by the kernel's out-of-memory killer (the run's own process at 10 to 12 GB, with CI and flat timing beside it); the third ran with only CI's layout part beside it and took 37 minutes, 2,224 s of it in ``drc``. It ends ``SIGNOFF FAIL``:
 
-- pass: ``lock``, ``design``, ``size``, ``bench``, ``placement``, ``structure``, ``equiv``, ``coverage``, ``parasitics``, ``corners``, ``grid``, ``macros``, ``power``, and ``gatesim`` after the bench fix below;
-- open under signoff/pending: ``slack`` (setup -188 ps at the slow corner in func and bist, hold -76 ps in shift from ``scan_en``, output hold -7 ps on six ring ports) and ``crossings`` (the top's configuration lists no crossing yet);
-- failed: ``electrical``, with slew up to 728 ps on 304 pins, two capacitance misses and 192 chain ports without buffers, all now listed in signoff/pending.
+- pass (22): ``lock``, ``design``, ``size``, ``bench``, ``coverage``, ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``sdc``, ``exceptions``, ``goals``;
+- open under signoff/pending: ``slack`` (setup -188 ps at the slow corner in func and bist at ``u_part7/ring_out_data[5]``, 152 endpoints with the clock-gate enables among them; hold -76 ps in shift from ``scan_en``; output hold -7 ps on six ring ports), ``electrical`` (slew up to 728 ps on 304 pins, two capacitance misses, 192 chain ports without buffers), ``crossings`` (no crossing listed yet), ``mutants`` (24 of 30) and ``levels`` (the partition is OPEN);
+- failed: ``clocks``, with 5 strip clock pins at 131.7 ps against 60 ps at the typical corner, whose pending row was written while the run went on, and ``constrained``, with 32 core_clk to ring_clk crossings unbounded at ``u_part0/scan_in``, since the links were cut where some segments begin at a ring-domain flop. The constraints of commit 0bb94e8 bound the links by the shift period instead, and ``signoff run --only constrained,slack`` on the same layout then passes ``constrained`` (26 items) with the same slack figures.
 
-``rtl``, ``mutants``, ``drc``, ``lvs``, ``ir``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` had not ended in either start.
+A whole run of the committed state has therefore not been made. It would differ from this one in ``clocks`` (now pending) and ``constrained`` (now passing).
 
 The top's gate-level BIST run first failed on both netlists: the bench's fault hook never matched the macro, because the top's gate-level simulation keeps the partitions as RTL under a ``u_`` prefix (``u_u_part3.u_crd1.u_macro``). With the bench's third candidate path changed to that spelling, ``signoff run --only gatesim`` on this layout passes all 22 runs.
 

@@ -15,3 +15,19 @@ fit_part,setup_slack_ns,0.021939
 fit_part,synth_cells,50509
 fit_part,timed_endpoints,62067
 fit_part,wire_length_um,408417
+fit_top,bench_bist_cycles,5140
+fit_top,bench_lane_coords_per_cycle,7.53
+fit_top,bench_short_row_coords_per_cycle,1.55
+fit_top,cell_area_um2,4886.08
+fit_top,core_area_um2,234409
+fit_top,die_area_um2,237003
+fit_top,excepted_endpoints,15167
+fit_top,exceptions,37
+fit_top,hold_slack_ns,-0.076427
+fit_top,max_delays_ns,11.25
+fit_top,period_ns,1.25
+fit_top,power_mw,294.52
+fit_top,setup_slack_ns,-0.18817
+fit_top,synth_cells,12947
+fit_top,timed_endpoints,39718
+fit_top,wire_length_um,854856

@@ -12,11 +12,11 @@ The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run si
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +21.9 ps (sign-off, every mode); `fit_top` -97.3 ps in the flow's final report (clock-gate enables fed from `resp_tag` and `lane_ready`), sign-off in record 013 | part-8, top-5 |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +2.6 ps; `fit_top` -9.1 ps in the flow's final report, sign-off in record 013 | part-8, top-5 |
-| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0 router violations, sign-off in record 013 | part-8, top-5 |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +21.9 ps (sign-off, every mode); `fit_top` -188 ps in sign-off (`func` and `bist`, at `u_part7/ring_out_data[5]`, with the clock-gate enables fed from `resp_tag` and `lane_ready` among 152 endpoints); flat timing across both levels -412 ps | part-8, top-5 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +2.6 ps; `fit_top` -8.5 ps in `func`, -76 ps in `shift` from `scan_en` (sign-off) | part-8, top-5 |
+| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` and `lvs` pass | part-8, top-5 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 585 ps in the partition (own SRAM script on the sign-off exports) | part-8 |
-| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32% | part-8 |
+| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` passes (`ir`, power fed at the bump array) | part-8, top-5 |
 | cells per partition | about 24,000 | 50,509 at synthesis, `CONTEXTS` = 4; sign-off `size` passes | part-8 |
 | partition utilization | 52% on the final partition | 50.9% (8,553 um2 of cells in the free core of 105 x 210 um, floorplan check) | part-8 |
 | top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-5 |
@@ -31,7 +31,7 @@ The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run si
 
 ## Status
 
-The block is not signed off. `fit_part` ends `SIGNOFF OPEN`: every failed item stands in signoff/pending. `fit_top` is routed to GDS with no routing violations, and its first whole `signoff run` ends as record 013 says.
+The block is not signed off. `fit_part` ends `SIGNOFF OPEN`: every failed item stands in signoff/pending. `fit_top` is routed to GDS with no routing violations, and its first whole `signoff run` (commit 652acde) ends `SIGNOFF FAIL` with 22 checks passing, among them `drc`, `lvs`, `rtl`, `equiv`, `gatesim` and `ir`. Of its two failures, `constrained` passes with the constraints of commit 0bb94e8 (`--only` run) and `clocks` now has a pending row, so a whole run of the committed state is still to be made.
 
 Closed:
 
@@ -45,11 +45,11 @@ Closed:
 Open:
 
 - `fit_part` (signoff/pending): data slew on 28 pins up to 341 ps against 320 ps in `u_level_seq`; clock slew of 81 ps against 60 ps on ten clock pins; `rtl` leaves one register (`u_level_seq.push_buffer_address[0][0]`) unproven, where record 010 left 3,863.
-- `fit_top` (record 013, signoff/pending): setup of the clock-gate enables fed from `resp_tag` and `lane_ready` (about -97 ps), and slew on strip-long broadcast nets (up to 728 ps); hold in `shift` from `scan_en`; the top's clock-domain crossings have no `[[crossing]]` entries yet; the gate-level BIST run at the top misses an injected SRAM fault; the top was built on the partition's clock-tree views, and its GDS merges the routed partition. No ECO stage exists yet for the routed databases.
-- Flat timing across both levels with the sign-off parasitics: see record 013 for what ran.
+- `fit_top` (record 013, signoff/pending): setup of the clock-gate enables fed from `resp_tag` and `lane_ready` (about -97 ps), and slew on strip-long broadcast nets (up to 728 ps); hold in `shift` from `scan_en`; five strip clock pins at 131.7 ps against 60 ps; the 192 partition chain ports have no port buffers; the top's clock-domain crossings have no `[[crossing]]` entries yet; the top was built on the partition's clock-tree views, and its GDS merges the routed partition. No ECO stage exists yet for the routed databases.
+- Flat timing across both levels with the sign-off parasitics ran in five of six mode and corner pairs (func at the fast corner was stopped by the out-of-memory killer): setup -412 ps in `func` and `bist` on a broadcast net into `u_part7`, hold -87 ps in `shift` from `scan_en`, SRAM paths at least 590 ps (record 013).
 - `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
 - `make signoff` end to end (every level from a clean checkout) has not run; its parts ran one by one as the records say.
-- CI runs the function checks and the layout side by side; a clean clone of commit 11bb5b4 passed `.ci/run` with an empty HOME in 28 minutes on this machine, above the 20-minute aim.
+- CI runs the function checks and the layout side by side. On a clean clone of commit 652acde with an empty HOME, the function part passed in 23 minutes and the layout part in 27 (run one after the other, beside sign-off runs); the whole `.ci/run` last passed in 28 minutes at commit 11bb5b4, above the 20-minute aim.
 - Weaknesses: the `level_seq` model took 374 s on four threads, above the five-minute bound; the eight port maps of `fit_top` repeat, since the plan names each instance; the top's clock insertion is about 1.1 ns at the slow corner, and the strip's registers reach it through chains of pad cells (345 in top-5); the clock tree's hold repair at the top adds about 6,200 buffers.
 
 ## Tools
