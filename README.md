@@ -49,7 +49,7 @@ Open:
 - Flat timing across both levels with the sign-off parasitics ran in five of six mode and corner pairs (func at the fast corner was stopped by the out-of-memory killer): setup -412 ps in `func` and `bist` on a broadcast net into `u_part7`, hold -87 ps in `shift` from `scan_en`, SRAM paths at least 590 ps (record 013).
 - `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
 - `make signoff` end to end (every level from a clean checkout) has not run; its parts ran one by one as the records say.
-- CI runs the function checks and the layout side by side. On a clean clone of commit 652acde with an empty HOME, the function part passed in 23 minutes and the layout part in 27 (run one after the other, beside sign-off runs); the whole `.ci/run` last passed in 28 minutes at commit 11bb5b4, above the 20-minute aim.
+- CI runs the function checks and the layout side by side. A clean clone of commit 197dd2a passed `.ci/run` with an empty HOME in 26 minutes on this machine, above the 20-minute aim.
 - Weaknesses: the `level_seq` model took 374 s on four threads, above the five-minute bound; the eight port maps of `fit_top` repeat, since the plan names each instance; the top's clock insertion is about 1.1 ns at the slow corner, and the strip's registers reach it through chains of pad cells (345 in top-5); the clock tree's hold repair at the top adds about 6,200 buffers.
 
 ## Tools
