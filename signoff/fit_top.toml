@@ -57,3 +57,78 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops, the scan muxes of reset flops and the top's own chains are added after synthesis, and the clock gates' test enables move to scan_en then"
+
+# CROSSINGS
+# The partitions are read through their views, which relate every ring port to core_clk as well as ring_clk
+# (their ring registers run on core_clk in test_mode), so crossings at the partition pins come first. Inside a
+# partition, its own list applies.
+[[crossing]]
+scheme = "other"
+from = ["u_part*.ring_out_valid", "u_part*.ring_out_data", "u_ring_node.ring_out_valid", "u_ring_node.ring_out_data"]
+to = ["u_part*.ring_in_valid", "u_part*.ring_in_data", "ring_return_valid", "ring_return_data"]
+reason = "ring links between nodes, which run on ring_clk at both ends outside test_mode and on core_clk at both ends in it; the other clock of each pair comes from the partition view, and the ring port check of the own sign-off scripts shows on the partition's netlist that no path joins core_clk to a ring port in func and bist"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_part*.scan_out"]
+to = ["u_part*.scan_in"]
+reason = "scan chain links into the partitions, which carry data only in shift; with scan_en low a partition's scan inputs reach only scan data pins (scan chain check, partition scan inputs)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_part*.core_rst_n", "u_part*.ring_rst_n"]
+reason = "each partition releases its resets through its own two-stage synchronizers, which the partition's crossing list covers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.req_addr"]
+reason = "requests fetch whole 32-byte blocks, so the low five bits of a partition's request address are tied to zero and its view gives them no clock (interface note, section Requests and responses)"
+
+# In shift, test_mode puts the ring registers on core_clk and passes both reset pins straight to the registers, so
+# the test modes' own entries come first.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released for the whole of shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["bist_mode"]
+modes = ["shift"]
+reason = "bist_mode changes only while core_rst_n is asserted, and the tester holds it still during shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["bist"]
+reason = "in bist each reset is released through its own domain's two-stage synchronizer, as in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "each reset is released through its own domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "bist_start enters through the BIST controller's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_reset_flag", "u_ring_node.core_reset_ack", "u_ring_node.ring_reset_flag", "u_ring_node.ring_reset_ack"]
+reason = "the ring handshake's request and acknowledge and the reset flags cross through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "held in the ring domain while a request is open, and read by the core side only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_rdata", "u_ring_node.core_status"]
+reason = "held in the core domain from the access until the acknowledge, and read by the ring side only on the synchronized acknowledge"

@@ -42,7 +42,7 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
         check-floorplan-top-final check-slvt check-scan-chains
 
 checks: check-floorplan-part-final check-floorplan-top-final check-scan-chains check-slvt \
-        check-sram-paths check-flat-timing
+        check-sram-paths check-ring-ports check-flat-timing
 
 # FLAT TIMING
 # Both levels' final netlists linked flat, with each partition copy's parasitics read under its
@@ -96,6 +96,19 @@ check-slvt-top:
 	@SLVT_LEVEL=fit_top SLVT_DB=$(CHECKS_TOP_DB) \
 	$(CHECKS_RUN) $(CHECKS_WORK)/slvt_top.log $(CHECKS_TIMEOUT) $(OPENROAD_CHECK) scripts/checks/slvt_share.tcl
 
+# PARTITION RING PORTS
+# The partition's final netlist under its func and bist constraints, which the top's cut at the
+# partitions' ring ports rests on.
+.PHONY: check-ring-ports check-ring-ports-func check-ring-ports-bist
+check-ring-ports: check-ring-ports-func check-ring-ports-bist
+
+check-ring-ports-func check-ring-ports-bist: check-ring-ports-%:
+	@libs=$$($(CHECKS_LIBS) | sed -n 's/^SLOW_LIB_FILES: //p'); \
+	RING_LIBS="$$libs" RING_NETLIST=$(CHECKS_PART_NETLIST) RING_MODE=$* \
+	RING_SDC=$${RING_SDC:-constraints/fit_part/$*.sdc} \
+	$(CHECKS_RUN) $(CHECKS_WORK)/ring_ports_$*.log $(CHECKS_TIMEOUT) \
+	  sta -no_init -no_splash -exit -threads $(CHECKS_THREADS) scripts/checks/ring_ports.tcl
+
 # SCAN CHAINS
 check-scan-chains:
 	@CHAIN_PART_DB=$(CHECKS_PART_DB) CHAIN_TOP_DB=$(CHECKS_TOP_DB) \
@@ -105,10 +118,10 @@ check-scan-chains:
 # Every script runs once on an input that it must fail, and each run passes only on the FAIL line
 # of the item that the input breaks.
 CHECKS_BAD := $(CHECKS_WORK)/bad
-.PHONY: checks-fail-flat checks-fail-sram checks-fail-floorplan checks-fail-slvt checks-fail-chains \
+.PHONY: checks-fail-flat checks-fail-ring checks-fail-sram checks-fail-floorplan checks-fail-slvt checks-fail-chains \
         checks-fail-scan-inputs
 checks-fail: checks-fail-floorplan checks-fail-chains checks-fail-scan-inputs checks-fail-slvt checks-fail-sram \
-             checks-fail-flat
+             checks-fail-ring checks-fail-flat
 	@echo "checks-fail: every own check failed on its bad input"
 
 # A copy of the func SDC with 2 ns of setup uncertainty.
@@ -118,6 +131,15 @@ checks-fail-flat:
 	@grep -q 'setup 2000' $(CHECKS_BAD)/func.sdc
 	@$(MAKE) --no-print-directory check-flat-func-slow CHECKS_WORK=$(CHECKS_BAD) FLAT_SDC=$(CHECKS_BAD)/func.sdc \
 	  CHECKS_RUN="$(CHECKS_RUN) --expect-fail 'flat setup func'"
+
+# A copy of the partition's func constraints without the case analysis on test_mode, under which
+# the clock mux passes core_clk to the ring registers.
+checks-fail-ring:
+	@mkdir -p $(CHECKS_BAD)
+	@sed '/set_case_analysis 0 \[get_ports test_mode\]/d' constraints/fit_part/func.sdc > $(CHECKS_BAD)/part_func.sdc
+	@! grep -q 'set_case_analysis 0 \[get_ports test_mode\]' $(CHECKS_BAD)/part_func.sdc
+	@$(MAKE) --no-print-directory check-ring-ports-func CHECKS_WORK=$(CHECKS_BAD) RING_SDC=$(CHECKS_BAD)/part_func.sdc \
+	  CHECKS_RUN="$(CHECKS_RUN) --expect-fail 'func ring outputs from core_clk'"
 
 checks-fail-sram:
 	@$(MAKE) --no-print-directory check-sram-paths CHECKS_WORK=$(CHECKS_BAD) CHECK_LIMITS="sram_margin_ps 2000" \
