@@ -64,9 +64,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # With test_mode free the ring registers also run on core_clk, which pairs them with the ring ports' ring_clk
-# budgets. In test_mode the ring ports are timed on core_clk (shift mode), so these pairs never occur.
-set_false_path -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
-set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]
+# budgets. In test_mode the ring ports are timed on core_clk (shift mode), so these pairs never occur. Their hold on
+# core_clk is kept, at the shift constraints' minimum delays, so that repair meets the ring ports' hold in shift; the
+# ring ports' setup on core_clk is the shift constraints' 4 ns of 10 ns, which the flow leaves alone.
+set_input_delay {*}$core -min 0 -add_delay [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$core -min 0 -add_delay [get_ports {ring_out_valid ring_out_data[*]}]
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
+set_false_path -setup -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]
 
 # PARTITION RING PORTS
 # The partitions' views time their ring ports on core_clk as well, since their ring registers run on it in test_mode.
@@ -105,10 +109,13 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n bist_start}]
 
 # test_mode and bist_mode change only in reset, and scan_en switches at the 10 ns shift rate with a 4 ns budget.
-# Half the shift period bounds all three below what shift needs, with no hold check, since func holds them still.
-set_input_delay 0 -clock core_clk [get_ports {test_mode scan_en bist_mode}]
+# Half the shift period bounds all three below what shift needs. test_mode and bist_mode have no hold check, since
+# every mode holds them still. scan_en keeps the shift constraints' hold, from the mean clock arrival with no delay:
+# with it dropped here, repair never saw the 41 shift hold misses from scan_en of run top-5.
+set_input_delay 0 -clock core_clk [get_ports {test_mode bist_mode}]
+set_input_delay {*}$core 0 [get_ports scan_en]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en bist_mode}]
-set_false_path -hold -from [get_ports {test_mode scan_en bist_mode}]
+set_false_path -hold -from [get_ports {test_mode bist_mode}]
 
 # bist_done and bist_fail are static results, read once the run has ended.
 set_output_delay 0 -clock core_clk [get_ports {bist_done bist_fail}]

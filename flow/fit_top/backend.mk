@@ -10,7 +10,8 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC                = $(SDC_FILE)
 
 # REPAIR
-export SETUP_SLACK_MARGIN = 0
+# Repair aims 20 ps past zero, so that routing and sign-off's own extraction have room (the partition's aims 40).
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
@@ -19,7 +20,11 @@ export TNS_END_PERCENT    = 100
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
+# Timing repair at global route would take out repeaters of the strip-long broadcasts (run top-5, 72 buffers), which
+# the slew repair after it must then put back.
+export SKIP_BUFFER_REMOVAL = 1
 # ASAP7's technology LEF has no antenna rules, so check_antennas and the repair see nothing at either level, and
 # the partition's abstract needs no antenna values added here.
 

@@ -58,6 +58,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/place.tcl
 export PLACE_DENSITY          = 0.45
+# Routed long nets came out slower than their estimates (run top-5: 308 slew misses after routing), so slew and
+# capacitance are repaired with margin at every stage.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 export NUM_CORES             ?= 4
 
 # FINAL REPORT

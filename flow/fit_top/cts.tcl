@@ -65,10 +65,14 @@ proc trunk_branch {input x y columns prefix} {
 # CLOCK GATE CLONES
 # A gate that drives a whole partition slice (268 registers) needs a tree of about 210 ps behind it, so its enable is
 # checked that much before the registers' edge. The response-tag enables then missed setup by up to 123 ps after the
-# tree. Such gates are cloned, one for each run of at most 72 registers along the strip, each beside its registers,
-# and every clone takes the same clock, enable and test enable.
+# tree. Cloned in runs of 72 registers (top-5), they still missed by 102 ps at sign-off, the gate's clock pin 268 ps
+# ahead of the registers' mean, and one uncloned gate whose registers spread over 145 um of the strip broke the
+# clock slew limit on five pins. Gates are therefore cloned into runs of at most 24 registers and 40 um along the
+# strip, each clone beside its registers, so that a clone drives its run through one level of buffers at most. Every
+# clone takes the same clock, enable and test enable.
 set clock_net [[$block findBTerm core_clk] getNet]
-set clone_limit 72
+set clone_limit 24
+set clone_span 40.0
 set cloned 0
 foreach iterm [$clock_net getITerms] {
   set gate [$iterm getInst]
@@ -78,12 +82,22 @@ foreach iterm [$clock_net getITerms] {
   foreach load [$gated getITerms] {
     if {[$load isInputSignal]} { lappend loads [list [centre_x [$load getBBox]] $load] }
   }
-  set groups [expr {int(ceil([llength $loads] / double($clone_limit)))}]
-  if {$groups < 2} continue
+  if {![llength $loads]} continue
   set loads [lsort -real -index 0 $loads]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  # Runs along the strip: a new run starts at the count or span limit.
+  set runs {}
+  set run {}
+  foreach load $loads {
+    if {[llength $run] && ([llength $run] >= $clone_limit || [lindex $load 0] - [lindex $run 0 0] > $clone_span)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $load
+  }
+  lappend runs $run
+  if {[llength $runs] < 2} continue
+  set group 0
+  foreach members $runs {
     if {$group == 0} {
       set clone $gate
     } else {
@@ -110,13 +124,14 @@ foreach iterm [$clock_net getITerms] {
     }
     $clone setLocation [dbu [expr {$x / [llength $members]}]] [dbu [expr {$y / [llength $members]}]]
     $clone setPlacementStatus PLACED
+    incr group
   }
 }
 if {$cloned} {
   global_connect
   detailed_placement
 }
-utl::info FLW 41 "clock gates: $cloned clones for gates of more than $clone_limit registers"
+utl::info FLW 41 "clock gates: $cloned clones for runs of more than $clone_limit registers or $clone_span um"
 
 # PARTITIONS AND STRIP
 set partitions {}

@@ -26,11 +26,20 @@ memory_map
 # GENERIC SYNTHESIS
 # FSM extraction is off because it recodes state registers away from the RTL's encoding.
 synth -top fit_top -flatten -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Each flop takes the name of the register it drives, as in the partition's synthesis, so that the crossing list and
+# the register-by-register proofs name the RTL's registers rather than numbers.
+renames -wire
 opt -purge
 
 # CLOCK GATES
 # Register groups that share an enable get a clock gate, with its test enable tied low until the scan swap moves it
 # to scan_en. Enables of fewer than four flops keep their mux.
+# The response buffer's entries and the lane merge's output and skid registers keep their muxes too. Their enables
+# come from resp_tag and lane_ready within the cycle, and a gate checks its enable at its own clock pin, which sits
+# ahead of its registers by the gate and its tree (228 ps in run top-6 after balancing, with 105 ps of setup at the
+# slow corner): those enables missed setup by up to 102 ps at sign-off in run top-5. A mux is checked at the
+# register itself.
+dffunmap -ce-only c:u_resp_fanout.entry_* c:u_lane_merge.*
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 opt_clean
 

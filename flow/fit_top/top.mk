@@ -81,7 +81,7 @@ TOP_ORFS_BACK = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/fit_top/base
 TOP_CTS_FILES   := flow/fit_top/backend.mk flow/fit_top/cts.tcl flow/fit_top/cts_repair.tcl \
   flow/fit_top/clock_balance.tcl constraints/fit_top/flow.sdc
-TOP_GRT_FILES   := flow/fit_top/backend.mk flow/fit_top/global_route.tcl
+TOP_GRT_FILES   := flow/fit_top/backend.mk flow/fit_top/global_route.tcl flow/fit_top/global_route_post.tcl
 TOP_FINAL_FILES := flow/fit_top/backend.mk flow/fit_top/final_report.tcl flow/fit_top/final_corners.tcl
 TOP_VIEW_FILES  := flow/fit_top/views.sh flow/fit_top/views.tcl $(wildcard constraints/fit_top/*.sdc)
 

@@ -1,0 +1,15 @@
+# SLEW AFTER TIMING REPAIR
+# The flow repairs slew before timing at global route. In run top-5, timing repair then took out 72 buffers, and the
+# strip-long descriptor broadcasts left the stage at up to 700 ps of slew (an INVx5 driving part_desc_data[18] over
+# 290 um to three partitions), which routing carried to sign-off. Slew and capacitance are repaired again here, on
+# the global routes, once timing repair is done, and the moved cells are routed again.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
