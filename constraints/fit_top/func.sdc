@@ -65,15 +65,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # PARTITION RING PORTS
-# The partitions' timing views relate their ring ports to core_clk as well as ring_clk, since their ring registers
-# run on core_clk in test_mode. With test_mode held low, only ring_clk registers drive a partition's ring outputs and
-# take its ring inputs, so the core_clk arcs pair a partition's ring ports with the ring node's ring_clk registers in
-# a way that never occurs. The ring port check of the own sign-off scripts shows it on the partition's final netlist:
-# in the partition's own func constraints no path joins core_clk to a ring port.
-set_false_path -from [get_clocks core_clk] -through [get_pins {u_part*/ring_out_valid u_part*/ring_out_data[*]}] \
-  -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_pins {u_part*/ring_in_valid u_part*/ring_in_data[*]}] \
-  -to [get_clocks core_clk]
+# The partitions' timing views relate their ring outputs to core_clk as well as ring_clk, since their ring registers
+# run on core_clk in test_mode. With test_mode held low, only ring_clk registers drive a partition's ring outputs, so
+# a path from a partition's core_clk pin to the ring node's ring_clk registers never occurs. The ring port check of
+# the own sign-off scripts shows it on the partition's final netlist: in the partition's own constraints of this
+# mode no path joins core_clk to a ring port. Such a pair is a crossing for the timer, so it keeps a bound, of one
+# ring_clk period, in place of the core period that bounds the real crossings above.
+set_max_delay 10000 -ignore_clock_latency -from [get_pins {u_part*/core_clk}] -to [get_clocks ring_clk]
 
 # SCAN
 # Chains carry data only in shift. scan_en is held low here, so the partitions' segments and the top's chains are
