@@ -160,6 +160,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 12,955 cells at synthesis, 36,887 routed (top cells), die 911.2 x 260.1 um
      - 013
+   * - top-6
+     - 663bbf5
+     - ``fit_top``
+     - GDS and two whole ``signoff run``
+     - -81.3 ps (flow final report, response broadcast into ``u_part7``)
+     - -32,990.5 ps
+     - -35.8 ps
+     - 0
+     - 0
+     - 18,908 cells at synthesis, 41,092 routed (top cells), die 911.2 x 260.1 um
+     - 014
    * - bench
      - 0366946
      - both

@@ -8,15 +8,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and regist
 
 ## Targets and results
 
-The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run signoff/fit_part.toml` (whole, every mode) on the routed partition of run part-8 (flow of commit d76042f, record 012), top figures from run top-5 (flow of commit eb2b140, record 013) and its whole `signoff run signoff/fit_top.toml`, and function figures from the partition's whole run. Each row names its run in [runs/](runs/README.rst).
+The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run signoff/fit_part.toml` (whole, every mode) on the routed partition of run part-8 (flow of commit d76042f, record 012), top figures from run top-6 (flow of commit 663bbf5, record 014) and its whole `signoff run signoff/fit_top.toml` at commit 7b8f0f2, except where a row names top-5 (record 013), and function figures from the partition's whole run. Each row names its run in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +21.9 ps (sign-off, every mode); `fit_top` -188 ps in sign-off (`func` and `bist`, at `u_part7/ring_out_data[5]`, with the clock-gate enables fed from `resp_tag` and `lane_ready` among 152 endpoints); flat timing across both levels -412 ps | part-8, top-5 |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +2.6 ps; `fit_top` -8.5 ps in `func`, -76 ps in `shift` from `scan_en` (sign-off) | part-8, top-5 |
-| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` and `lvs` pass | part-8, top-5 |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +21.9 ps (sign-off, every mode); `fit_top` -83.5 ps in sign-off (`func`, `resp_tag` into the response buffer's entries, 2,529 endpoints; -81.3 ps in `bist` on the response broadcast into `u_part7`); flat timing across both levels -412 ps on top-5, not run on top-6 | part-8, top-6 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +2.6 ps; `fit_top` -14.3 ps at the fast corner on `u_resp_fanout.older[1]` (10 endpoints), output hold -7.6 ps on three ring ports in `shift` (sign-off) | part-8, top-6 |
+| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` and `lvs` pass | part-8, top-6 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 585 ps in the partition (own SRAM script on the sign-off exports) | part-8 |
-| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` passes (`ir`, power fed at the bump array) | part-8, top-5 |
+| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` passes (`ir`, power fed at the bump array) | part-8, top-6 |
 | cells per partition | about 24,000 | 50,509 at synthesis, `CONTEXTS` = 4; sign-off `size` passes | part-8 |
 | partition utilization | 52% on the final partition | 50.9% (8,553 um2 of cells in the free core of 105 x 210 um, floorplan check) | part-8 |
 | top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-5 |
@@ -31,26 +31,27 @@ The RTL is frozen at commit e0aa8c7. Partition figures come from `signoff run si
 
 ## Status
 
-The block is not signed off. `fit_part` ends `SIGNOFF OPEN`: every failed item stands in signoff/pending. `fit_top` is routed to GDS with no routing violations, and its first whole `signoff run` (commit 652acde) ends `SIGNOFF FAIL` with 22 checks passing, among them `drc`, `lvs`, `rtl`, `equiv`, `gatesim` and `ir`. Of its two failures, `constrained` passes with the constraints of commit 0bb94e8 (`--only` run) and `clocks` now has a pending row, so a whole run of the committed state is still to be made.
+The block is not signed off. `fit_part` ends `SIGNOFF OPEN` (run part-8). `fit_top`, rebuilt on the routed partition's views (run top-6, record 014), ends `SIGNOFF OPEN` in a whole run at commit 7b8f0f2: 25 checks pass, among them `drc`, `lvs`, `rtl`, `equiv`, `gatesim`, `crossings`, `clocks`, `constrained`, `exceptions` and `ir`, and every failed item stands in signoff/pending.
 
 Closed:
 
 - The specification, interface note and review table; Murphi models of the refill links and the block states (`make model`).
-- The full RTL of both levels, frozen at e0aa8c7, and a testbench of eleven runs plus the long-fiber run. The bench passes on the RTL and, at `fit_part`, on the synthesized and the final netlist from random starts (`gatesim`).
-- The partition at its final outline of 105 x 210 um (derived in the plan from the routed area), routed clean with setup and hold met in sign-off, and a whole `signoff run` on it ending `OPEN` with 24 checks passing, among them `slack`, `drc`, `lvs`, `equiv`, `gatesim`, `ir`, `power` and `crossings`.
-- The top routed to GDS on the final partition with no routing violations, after the grid gained M5 and M6 straps in the strip; hold at the partition chain inputs, which the partition now pads itself.
-- Scan: chains through both levels within the limits (own chain script on the routed levels), the scan shift simulation through every chain on the placed top and the routed partition, with a broken run that removes only the reset bypass of review fault 9 failing as it must, and the four-state reset simulation on both netlists.
-- The own floorplan, SLVT, SRAM and chain scripts run on the routed levels; each is seen to fail on a bad input. A structural item of the chain script proves the cut of the chain links at the partition pins in the top's `func` and `bist` constraints.
+- The full RTL of both levels, frozen at e0aa8c7, and a testbench of eleven runs plus the long-fiber run, passing on the RTL and on both levels' netlists (`gatesim`).
+- The partition at 105 x 210 um, routed clean with setup and hold met in sign-off (record 012).
+- The top routed to GDS with no violations on the routed partition's views, with its hand-off views (`make views-top`); its clock-domain crossings listed and passing; the shift hold misses from `scan_en`, the partition-view ring path, the clock slew and capacitance misses of top-5 gone (record 014).
+- The own ring port check (`make check-ring-ports`), which shows on the partition's netlist that no path joins `core_clk` to a ring port in `func` and `bist`, behind the top's bound on those pairs; it fails as it must without the `test_mode` case analysis (`make checks-fail-ring`).
+- Scan chains, scan shift simulation, reset x-check and the floorplan, SLVT, SRAM and chain scripts ran on the routed levels of records 012 and 013, each seen to fail on a bad input.
+- CI: a clean clone of commit 663bbf5 passed `.ci/run` with an empty HOME in 26 minutes on this machine, above the 20-minute aim; later commits change constraints and documents only, and the early run of the top on those constraints passes.
 
 Open:
 
-- `fit_part` (signoff/pending): data slew on 28 pins up to 341 ps against 320 ps in `u_level_seq`; clock slew of 81 ps against 60 ps on ten clock pins; `rtl` leaves one register (`u_level_seq.push_buffer_address[0][0]`) unproven, where record 010 left 3,863.
-- `fit_top` (record 013, signoff/pending): setup of the clock-gate enables fed from `resp_tag` and `lane_ready` (about -97 ps), and slew on strip-long broadcast nets (up to 728 ps); hold in `shift` from `scan_en`; five strip clock pins at 131.7 ps against 60 ps; the 192 partition chain ports have no port buffers; the top's clock-domain crossings have no `[[crossing]]` entries yet; the top was built on the partition's clock-tree views, and its GDS merges the routed partition. No ECO stage exists yet for the routed databases.
-- Flat timing across both levels with the sign-off parasitics ran in five of six mode and corner pairs (func at the fast corner was stopped by the out-of-memory killer): setup -412 ps in `func` and `bist` on a broadcast net into `u_part7`, hold -87 ps in `shift` from `scan_en`, SRAM paths at least 590 ps (record 013).
-- `fit_top` mutants: 24 of 30 caught against 26 (signoff/pending, doc/verification.rst section Mutants).
-- `make signoff` end to end (every level from a clean checkout) has not run; its parts ran one by one as the records say.
-- CI runs the function checks and the layout side by side. A clean clone of commit 197dd2a passed `.ci/run` with an empty HOME in 26 minutes on this machine, above the 20-minute aim.
-- Weaknesses: the `level_seq` model took 374 s on four threads, above the five-minute bound; the eight port maps of `fit_top` repeat, since the plan names each instance; the top's clock insertion is about 1.1 ns at the slow corner, and the strip's registers reach it through chains of pad cells (345 in top-5); the clock tree's hold repair at the top adds about 6,200 buffers.
+- `fit_top` setup and hold (signoff/pending): the response buffer's entries take `resp_tag`'s decode through enable muxes and miss by up to 83.5 ps on 2,529 endpoints; the broadcasts into `u_part6` and `u_part7` miss by up to 81 ps; the top's clock insertion is about 1.3 ns, so the 5% derates take about 130 ps of every port path; hold -14.3 ps, output hold -7.6 ps.
+- `fit_top` electrical: 65 slew misses up to 385 ps on response broadcast repeaters; the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
+- No ECO stage on the routed databases: a trial on top-5 did not converge in the detailed router (record 014).
+- `fit_part` (signoff/pending): data slew on 28 pins up to 341 ps in `u_level_seq`; clock slew of 81 ps on the ten loads of one leaf that also drives two SRAM clock pins; one `rtl` register, most likely a merge of two registers into it.
+- Not run on top-6: flat timing across both levels, the chain, SLVT and floorplan scripts on the final top, and the scan shift simulation on its final netlist (last figures from top-5, record 013, where flat timing was -412 ps and func at the fast corner was not run). `make signoff` end to end has not run.
+- `fit_top` mutants: 24 of 30 caught against 26.
+- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the global-route hold repair of the top took 36 minutes on the response buffer.
 
 ## Tools
 
@@ -68,7 +69,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make synth-top floorplan-top place-top` | the top flow, with the partition as a macro |
 | `make cts-top grt-top route-top final-top views-top` | the top back end to GDS and its hand-off views (eight threads), on the routed partition's views |
 | `make signoff-part`, `make signoff-top` | the whole `signoff run` of each level (hours; outside CI) |
-| `make checks`, `make checks-fail` | the own scripts on the sign-off exports (flat timing, SRAM paths, floorplan and utilization, SLVT share, chains), and each of them once on a bad input |
+| `make checks`, `make checks-fail` | the own scripts on the sign-off exports (flat timing, SRAM paths, partition ring ports, floorplan and utilization, SLVT share, chains), and each of them once on a bad input |
 | `make signoff` | every level to GDS, both whole sign-off runs and the own scripts |
 | `make check-floorplan-part check-floorplan-top` | the placed levels against the floorplan and scan targets |
 | `make model` | the Murphi models of the refill links and the block states (outside CI) |
