@@ -389,7 +389,7 @@ Eight credits keep the link at one response a cycle as long as the loop from a s
 Descriptors and lanes
 ^^^^^^^^^^^^^^^^^^^^^
 
-``desc_steer`` has an offer register and a skid register behind a registered ``desc_ready``. It offers the descriptor to the named partition until that partition accepts it, and a held descriptor always goes before a new one, so the link keeps its order. Within the source rule of the interface note (at most ``CONTEXTS`` descriptors outstanding a lane) a descriptor waits there at most two cycles. ``lane_merge`` puts each partition's token into registers near the pins of its six fields, so the lane bus crosses itself once in the strip and not at the pins.
+``desc_steer`` has an offer register and a skid register behind a registered ``desc_ready``, and a held descriptor always goes before a new one, so the link keeps its order. The partitions' ``desc_ready`` signals cross the strip and are registered before they decide an offer, as in ``resp_fanout``: a descriptor is offered, for one cycle, only if its partition's ready was high a cycle earlier, and never in the two cycles after an offer to that partition. A partition lowers its ready only after it takes a descriptor or on ``bist_mode``, which also stops every offer, so an offered descriptor is always taken, and an assertion in ``desc_steer`` fails any run in which one is refused. One partition can therefore take a descriptor every third cycle, while descriptors for different partitions leave one a cycle. Within the source rule of the interface note (at most ``CONTEXTS`` descriptors outstanding a lane) the bench sees no descriptor refused at the link for more than two cycles. ``lane_merge`` puts each partition's token into registers near the pins of its six fields, so the lane bus crosses itself once in the strip and not at the pins.
 
 Register ring
 -------------
@@ -881,7 +881,7 @@ That outline was used until the pipelining and area changes (section Cell counts
 
 The floorplans use 100 x 200 um from commit a61847b on. The outline is set finally at RTL freeze, from the routed partition's area in the same way.
 
-The RTL is frozen at commit e0aa8c7. Commit 076931c changed three top-level units after the freeze, for the top's sign-off report of record 014: the response link and the partitions' readies are registered in ``resp_fanout``, and the arbiter reads a copy of ``ARB_ENABLE``. The partition's RTL has not changed since the freeze. The first routed partition of that RTL (runs/, record 009) holds 8,564 um2 of standard cells, 57.4% of the free core at 100 x 200 um, above the 52% that the final partition must have. The final outline follows from that area:
+The RTL is frozen at commit e0aa8c7. Commit 076931c changed three top-level units after the freeze, for the top's sign-off report of record 014: the response link and the partitions' readies are registered in ``resp_fanout``, and the arbiter reads a copy of ``ARB_ENABLE``. A later commit, for the top's sign-off report of record 015, registers the partitions' ``desc_ready`` in ``desc_steer`` the same way and lets the broadcast register of ``resp_fanout`` load in every cycle, since an offered response is always taken. The partition's RTL has not changed since the freeze. The first routed partition of that RTL (runs/, record 009) holds 8,564 um2 of standard cells, 57.4% of the free core at 100 x 200 um, above the 52% that the final partition must have. The final outline follows from that area:
 
 - At 52% the cells need 16,470 um2 of free core, and with the SRAM columns and their keep-out (4,411 um2) about 20,880 um2 of core.
 - At 1:2 that is a core of about 102.2 x 204.4 um, and with the 1.08 um margins an outline of 104 x 208 um (core 101.84 x 205.84 um, 20,963 um2), which gives 51.7%.

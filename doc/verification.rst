@@ -24,6 +24,8 @@ The bench also checks these rules on every cycle:
 - ``ring_out_data`` is zero whenever ``ring_out_valid`` is low, from the first ring edge in reset on (every node sends a zero byte with its valid low, and the top registers the return from ``u_part7``)
 - a refill is for a block that the walk reads (the errors run allows any block of its image, since a stopped walk may have asked for its next fiber)
 
+Immediate assertions in the RTL run in every bench run. At the top, ``desc_steer`` and ``resp_fanout`` each fail a run in which a partition refuses a descriptor or response that it was offered; each failed on a copy of the RTL without the two-cycle offer rule (``desc_steer`` in the ``limits`` run, ``resp_fanout`` in the ``backpressure`` run).
+
 A watchdog ends every run, and a run also fails after 20,000 cycles without a token while tokens are expected. The last line of a passing run is ``BENCH PASS``.
 
 Reference model
@@ -147,13 +149,12 @@ Sign-off measures line and branch coverage of the RTL over all runs of the bench
      - 99.9% (1,778 of 1,780)
      - 99.3% (820 of 826)
    * - ``fit_top``
-     - 99.9% (2,092 of 2,094)
-     - 99.3% (974 of 981)
+     - 99.9% (2,120 of 2,122)
+     - 99.4% (987 of 993)
 
 The runs were extended for code that they did not reach: overflow above the leaf and wide dense dimensions (``errors``), descriptors beyond the limit (``limits``), a fault in a 128-word macro and a start by the pin (``bist``), a core reset inside a write frame and early in a read (``core_reset``), an unknown top register and ``test_mode`` (``ring_phases``), and bursts of responses for one partition (``backpressure``). No code is excluded. These branches are not reached by any run:
 
 - the ``default`` items of case statements that name every value of their selector (``ring_node``, the walker's state machine)
-- the hold of the broadcast register in ``resp_fanout``, since an offered response is always taken; an assertion in ``resp_fanout`` fails any run in which a partition's ``resp_ready`` is low while the broadcast offers it a response
 - the oldest context taking a slot that only younger contexts hold (``level_seq``), since one walker starts a younger context only after the oldest is fully queued
 - the walker waiting for a full prefetch range queue, or for a full command queue at an intake error (``level_seq``)
 

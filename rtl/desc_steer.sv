@@ -24,46 +24,64 @@ module desc_steer
   logic [DESC_BITS-1:0]  skid_data;
 
   logic                  accept;
-  logic                  offer_taken;
-  logic                  offer_free;
+  logic                  launch;
   logic                  skid_next;
   logic [DESC_BITS-1:0]  load_data;
-  logic [PARTITIONS-1:0] load_target;
+  logic [2:0]            load_lane;
 
-  // HANDSHAKES
-  assign accept      = desc_valid && ready;
-  assign offer_taken = |(offer_valid & part_desc_ready);
-  assign offer_free  = (offer_valid == '0) || offer_taken;
+  // LANE READINESS
+  // The partitions' readies cross the strip, so they are registered here before they decide an
+  // offer. A ready seen a cycle late is still good when the offer register has held nothing for
+  // that partition in either of the last two cycles, because a partition lowers its ready only
+  // after it takes a descriptor, or on bist_mode, which also stops every offer here. The
+  // partition then gets two cycles to lower its ready, and an offered descriptor is always taken.
+  logic [PARTITIONS-1:0] ready_seen;      // part_desc_ready a cycle ago
+  logic [PARTITIONS-1:0] offered_before;  // offer_valid a cycle ago
+  logic [PARTITIONS-1:0] lane_open;
 
-  // A held descriptor goes first, so the link keeps its order.
-  assign load_data = skid_valid ? skid_data : desc_data;
-
-  always_comb begin
-    load_target = '0;
-    load_target[load_data[LANE_LSB +: 3]] = skid_valid || accept;
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen     <= '0;
+      offered_before <= '0;
+    end else begin
+      ready_seen     <= part_desc_ready;
+      offered_before <= offer_valid;
+    end
   end
 
-  assign skid_next = offer_free ? 1'b0 : (skid_valid || accept);
+  assign lane_open = ready_seen & ~offer_valid & ~offered_before;
+
+  // HANDSHAKES
+  // A held descriptor goes first, so the link keeps its order. Ready is low whenever the skid
+  // register is full, so a descriptor is accepted only into an empty skid register.
+  assign accept    = desc_valid && ready;
+  assign load_data = skid_valid ? skid_data : desc_data;
+  assign load_lane = load_data[LANE_LSB +: 3];
+  assign launch    = (skid_valid || accept) && lane_open[load_lane] && !bist_mode;
+  assign skid_next = (skid_valid || accept) && !launch;
 
   // OFFER REGISTER
+  // Each offer lasts one cycle. The data needs no enable, since a partition reads it only with
+  // its valid.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_valid <= '0;
       offer_data  <= '0;
-    end else if (offer_free) begin
-      offer_valid <= load_target;
+    end else begin
+      offer_valid <= launch ? PARTITIONS'(1) << load_lane : '0;
       offer_data  <= load_data;
     end
   end
 
   // SKID REGISTER
+  // An empty skid register follows the link, so its data needs only the valid as enable.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
       skid_data  <= '0;
     end else begin
       skid_valid <= skid_next;
-      if (accept && !offer_free)
+      if (!skid_valid)
         skid_data <= desc_data;
     end
   end
@@ -80,5 +98,12 @@ module desc_steer
   assign desc_ready      = ready;
   assign part_desc_valid = offer_valid;
   assign part_desc_data  = offer_data;
+
+  // ASSERTIONS
+  // An offered descriptor is always taken.
+  always @(posedge core_clk) begin
+    if (rst_n && offer_valid != '0)
+      assert ((offer_valid & part_desc_ready) != '0);
+  end
 
 endmodule

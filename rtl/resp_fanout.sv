@@ -90,7 +90,6 @@ module resp_fanout
   logic [PARTITIONS-1:0] sent_before;  // send_valid a cycle ago
   logic [ENTRIES-1:0]    eligible;
   logic [ENTRIES-1:0]    send_select;
-  logic                  send_free;
   logic                  send_any;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -122,8 +121,9 @@ module resp_fanout
     end
   end
 
-  assign send_free = (send_valid == '0) || ((send_valid & part_resp_ready) != '0);
-  assign send_any  = send_free && (eligible != '0);
+  // An offered response is always taken (see the assertion below), so the broadcast register
+  // is free in every cycle and part_resp_ready reaches no enable in the cycle it arrives.
+  assign send_any = eligible != '0;
 
   // BUFFER ENTRIES
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
@@ -139,7 +139,7 @@ module resp_fanout
           entry_valid[entry] <= 1'b1;
           entry_tag[entry]   <= in_tag;
           entry_data[entry]  <= in_data;
-        end else if (send_free && send_select[entry]) begin
+        end else if (send_select[entry]) begin
           entry_valid[entry] <= 1'b0;
         end
 
@@ -173,10 +173,12 @@ module resp_fanout
       send_valid <= '0;
       send_tag   <= '0;
       send_data  <= '0;
-    end else if (send_free) begin
+    end else begin
       send_valid <= send_any ? (PARTITIONS'(1) << select_tag[11:9]) : '0;
-      send_tag   <= select_tag[PART_TAG_BITS-1:0];
-      send_data  <= select_data;
+      if (send_any) begin
+        send_tag  <= select_tag[PART_TAG_BITS-1:0];
+        send_data <= select_data;
+      end
     end
   end
 
