@@ -11,8 +11,10 @@ export TOP_SDC                = $(SDC_FILE)
 
 # REPAIR
 # Repair aims 20 ps past zero, so that routing and sign-off's own extraction have room (the partition's aims 40).
+# Hold aims 25 ps past zero: at 15, two input ports straight into registers ended 3.3 ps (slow corner) and 1.5 ps
+# (fast corner) short after routing in run top-7.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 25
 export TNS_END_PERCENT    = 100
 
 # REPORTS

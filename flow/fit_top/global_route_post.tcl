@@ -3,8 +3,12 @@
 # strip-long descriptor broadcasts left the stage at up to 700 ps of slew (an INVx5 driving part_desc_data[18] over
 # 290 um to three partitions), which routing carried to sign-off. Slew and capacitance are repaired again here, on
 # the global routes, once timing repair is done, and the moved cells are routed again.
+# In run top-7 the routed wires came out slower than their global-route estimates: 8 pins ended over the 320 ps limit,
+# worst 371 ps, after this repair had left none at a margin of 20%. The repair here works to a 35% margin, about the
+# ratio of routed to estimated slew on those pins.
 global_route -start_incremental
 estimate_parasitics -global_routing
+set ::env(SLEW_MARGIN) 35
 repair_design_helper
 detailed_placement
 global_route -end_incremental
