@@ -10,6 +10,12 @@ procs
 memory_collect
 memory_map
 
+# REGISTERS KEPT
+# Every register is kept, so that synthesis merges no two registers of equal next state into one
+# flop. With the merge, sign-off's register pairing found u_level_seq.push_buffer_address[1][0]
+# and bank_toggle[2] only in the RTL and push_buffer_address[0][0] not equal to it (record 012).
+setattr -set keep 1 t:$*dff* t:$*dlatch*
+
 # COARSE SYNTHESIS
 # Modules above SYNTH_MINIMUM_KEEP_SIZE keep their boundary, so cells keep their unit's name.
 # FSM extraction is off because it recodes state registers (one-hot level_seq state) away from the RTL.

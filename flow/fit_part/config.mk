@@ -64,7 +64,8 @@ export POST_RESIZE_TCL        = $(PART_FLOW)/place_repair.tcl
 
 # REPAIR
 # Slew was repaired to the limit on estimated wires, and 19 pins ended up to 78 ps over it once routed.
-export SLEW_MARGIN        = 20
+# At a margin of 20, 28 u_level_seq inputs still ended up to 341 ps against 320 (record 012).
+export SLEW_MARGIN        = 35
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100

@@ -30,6 +30,7 @@ foreach net [$block getNets] {
   }
 }
 
+set sram_leaf_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
   if {![dict exists $leaf_drivers $root_name]} { error "cts: no register leaf on $root_name" }
@@ -43,9 +44,26 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect [$best getNet]
-  puts [format "cts: %s clk on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [[$best getNet] getName] [ord::dbu_to_microns $best_distance]]
+  # The SRAM gets a leaf of its own, a copy of the nearest leaf buffer fed from that buffer's
+  # input and placed beside the clock pin. Hung on the leaf net itself (record 012), the two SRAM
+  # pins 23 and 44 um away slowed the clock edge of the leaf's eight flops to 81 ps.
+  set parent [[[$best getInst] findITerm A] getNet]
+  set macro_box [[$pin getInst] getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set name sram_clock_leaf_[incr sram_leaf_count]
+  set master [[$best getInst] getMaster]
+  set leaf [odb::dbInst_create $block $master $name]
+  set x [expr {$pin_x + $side * [ord::microns_to_dbu 3.0] - ($side < 0 ? [$master getWidth] : 0)}]
+  $leaf setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  puts [format "cts: %s clk on its own leaf %s (%s) off %s, its neighbour %.1f um away" \
+    [[$pin getInst] getName] $name [[[$best getInst] getMaster] getName] [$parent getName] \
+    [ord::dbu_to_microns $best_distance]]
 }
 
 # CONSTRAINTS AFTER THE TREE
