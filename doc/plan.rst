@@ -389,7 +389,7 @@ Eight credits keep the link at one response a cycle as long as the loop from a s
 Descriptors and lanes
 ^^^^^^^^^^^^^^^^^^^^^
 
-``desc_steer`` has an offer register and a skid register behind a registered ``desc_ready``, and a held descriptor always goes before a new one, so the link keeps its order. The partitions' ``desc_ready`` signals cross the strip and are registered before they decide an offer, as in ``resp_fanout``: a descriptor is offered, for one cycle, only if its partition's ready was high a cycle earlier, and never in the two cycles after an offer to that partition. A partition lowers its ready only after it takes a descriptor or on ``bist_mode``, which also stops every offer, so an offered descriptor is always taken, and an assertion in ``desc_steer`` fails any run in which one is refused. One partition can therefore take a descriptor every third cycle, while descriptors for different partitions leave one a cycle. Within the source rule of the interface note (at most ``CONTEXTS`` descriptors outstanding a lane) the bench sees no descriptor refused at the link for more than two cycles. ``lane_merge`` puts each partition's token into registers near the pins of its six fields, so the lane bus crosses itself once in the strip and not at the pins.
+``desc_steer`` has one descriptor register behind a registered ``desc_ready``. It takes the link in every cycle in which it holds no waiting descriptor and drives the partitions' ``desc_data``, and a held descriptor always goes before a new one, so the link keeps its order. The partitions' ``desc_ready`` signals cross the strip and are registered before they decide an offer, as in ``resp_fanout``: a descriptor is offered, for one cycle, only if its partition's ready was high a cycle earlier, and never in the two cycles after an offer to that partition. A partition lowers its ready only after it takes a descriptor or on ``bist_mode``, which also stops every offer, so an offered descriptor is always taken, and an assertion in ``desc_steer`` fails any run in which one is refused. One partition can therefore take a descriptor every third cycle, while descriptors for different partitions leave one a cycle. Within the source rule of the interface note (at most ``CONTEXTS`` descriptors outstanding a lane) the bench sees no descriptor refused at the link for more than two cycles. ``lane_merge`` puts each partition's token into registers near the pins of its six fields, so the lane bus crosses itself once in the strip and not at the pins.
 
 Register ring
 -------------

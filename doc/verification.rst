@@ -149,7 +149,7 @@ Sign-off measures line and branch coverage of the RTL over all runs of the bench
      - 99.9% (1,778 of 1,780)
      - 99.3% (820 of 826)
    * - ``fit_top``
-     - 99.9% (2,120 of 2,122)
+     - 99.9% (2,117 of 2,119)
      - 99.4% (987 of 993)
 
 The runs were extended for code that they did not reach: overflow above the leaf and wide dense dimensions (``errors``), descriptors beyond the limit (``limits``), a fault in a 128-word macro and a start by the pin (``bist``), a core reset inside a write frame and early in a read (``core_reset``), an unknown top register and ``test_mode`` (``ring_phases``), and bursts of responses for one partition (``backpressure``). No code is excluded. These branches are not reached by any run:

@@ -19,7 +19,6 @@ module desc_steer
 
   logic                  ready;
   logic [PARTITIONS-1:0] offer_valid;
-  logic [DESC_BITS-1:0]  offer_data;
   logic                  skid_valid;
   logic [DESC_BITS-1:0]  skid_data;
 
@@ -31,7 +30,7 @@ module desc_steer
 
   // LANE READINESS
   // The partitions' readies cross the strip, so they are registered here before they decide an
-  // offer. A ready seen a cycle late is still good when the offer register has held nothing for
+  // offer. A ready seen a cycle late is still good when no offer was made to
   // that partition in either of the last two cycles, because a partition lowers its ready only
   // after it takes a descriptor, or on bist_mode, which also stops every offer here. The
   // partition then gets two cycles to lower its ready, and an offered descriptor is always taken.
@@ -60,21 +59,18 @@ module desc_steer
   assign launch    = (skid_valid || accept) && lane_open[load_lane] && !bist_mode;
   assign skid_next = (skid_valid || accept) && !launch;
 
-  // OFFER REGISTER
-  // Each offer lasts one cycle. The data needs no enable, since a partition reads it only with
-  // its valid.
+  // OFFER
+  // Each offer lasts one cycle. Its data is the skid register's: that register takes the link in
+  // every cycle in which it is empty, so after each cycle it holds the descriptor just loaded,
+  // held or new, which is the one offered. A partition reads the data only with its valid.
   always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       offer_valid <= '0;
-      offer_data  <= '0;
-    end else begin
+    else
       offer_valid <= launch ? PARTITIONS'(1) << load_lane : '0;
-      offer_data  <= load_data;
-    end
   end
 
   // SKID REGISTER
-  // An empty skid register follows the link, so its data needs only the valid as enable.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -97,7 +93,7 @@ module desc_steer
 
   assign desc_ready      = ready;
   assign part_desc_valid = offer_valid;
-  assign part_desc_data  = offer_data;
+  assign part_desc_data  = skid_data;
 
   // ASSERTIONS
   // An offered descriptor is always taken.
