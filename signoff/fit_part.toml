@@ -102,6 +102,16 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is released through its own domain's two-stage synchronizer"
 
+# A segment whose last flop is a ring register ends on a lockup latch clocked by ring_clk in func and
+# bist (chains 3, 4 and 7 of run part-9). scan_out is read only while shifting, when test_mode puts
+# the ring registers, and so the latch, on core_clk.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_3", "scan_lockup_4", "scan_lockup_7"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan_out is read only in shift, where test_mode clocks the ring registers and their lockup latch on core_clk; in func and bist it carries no data that any register takes, since scan_en holds every next segment's scan input off"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_reset_flag", "u_ring_node.core_reset_ack", "u_ring_node.ring_reset_flag", "u_ring_node.ring_reset_ack"]

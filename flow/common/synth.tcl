@@ -12,8 +12,9 @@ memory_map
 
 # REGISTERS KEPT
 # Every register is kept, so that synthesis merges no two registers of equal next state into one
-# flop. With the merge, sign-off's register pairing found u_level_seq.push_buffer_address[1][0]
-# and bank_toggle[2] only in the RTL and push_buffer_address[0][0] not equal to it (record 012).
+# flop and each RTL register keeps a flop of its own for sign-off's register pairing. A register
+# that is loaded only with a constant still becomes that constant (u_level_seq's
+# push_buffer_address[1][0] in run part-9, record 016).
 setattr -set keep 1 t:$*dff* t:$*dlatch*
 
 # COARSE SYNTHESIS
