@@ -193,6 +193,39 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 21,392 cells at synthesis, 42,261 routed (top cells), die 911.2 x 260.1 um
      - 015
+   * - part-9
+     - 7b8f0f2
+     - ``fit_part``
+     - GDS, views and a whole ``signoff run``
+     - -3.7 ps (sign-off and flow final report, ``u_crd_reader/write_pointer[2]``, 4 endpoints)
+     - -8.4 ps
+     - +4.9 ps (sign-off)
+     - 0
+     - 0
+     - 49,888 cells at synthesis, 60,833 routed, 51.1% utilization at 105 x 210 um
+     - 016
+   * - top-8a
+     - e3d5f61 (on part-9's clock-tree views)
+     - ``fit_top``
+     - global route
+     - +20.2 ps (flow), +9.3 ps under the sign-off ``func`` constraints (``u_desc_steer.offer_valid[0]``)
+     - 0
+     - +28.2 ps (sign-off constraints)
+     - 0
+     -
+     - 20,803 cells at synthesis
+     - 016
+   * - top-8
+     - b294158 (flow), ea5bb0e (RTL)
+     - ``fit_top``
+     - GDS, views and ``signoff run`` (every check, ``drc`` in a run of its own)
+     - -59.7 ps (sign-off and flow final report, ``u_part7/desc_data[17]``, 26 endpoints)
+     - -511 ps (sign-off)
+     - +6.9 ps (sign-off)
+     - 0
+     - 0
+     - 22,658 cells at synthesis, 46,342 routed (top cells), die 911.2 x 260.1 um
+     - 016
    * - bench
      - 0366946
      - both

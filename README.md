@@ -8,51 +8,51 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and regist
 
 ## Targets and results
 
-The RTL was frozen at commit e0aa8c7; commit 076931c changed three top-level units after the freeze, for the top's sign-off report (record 015). Partition figures come from `signoff run signoff/fit_part.toml` (whole, every mode) on the routed partition of run part-8 (flow of commit d76042f, record 012), top figures from run top-7 (flow of commit c245948, record 015) and its whole `signoff run signoff/fit_top.toml` at that commit, except where a row names top-5 (record 013), and function figures from the whole runs. Each row names its run in [runs/](runs/README.rst).
+The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) on the routed partition of run part-9 (flow of commit 7b8f0f2, record 016). Top figures come from run top-8 (flow of commit b294158, RTL of ea5bb0e, on part-9's views, record 016) and `signoff run signoff/fit_top.toml` on the working tree of commit b74d93f (the design, constraints and flow of this commit) with every check but `mutants` and `drc`; `mutants` ran alone on the same RTL and `drc` in a run of its own, which passed. Function figures come from those runs. Each row names its run in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +21.9 ps (sign-off, every mode); `fit_top` -62.6 ps in sign-off (`func` and `bist`, 283 endpoints, all on the links to `u_part7`; top-6: -83.5 ps on 2,529); flat timing across both levels -141.7 ps on the descriptor broadcast into `u_part7` (top-6: -429.3 ps) | part-8, top-7 |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +2.6 ps; `fit_top` -1.5 ps at the fast corner on two `resp_tag` input registers and -3.3 ps at the slow corner on one `desc_valid` path (sign-off); flat timing meets hold in `func` at both corners and in `shift` at the fast corner | part-8, top-7 |
-| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` and `lvs` pass | part-8, top-7 |
-| SRAM path setup slack in `func`, collars in | at least 40 ps | worst 585 ps in the partition (own SRAM script on the sign-off exports); 353.8 ps over all 48 copies flat on top-6 | part-8, top-6 |
-| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` passes (`ir`, power fed at the bump array) | part-8, top-7 |
-| cells per partition | about 24,000 | 50,509 at synthesis, `CONTEXTS` = 4; sign-off `size` passes | part-8 |
-| partition utilization | 52% on the final partition | 50.9% (8,553 um2 of cells in the free core of 105 x 210 um, floorplan check) | part-8 |
-| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-6 |
-| channels | at most 12 um | 9.624 um | top-6 |
-| SLVT share | at most 32% | `fit_part` 13.0%, `fit_top` 5.8% (own script) | part-8, top-6 |
-| scan chains | at most 800 flops, within 10% | 103 chains of 712 to 779 flops through both levels (96 partition chains, 7 of the top), 74,539 flops; every chain shifts in the scan shift simulation on the final netlists | part-8, top-7 |
-| March C- on all 48 macros | at most 20,000 core cycles | 5,140 | part-8, top-7 |
-| sustained rate | at least 7.2 coordinates a cycle | 7.53 (partition run), 7.5 (top run, response link registered) | part-8, top-7 |
-| coverage | at least 90% of lines and branches | `fit_part` 99.89% / 99.27%, `fit_top` 99.91% / 99.29% | part-8, top-7 |
-| mutants | the limits' bar | `fit_part` pass (26 of 30), `fit_top` 24 of 30 against 26 (miss) | part-8, top-7 |
-| partition power | | 36.0 mW (sign-off `power`) | part-8 |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` -3.7 ps in sign-off (`func` and `bist`, 4 endpoints in `u_crd_reader`); `fit_top` -59.7 ps in sign-off (`func` and `bist`, 26 endpoints, the five worst on `u_part7`'s `desc_data` pins; top-7: -62.6 ps on 283); flat timing across both levels reported -176.0 ps at the slow corner in `func` before it was stopped out of memory (top-7: -141.7 ps) | part-9, top-8 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +4.9 ps; `fit_top` +6.9 ps in sign-off, met in every mode and corner (top-7: -3.3 ps); flat timing reported -13.9 ps at the slow corner in `func` before it was stopped | part-9, top-8 |
+| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` (its own run) and `lvs` pass | part-9, top-8 |
+| SRAM path setup slack in `func`, collars in | at least 40 ps | worst 430.0 ps in the partition (own SRAM script on the sign-off exports) | part-9 |
+| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` 0.91% (VDD) and 0.88% (VSS), power fed at the bump array | part-9, top-8 |
+| cells per partition | about 24,000 | 49,888 at synthesis, `CONTEXTS` = 4; sign-off `size` passes (45,775 cells, buffers and ties aside) | part-9 |
+| partition utilization | 52% on the final partition | 51.1% (8,588 um2 of cells in the free core of 105 x 210 um, floorplan check) | part-9 |
+| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-8 |
+| channels | at most 12 um | 9.624 um | top-8 |
+| SLVT share | at most 32% | `fit_part` 11.7%, `fit_top` 0.7% (own script) | part-9, top-8 |
+| scan chains | at most 800 flops, within 10% | 103 chains of 720 to 763 flops through both levels (96 partition chains, 7 of the top of 762 to 763), 74,571 flops (own chain script); every chain shifts in the scan shift simulation on the final netlists | part-9, top-8 |
+| March C- on all 48 macros | at most 20,000 core cycles | 5,140 | part-9, top-8 |
+| sustained rate | at least 7.2 coordinates a cycle | 7.5 (partition and top runs) | part-9, top-8 |
+| coverage | at least 90% of lines and branches | `fit_part` 99.89% / 99.27%, `fit_top` 99.91% / 99.40% | part-9, top-8 |
+| mutants | the limits' bar | `fit_part` pass (26 of 30), `fit_top` 24 of 30 against 26 (miss) | part-9, ea5bb0e |
+| partition power | | 36.0 mW (sign-off `power`) | part-9 |
 
 ## Status
 
-The block is not signed off. `fit_part` ends `SIGNOFF OPEN` (run part-8). `fit_top`, rebuilt with a registered response link, a slew limit at the partition pins and resistance-aware routing (run top-7, record 015), ended `SIGNOFF FAIL` in a whole run at commit c245948, with 25 checks passing (`drc`, `lvs`, `rtl`, `equiv`, `gatesim`, `crossings`, `clocks`, `constrained`, `exceptions` and `ir` among them). It failed `slack` partly on a pending row for output hold that had nothing left to cover, and `levels` because the partition's whole run predates commit 076931c; both rows are updated in signoff/pending, after which `--only slack,electrical,levels` ends with all three open, and every other failed item stands there.
+The block is not signed off. `fit_part` ends `SIGNOFF FAIL` in its whole run of part-9 (22 checks pass), on two items that are new to that run and now stand as a pending row and a listed crossing; with them, `--only slack,electrical,crossings,clocks` ends open. `fit_top` (run top-8) ended `SIGNOFF FAIL` with 24 checks passing and `drc` passing in its own run. It failed `slack` also on a pending row for hold that had nothing left to cover (the row is gone), and `record` because the figures moved from top-7's; `levels` was open on the partition's report, which said `FAIL`. A second partition run and a `--record` run of the top were still running when this README was written, so neither has a result here and runs/signoff.csv keeps top-7's figures for the top.
 
 Closed:
 
 - The specification, interface note and review table; Murphi models of the refill links and the block states (`make model`).
-- The full RTL of both levels, frozen at e0aa8c7 with the three top-level changes of 076931c, and a testbench of eleven runs plus the long-fiber run, passing on the RTL and on both levels' netlists (`gatesim`).
-- The partition at 105 x 210 um, routed clean with setup and hold met in sign-off (record 012).
-- The top routed to GDS with no violations on the routed partition's views, with its hand-off views (`make views-top`); its clock-domain crossings listed and passing; the response buffer's 2,069 failing endpoints of top-6, its output hold misses and the partition pins' unchecked slews (up to 2.7 ns in top-6) gone (record 015).
-- The own ring port check (`make check-ring-ports`), which shows on the partition's netlist that no path joins `core_clk` to a ring port in `func` and `bist`, behind the top's bound on those pairs; it fails as it must without the `test_mode` case analysis (`make checks-fail-ring`).
-- The floorplan, chain, SLVT, SRAM and ring port scripts on the routed top-6 (record 015), and before that on records 012 and 013, each seen to fail on a bad input; the scan shift simulation on top-7's final netlists, where all 103 chains shift.
-- CI: a clean clone of commit c245948 passed `.ci/run` with an empty HOME in 35 minutes on this machine while a detailed route ran beside it, above the 20-minute aim; the commit after it changes documents, run records and the pending list only.
+- The full RTL of both levels, frozen at e0aa8c7 with the top-level changes of 076931c, e3d5f61 and ea5bb0e, and a testbench of eleven runs plus the long-fiber run, passing on the RTL and on both levels' netlists (`gatesim`). Assertions in `desc_steer` and `resp_fanout` fail a run in which a partition refuses an offer; each was seen to fail on a copy without the two-cycle offer rule.
+- The partition at 105 x 210 um, routed clean, with its data slew misses gone and its SRAM clock pins on leaves of their own (record 016).
+- The top routed to GDS with no violations on the routed partition's views, with its hand-off views (`make views-top`); the partitions' readies registered, so no failing path starts at one, setup misses down from 283 endpoints to 26, hold met, slew misses down from 8 to 1 (record 016).
+- The own ring port check (`make check-ring-ports`), which shows on the partition's netlist (part-9) that no path joins `core_clk` to a ring port in `func` and `bist`, behind the top's bound on those pairs; it fails as it must without the `test_mode` case analysis (`make checks-fail-ring`).
+- The own scripts on the exports of part-9 and top-8: floorplan (both levels), chains, SLVT, SRAM paths and ring ports pass; the scan shift simulation on the final netlists shifts all 103 chains. Each script was seen to fail on a bad input in earlier records.
+- CI: a clean clone of commit b74d93f passed `.ci/run` with an empty HOME in 35 minutes on this machine, while the partition sign-off and the top's global route ran beside it; the later commits change the top's pending list, the records and documents only.
 
 Open:
 
-- `fit_top` setup (signoff/pending): -62.6 ps on 283 endpoints, every one on a link to `u_part7` at the east end of the strip. `desc_steer` uses the partitions' `desc_ready` in the cycle they arrive, as `resp_fanout` did before 076931c; registering them the same way is the next RTL change. Every port path also loses about 130 ps to the 5% derates of the top's 1.1 ns clock insertion.
-- `fit_top` hold: -3.3 ps and -1.5 ps on three input-port registers.
-- `fit_top` electrical: 8 slew misses up to 371 ps, where routed wires came out slower than their global-route estimates; the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
+- `fit_top` setup (signoff/pending): -59.7 ps on 26 endpoints. The five worst that sign-off reports end at `u_part7`'s `desc_data` pins at the far east end of the strip: the last repeater of the worst drives two partitions over 159 um. The flow repairs slew a second time after its timing repair at global route and repairs no timing after that. A timing repair after that slew repair and a repeater beside the far partition pins are the next flow changes.
+- `fit_top` electrical: one slew miss of 331.9 ps; the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
+- `fit_part` (signoff/pending): setup -3.7 ps on 4 endpoints after routing; 70.1 ps of clock slew on 5 pins of one gated leaf whose loads spread over 72 um; one `rtl` register, `push_buffer_address[1][0]`, which is only ever loaded with 1 and which synthesis makes a constant even with every register kept (an RTL that writes the constant bit is the fix).
 - No ECO stage on the routed databases: a trial on top-5 did not converge in the detailed router (record 014).
-- `fit_part` (signoff/pending): data slew on 28 pins up to 341 ps on one 104-load net in `u_level_seq`; clock slew of 81 ps on the ten loads of one leaf that also drives two SRAM clock pins; one `rtl` register, which synthesis turns into a constant and merges into its neighbour. A leaf of its own for each SRAM clock pin was tried through the clock tree (27 ps at the SRAM pins) and a synthesis change that keeps every register through synthesis, both outside the flow; neither is in the flow yet, and the slew fix has not been tried.
-- Flat timing on top-7: -141.7 ps at the slow corner in `func`; `bist` and `shift` at the slow corner not run on top-7, nor the floorplan, SLVT and chain scripts; `make signoff` end to end has not run.
+- Flat timing on top-8: the `func` slow-corner run reported -176.0 ps of setup and -13.9 ps of hold, then was stopped by the out-of-memory killer beside three other runs, so its paths are not known; the other modes and corners were not run on top-8.
+- `make signoff` end to end has not run; its steps ran one by one in this record.
 - `fit_top` mutants: 24 of 30 caught against 26.
-- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; with the new registers the top's own chains reach 779 flops, and the shortest chain (712) is 8.6% below them, near the 10% limit.
+- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-8 netlist holds 6,372 hold buffers at a 25 ps hold margin.
 
 ## Tools
 
