@@ -24,8 +24,19 @@ run_view() {
 }
 
 # TIMING AND ABSTRACT VIEWS
+# Every data input gets the slow corner's 80 ps edge of views.tcl as its limit, so that the top's repair keeps
+# the edges for which the arcs were written.
 for corner in slow fast typical; do
   run_view "$corner" VIEW_CORNER="$corner"
+  awk '/^ *pin\(/ { in_pin = 1 }
+       { print }
+       in_pin && /direction : input;/ {
+         getline next_line
+         if (next_line !~ /clock : true/) print "      max_transition : 80;"
+         print next_line
+         in_pin = 0
+       }' "$out/fit_part_$corner.lib" > "$out/fit_part_$corner.lib.tmp"
+  mv "$out/fit_part_$corner.lib.tmp" "$out/fit_part_$corner.lib"
 done
 [[ -n $spef ]] || exit 0
 

@@ -42,6 +42,16 @@ read_sdc $out/sdc/flow.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# INPUT EDGES
+# The views are scalar, so each arc holds for one edge at the pin, and with no input transition that edge is ideal.
+# In run top-8 the top brought desc_data to u_part7 with a 236 ps edge and ring_clk to u_part0 with a 66 ps edge,
+# and flat timing read 116 ps less setup slack and 29 ps less hold slack there than these views. Data inputs are
+# timed with the edge that the library then holds the top to (views.sh), the clocks with the edges of the top's trees.
+set edges [dict get {slow {80 25 65} typical {65 20 55} fast {50 15 45}} $corner]
+set_input_transition [lindex $edges 0] [all_inputs -no_clocks]
+set_input_transition [lindex $edges 1] [get_ports core_clk]
+set_input_transition [lindex $edges 2] [get_ports ring_clk]
 write_timing_model -library_name fit_part_$corner $out/fit_part_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/fit_part.lef

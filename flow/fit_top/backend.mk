@@ -10,10 +10,11 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC                = $(SDC_FILE)
 
 # REPAIR
-# Repair aims 20 ps past zero, so that routing and sign-off's own extraction have room (the partition's aims 40).
+# Repair aims 50 ps past zero. In run top-8 the flow's constraints read -4.3 ps at global route where the sign-off
+# constraints read -41.6 ps, and routing took 18 ps more; the partition's repair aims 40.
 # Hold aims 25 ps past zero: at 15, two input ports straight into registers ended 3.3 ps (slow corner) and 1.5 ps
 # (fast corner) short after routing in run top-7.
-export SETUP_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN  = 25
 export TNS_END_PERCENT    = 100
 

@@ -13,6 +13,19 @@ repair_design_helper
 detailed_placement
 global_route -end_incremental
 global_connect
+
+# TIMING AFTER THE SLEW REPAIR
+# In run top-8 nothing repaired timing after the slew repair, and the stage ended at -66.0 ps. A setup repair at
+# the end of that round found nothing in a trial on the same database, and the stage still ended at -4.3 ps once the
+# moved cells were legalized and their nets routed again, so setup and hold are repaired in a round of their own on
+# the new routes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 60
+detailed_placement
+global_route -end_incremental
+global_connect
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
