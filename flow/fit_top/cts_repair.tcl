@@ -22,7 +22,9 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 repair_timing_helper -setup
 # About 2,300 data inputs (resp_data and desc_data into the partition slices) reach registers that the fast corner
 # clocks after the mean arrival that their budgets count from, so hold takes more buffers than the stock ceiling.
-repair_timing_helper -hold -max_buffer_percent 60
+# Hold repair may spend setup slack down to 20 ps. Held to the setup repair's 50 ps, it left 2,832 endpoints short,
+# the worst -20.8 ps on resp_data into u_resp_fanout.in_data, in a first start of run top-9.
+repair_timing_helper -hold -max_buffer_percent 60 -setup_margin 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -22,7 +22,7 @@ global_connect
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 60
+repair_timing_helper -hold -max_buffer_percent 60 -setup_margin 20
 detailed_placement
 global_route -end_incremental
 global_connect
