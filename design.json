@@ -72,7 +72,8 @@
       "+test=ring_phases",
       "+test=errors",
       "+test=limits",
-      "+test=short_rows"
+      "+test=short_rows",
+      "+test=slot_quotas"
     ]
   },
   "spec": "doc/plan.rst",

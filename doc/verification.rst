@@ -95,6 +95,9 @@ Runs
    * - ``short_rows``
      - two-level walks with leaf fibers of 8 (lanes 0 to 3) and 16 (lanes 4 to 7); prints ``FIGURE short_row_coords_per_cycle``, with no bound, and fails when a lane makes more refills than its distinct blocks plus a sixteenth and two
      - review fault 11
+   * - ``slot_quotas``
+     - two parts on every lane, each from a core reset. First lane 2's tensor of ``ring_reset``: row 1 alone, then rows 3 to 6 in two descriptors, then rows 0 to 2, whose fourth leaf group is the second group of row 1. The two descriptors in between fill the command queue, so the younger walk reaches that group only after row 1 has ended. Until the last older descriptor ends, no request may name a block of that group that row 1 did not read, since a younger context holds at most three leaf slots and takes its groups in walk order. Then a pointer pair that straddles two position groups, walked by the only context of each lane. Every lane first walks lane 4's tensor of ``format_corners``, one descriptor for each of 7 - k level-1 groups on lane k, so that groups of the same level stand in the pool, stale once the lane is idle, and the pair's first group lands in a different slot on every lane. Each lane then walks its own ``limits_slots`` tensor from the first root position whose level-1 pointer is the last word of a 256-byte group (position 39) to the end of the case's first descriptor. The bench finds that position from ``POS_BASE_1``. Walks that start inside a case's root range take the model's tokens for that descriptor, cut at the level-0 coordinate token of their first position.
+     - the slot quotas (Bernau-FIT plan, section Allocation)
 
 The long-fiber case of review fault 1 is a run of its own, ``long_fiber``, which is not in the sign-off list because it is made at other sizes. Lane 0 walks one leaf fiber of 4,096 coordinates while the other lanes stream rows of 64 to 512, and the run prints ``FIGURE long_fiber_lane_coords_per_cycle`` (lane 0) and ``FIGURE long_fiber_coords_per_cycle`` (all lanes), with no bound. ``scripts/verif/long_fiber.sh`` (``make long-fiber``) builds the testbench on a copy of the RTL with ``CONTEXTS`` set to 4 and to 12, runs the case at each size and prints the rates. It fails when a build or run fails or prints no rate, and it does so at ``CONTEXTS`` = 3, which the bench refuses.
 
@@ -188,6 +191,10 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
      - ``errors``: ``errors_dense`` runs the dense overflows on every lane
    * - bit 15 of the fiber identifier in a bad-pointer error token (``u_part1``)
      - ``errors``: ``errors_pointers`` runs the bad pointer pair on every lane, with complementary fiber identifiers
+   * - bit 3 of the walker's position hold slot stuck at zero in the decode of slot 1 (``u_part4``), so that a read of slot 9 also holds slot 1
+     - ``slot_quotas``: the oldest context's pair across two position groups, with its first group in slot 9 on lane 4, counts two slots already and never gets the second group
+   * - the busy flag of coordinate slot 17 stuck at one (``u_part7``), so that a hit on that free slot skips the quota check
+     - ``slot_quotas``: the younger walk asks for blocks of its fourth leaf group, which row 1 left in slot 17
 
 .. list-table::
    :header-rows: 1
@@ -208,23 +215,27 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
      - 20
      - 15
      - 19.1 minutes
-   * - ``fit_top``
+   * - ``fit_top``, bench before ``slot_quotas``
      - 24
      - 15
      - 21.1 minutes
+   * - ``fit_top``
+     - 26
+     - 15
+     - 23.4 minutes
 
 The remaining survivors of ``fit_part`` change no output that the specification defines, or only timing. Two are in synchronizers (a reset synchronizer's first stage stuck at one, and a flag synchronizer's second stage without reset) and differ only within a cycle of a reset, which the top's own synchronizers and the ring handshake hide. The rest are in the walker's slot pool: the take rule and its slot view, which no run reaches, the wait for a full prefetch range queue, the mask free count, and holds, quotas and lookups whose loss costs a lookup again but neither a refill nor a cycle of the workload.
 
-At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. The error cases therefore also run on every lane. Six survivors remain, and none of them changes a port in any run:
+At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. The error cases and ``slot_quotas`` therefore run on every lane. Four survivors remain, and none of them changes a port in any run:
 
-- ``command_valid`` of ``u_part5`` stuck at one. The strip sends operation ``NONE`` in every cycle in which it sends no command, since its registers reset to zero and idle at that value, and a collar that takes ``NONE`` does nothing.
+- ``command_valid`` of ``u_part5`` stuck at one. The strip sends operation ``NONE`` in every cycle in which it sends no command, since its registers reset to zero and idle at that value, and a collar that takes ``NONE`` does nothing. A core reset in a run clears the strip at once, but the partition's command register keeps the last command for one more cycle. The collar then repeats a write that it has just made, or a compare or clear whose flops are held in reset.
 - Bit 5 of the mask slot index in the data lookup of ``u_part1`` inverted. In the mutated netlist this is the read of lookup entry 10, whose mask branch is gated off by ``j < 8``, so the value read never reaches a match.
-- The ring-side first stage of the core reset flag synchronizer in ``u_part5`` without reset. It keeps sampling through a ring reset, so a core reset flag that is set when the ring leaves reset arrives one ring cycle sooner, and the cancellation handshake ends one cycle sooner. The interface note allows ``BUSY`` or ``CORE_RESET`` while the handshake clears and ``OK`` after it, so a frame that meets the shifted cycle gets an allowed answer either way.
+- The ring-side first stage of the core reset flag synchronizer in ``u_part5`` without reset. It keeps sampling through a ring reset, so a core reset flag that is set when the ring leaves reset arrives one ring cycle sooner, and the cancellation handshake ends one cycle sooner. The interface note allows ``BUSY`` or ``CORE_RESET`` while the handshake clears and ``OK`` after it, and gives no cycle for the end of the handshake, so a frame that meets the shifted cycle gets an allowed answer either way.
 - Context 1 always released in the release of position slot 10 of ``u_part2``. Position slots are held only for the context being walked, and a context is walked once, so the hold that this clears early is one that nothing reads any more. The slot can only be reused sooner.
-- Bit 3 of the walker's position hold slot stuck at zero in the decode of slot 1 of ``u_part4``. While the walker holds slot 9 it also holds slot 1, until it lets slot 1 go or its walk ends, so slot 1 is reused later.
-- The busy flag of coordinate slot 17 of ``u_part7`` stuck at one. The slot is taken once while empty and never again, which leaves 15 coordinate slots.
 
-We ran every run of the bench on the mutated netlist with each of these six on, and every case ended in the same cycle as with none on. The last three change only when a slot is reused, and a test for them would need a rule on cycles or on slot use, which the interface note does not give.
+We ran every run of the bench on the mutated netlist with each of these four on, and every case ended in the same cycle as with none on.
+
+The two survivors of the earlier draw that ``slot_quotas`` now catches changed only how many slots a stream seemed to hold or was allowed to take. Neither changed a token or a request in the cases as they stood, since no case put the oldest context's second position group, or a younger context's fourth leaf group, where the fault acts. The run builds both situations from the quotas of the plan.
 
 Running the bench
 -----------------
@@ -235,11 +246,11 @@ Running the bench
    verilator --binary --timing -Wno-fatal --top-module fit_tb -Mdir build/bench/obj \
      rtl/fit_pkg.sv tb/sram_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv \
      rtl/*.sv tb/fit_tb.sv
-   for run in workload formats backpressure latency core_reset ring_reset bist ring_phases errors limits short_rows; do
+   for run in workload formats backpressure latency core_reset ring_reset bist ring_phases errors limits short_rows slot_quotas; do
      build/bench/obj/Vfit_tb +test=$run +period_ns=1.25
    done
 
-``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The eleven runs take 11 to 19 s of simulation together on the RTL (10.5 s for ``fit_part`` in record 012, 18.7 s for ``fit_top`` in record 015 with other runs on the machine, in sign-off's ``rtl_simulation_s``), against the 40 s that sign-off allows. Sign-off's bench check builds the bench first, which takes another 20 to 30 s and does not count against that limit.
+``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The eleven runs before ``slot_quotas`` took 11 to 19 s of simulation together on the RTL (10.5 s for ``fit_part`` in record 012, 18.7 s for ``fit_top`` in record 015 with other runs on the machine, in sign-off's ``rtl_simulation_s``), and all twelve took 16.9 s for ``fit_part`` and 18.7 s for ``fit_top`` once ``slot_quotas`` was added, against the 40 s that sign-off allows. Sign-off's bench check builds the bench first, which takes another 20 to 30 s and does not count against that limit.
 
 Own sign-off scripts
 --------------------

@@ -201,6 +201,7 @@ module fit_tb;
   int          req_ready_percent  = 100;
   int unsigned fabric_seed        = 32'h1234_5678;
   int          requests_per_lane [LANES];
+  logic [ADDR_BITS-6:0] refill_log [LANES][$];   // blocks that each lane asked for, in order
   int          responses_sent     = 0;
   int          outside_requests   = 0;
   string       outside_first      = "";
@@ -262,6 +263,7 @@ module fit_tb;
         entry.due  = cycle + latency_min - 1 + (fabric_seed % span);
         in_flight.push_back(entry);
         requests_per_lane[req_tag[11:9]]++;
+        refill_log[req_tag[11:9]].push_back(req_addr[ADDR_BITS-1:5]);
         if (strict_reads ? !walk_reads.exists({req_tag[11:9], req_addr[ADDR_BITS-1:5]}) : !image.exists(req_addr[ADDR_BITS-1:5])) begin
           if (outside_requests == 0)
             outside_first = $sformatf("address %h tag %h at cycle %0d", req_addr, req_tag, cycle);
@@ -1850,6 +1852,230 @@ module fit_tb;
     run_case("limits_prefetch");
   endtask
 
+  // SLOT QUOTAS
+  // Expected tokens of each descriptor of the loaded case, in case order.
+  logic [TOKEN_BITS-1:0] case_walks [MAX_DESCS][$];
+
+  task automatic split_walks();
+    for (int i = 0; i < info("descs"); i++) begin
+      int lane;
+      lane = case_descs[i][98:96];
+      case_walks[i].delete();
+      while (expected[lane].size() != 0) begin
+        logic [TOKEN_BITS-1:0] token;
+        token = expected[lane].pop_front();
+        case_walks[i].push_back(token);
+        if (token[67:66] == TOKEN_DONE || token[67:66] == TOKEN_ERROR)
+          break;
+      end
+    end
+  endtask
+
+  // Gives every lane the level registers and the block reads of one lane of the loaded case.
+  task automatic copy_lane(int source);
+    logic [47:0]          writes [$];
+    logic [ADDR_BITS-3:0] reads [$];
+    int count = 0;
+    for (int i = 0; i < info("regs"); i++)
+      if (case_regs[i][43:40] == 4'(source + 1))
+        writes.push_back(case_regs[i]);
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (writes[i]) begin
+        case_regs[count] = {writes[i][47:44], 4'(lane + 1), writes[i][39:0]};
+        count++;
+      end
+    case_info[0] = count;
+
+    foreach (walk_reads[key])
+      if (key[ADDR_BITS-3 -: 3] == 3'(source))
+        reads.push_back(key);
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (reads[i])
+        walk_reads[{3'(lane), reads[i][ADDR_BITS-6:0]}] = 1'b1;
+  endtask
+
+  task automatic queue_walk(int lane, logic [DESC_BITS-1:0] desc, logic [TOKEN_BITS-1:0] tokens [$]);
+    desc[98:96] = 3'(lane);
+    source_queue[lane].push_back(desc);
+    foreach (tokens[i])
+      expected[lane].push_back(tokens[i]);
+  endtask
+
+  // A root element's subtree follows its level-0 coordinate token, so the walk of a shorter
+  // root range is cut from the walk of the case's descriptor at those tokens.
+  task automatic cut_walk(int index, int first, int last, logic [31:0] fiber,
+                          output logic [DESC_BITS-1:0] desc, output logic [TOKEN_BITS-1:0] tokens [$]);
+    logic [TOKEN_BITS-1:0] walk [$];
+    bit keep = 1'b0;
+    walk = case_walks[index];
+    tokens.delete();
+    if (walk.size() < 2 || walk[walk.size() - 1][67:66] != TOKEN_DONE || walk[walk.size() - 2][67:64] != {TOKEN_STOP, 2'd0}
+        || first < case_descs[index][31:0] || last > case_descs[index][63:32])
+      fail($sformatf("descriptor %0d of %s cannot be cut to root positions %0d to %0d", index, phase, first, last - 1));
+    for (int i = 0; i + 2 < walk.size(); i++) begin
+      if (walk[i][67:64] == {TOKEN_COORD, 2'd0})
+        keep = walk[i][31:0] >= first && walk[i][31:0] < last;
+      if (keep)
+        tokens.push_back(walk[i]);
+    end
+    tokens.push_back({TOKEN_STOP, 2'd0, 64'd0});
+    tokens.push_back({TOKEN_DONE, 2'd0, fiber, 32'd0});
+    desc = case_descs[index];
+    desc[31:0]  = 32'(first);
+    desc[63:32] = 32'(last);
+    desc[95:64] = fiber;
+  endtask
+
+  task automatic start_queued();
+    last_progress = cycle;
+    source_enable = 1'b1;
+  endtask
+
+  // A younger context holds at most three slots of its leaf stream and takes its groups in walk
+  // order. Lane 2's ring_reset tensor goes to every lane. Row 1 is walked first, right after the
+  // core reset, then rows 3 to 6 in two descriptors, and then rows 0 to 2, whose fourth leaf
+  // group is the second one of row 1. The two descriptors in between fill the command queue, so
+  // rows 0 to 2 reach that group only after row 1 has ended and let its slots go. The younger
+  // walk must then ask for none of its blocks before the last older descriptor ends.
+  task automatic younger_quota();
+    int                    walks [$];
+    int                    older_tokens;
+    logic [DESC_BITS-1:0]  first_desc;
+    logic [TOKEN_BITS-1:0] first_walk [$];
+    logic [47:0]           crd_base;
+    bit                    first_blocks [logic [ADDR_BITS-6:0]];
+    bit                    first_groups [logic [ADDR_BITS-9:0]];
+    bit                    middle_groups [logic [ADDR_BITS-9:0]];
+    logic [ADDR_BITS-9:0]  groups [$];
+    bit                    late_blocks [logic [ADDR_BITS-6:0]];
+    bit                    checked [LANES];
+
+    load_case("ring_reset");
+    phase = "ring_reset, younger leaf quota";
+    split_walks();
+    copy_lane(2);
+    configure_case();
+    for (int i = 0; i < info("descs"); i++)
+      if (case_descs[i][98:96] == 3'd2)
+        walks.push_back(i);
+    cut_walk(walks[0], 1, 2, 32'h5B00_0001, first_desc, first_walk);
+    older_tokens = first_walk.size() + case_walks[walks[1]].size() + case_walks[walks[2]].size();
+
+    // leaf groups of each walk
+    crd_base = {16'(written(4'd3, 8'h1D)), written(4'd3, 8'h1C)} & ~48'h3;
+    foreach (first_walk[i])
+      if (first_walk[i][67:64] == {TOKEN_COORD, 2'd1}) begin
+        logic [ADDR_BITS-1:0] address;
+        address = crd_base + 48'(4 * first_walk[i][31:0]);
+        first_blocks[address[ADDR_BITS-1:5]] = 1'b1;
+        first_groups[address[ADDR_BITS-1:8]] = 1'b1;
+      end
+    for (int w = 1; w < 3; w++)
+      foreach (case_walks[walks[w]][i])
+        if (case_walks[walks[w]][i][67:64] == {TOKEN_COORD, 2'd1}) begin
+          logic [ADDR_BITS-1:0] address;
+          address = crd_base + 48'(4 * case_walks[walks[w]][i][31:0]);
+          middle_groups[address[ADDR_BITS-1:8]] = 1'b1;
+        end
+    foreach (case_walks[walks[0]][i])
+      if (case_walks[walks[0]][i][67:64] == {TOKEN_COORD, 2'd1}) begin
+        logic [ADDR_BITS-1:0] address;
+        address = crd_base + 48'(4 * case_walks[walks[0]][i][31:0]);
+        if (groups.size() == 0 || groups[groups.size() - 1] != address[ADDR_BITS-1:8])
+          groups.push_back(address[ADDR_BITS-1:8]);
+        if (groups.size() == 4 && !first_blocks.exists(address[ADDR_BITS-1:5]))
+          late_blocks[address[ADDR_BITS-1:5]] = 1'b1;
+      end
+    if (groups.size() < 4 || !first_groups.exists(groups[3]) || middle_groups.exists(groups[3]) || late_blocks.size() == 0)
+      fail("the fourth leaf group of rows 0 to 2 of ring_reset is not as this run needs");
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_walk(lane, first_desc, first_walk);
+      for (int w = 1; w < 4; w++)
+        queue_walk(lane, case_descs[walks[w % 3]], case_walks[walks[w % 3]]);
+      refill_log[lane].delete();
+      checked[lane] = 1'b0;
+    end
+    start_queued();
+
+    // requests up to the last older terminal token
+    for (int done = 0; done < LANES; ) begin
+      @(posedge core_clk);
+      for (int lane = 0; lane < LANES; lane++)
+        if (!checked[lane] && tokens_seen[lane] >= older_tokens) begin
+          checked[lane] = 1'b1;
+          done++;
+          foreach (refill_log[lane][i])
+            if (late_blocks.exists(refill_log[lane][i]))
+              fail($sformatf("lane %0d asked for block %h of the fourth leaf group of a younger walk", lane, {refill_log[lane][i], 5'd0}));
+        end
+      if (cycle - last_progress > STALL_LIMIT)
+        break;
+    end
+    finish_case();
+  endtask
+
+  // The oldest context may always take the two position slots that a pointer pair needs when
+  // it straddles two groups. Lane k first walks 7 - k other level-1 groups, so the pair's first
+  // group lands in a different slot of the allocation order on every lane, and those groups
+  // stay in the pool, stale, once the lane is idle.
+  task automatic oldest_pair();
+    int                    groups [$];
+    logic [DESC_BITS-1:0]  desc;
+    logic [TOKEN_BITS-1:0] tokens [$];
+
+    // other position groups of level 1
+    load_case("format_corners");
+    split_walks();
+    copy_lane(4);
+    configure_case();
+    for (int i = 0; i < info("descs"); i++)
+      if (case_descs[i][98:96] == 3'd4)
+        groups.push_back(i);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < 7 - lane; g++)
+        queue_walk(lane, case_descs[groups[g]], case_walks[groups[g]]);
+    start_queued();
+    finish_case();
+
+    // a walk that starts at the last pointer of a group, alone on its lane
+    load_case("limits_slots");
+    phase = "limits_slots, straddling pair";
+    split_walks();
+    configure_case();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int          index = -1;
+      int          first = -1;
+      logic [47:0] pos_base;
+      for (int i = 0; i < info("descs") && index < 0; i++)
+        if (case_descs[i][98:96] == 3'(lane))
+          index = i;
+      pos_base = {16'(written(4'(lane + 1), 8'h1B)), written(4'(lane + 1), 8'h1A)} & ~48'h3;
+      for (int r = case_descs[index][31:0]; r < case_descs[index][63:32] && first < 0; r++)
+        if (8'(pos_base + 48'(4 * r)) == 8'hFC)
+          first = r;
+      if (first < 0) begin
+        fail($sformatf("no level-1 pair of lane %0d straddles two position groups", lane));
+        continue;
+      end
+      cut_walk(index, first, case_descs[index][63:32], {8'h5A, 4'(lane), 20'(first)}, desc, tokens);
+      queue_walk(lane, desc, tokens);
+    end
+    start_queued();
+    finish_case();
+  endtask
+
+  // Both parts count slots from an empty pool, so each starts from a core reset. The second
+  // reset is applied away from a core_clk edge, where the port rules sample.
+  task automatic run_slot_quotas();
+    power_on();
+    younger_quota();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    power_on();
+    oldest_pair();
+  endtask
+
   // MAIN
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1879,6 +2105,7 @@ module fit_tb;
       "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
       "short_rows":   begin watchdog_ns = 40000;  run_short_rows();   end
+      "slot_quotas":  begin watchdog_ns = 90000;  run_slot_quotas();  end
       "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
