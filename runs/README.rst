@@ -226,6 +226,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 22,658 cells at synthesis, 46,342 routed (top cells), die 911.2 x 260.1 um
      - 016
+   * - top-9
+     - 802813e (flow), ea5bb0e (RTL), part-9 with views of 4a18fb4
+     - ``fit_top``
+     - GDS, views and ``signoff run`` (every check, ``drc`` in a run of its own)
+     - -70.5 ps (sign-off and flow final report, ``u_part7/resp_data[15]``, 92 endpoints); flat timing -94.7 ps
+     - -2,201 ps (sign-off)
+     - +4.3 ps (sign-off); flat timing -10.6 ps at the slow corner on ring data into ``u_part0``
+     - 0
+     - 0
+     - 22,658 cells at synthesis, 51,377 routed (top cells), 6,327 um2
+     - 017
    * - bench
      - 0366946
      - both

@@ -8,51 +8,50 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and regist
 
 ## Targets and results
 
-The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) on the routed partition of run part-9 (flow of commit 7b8f0f2, record 016). Top figures come from run top-8 (flow of commit b294158, RTL of ea5bb0e, on part-9's views, record 016) and `signoff run signoff/fit_top.toml` on the working tree of commit b74d93f (the design, constraints and flow of this commit) with every check but `mutants` and `drc`; `mutants` ran alone on the same RTL and `drc` in a run of its own, which passed. Function figures come from those runs. Each row names its run in [runs/](runs/README.rst).
+The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) on the routed partition of run part-9 (flow of commit 7b8f0f2, record 016), run again whole at commit 4a18fb4 with the same figures (record 017). Top figures come from run top-9 (flow of commit 802813e, RTL of ea5bb0e, on part-9's layout with the views of commit 4a18fb4, record 017) and `signoff run signoff/fit_top.toml --record` at commit 6e6a595 with every check but `mutants` and `drc`; `drc` ran in a run of its own, which passed, and `mutants` with the bench of commit 6e6a595. Each row names its run in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` -3.7 ps in sign-off (`func` and `bist`, 4 endpoints in `u_crd_reader`); `fit_top` -59.7 ps in sign-off (`func` and `bist`, 26 endpoints, the five worst on `u_part7`'s `desc_data` pins; top-7: -62.6 ps on 283); flat timing across both levels reported -176.0 ps at the slow corner in `func` before it was stopped out of memory (top-7: -141.7 ps) | part-9, top-8 |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +4.9 ps; `fit_top` +6.9 ps in sign-off, met in every mode and corner (top-7: -3.3 ps); flat timing reported -13.9 ps at the slow corner in `func` before it was stopped | part-9, top-8 |
-| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` (its own run) and `lvs` pass | part-9, top-8 |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` -3.7 ps in sign-off (`func` and `bist`, 4 endpoints in `u_crd_reader`); `fit_top` -70.5 ps in sign-off (`func` and `bist`, 92 endpoints, the worst at `u_part7`'s pins; top-8: -59.7 ps on 26 against views with ideal input edges); flat timing across both levels -94.7 ps in `func` and `bist` (top-8: -176.0 ps), met in `shift` and at the fast corner | part-9, top-9 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +4.9 ps; `fit_top` +4.3 ps in sign-off, met in every mode and corner; flat timing -10.6 ps at the slow corner in `func` and `bist` on ring data into `u_part0`, met at the fast corner | part-9, top-9 |
+| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` (its own run) and `lvs` pass | part-9, top-9 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 430.0 ps in the partition (own SRAM script on the sign-off exports) | part-9 |
-| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` 0.91% (VDD) and 0.88% (VSS), power fed at the bump array | part-9, top-8 |
+| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32%; `fit_top` 0.91%, power fed at the bump array | part-9, top-9 |
 | cells per partition | about 24,000 | 49,888 at synthesis, `CONTEXTS` = 4; sign-off `size` passes (45,775 cells, buffers and ties aside) | part-9 |
 | partition utilization | 52% on the final partition | 51.1% (8,588 um2 of cells in the free core of 105 x 210 um, floorplan check) | part-9 |
-| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-8 |
-| channels | at most 12 um | 9.624 um | top-8 |
-| SLVT share | at most 32% | `fit_part` 11.7%, `fit_top` 0.7% (own script) | part-9, top-8 |
-| scan chains | at most 800 flops, within 10% | 103 chains of 720 to 763 flops through both levels (96 partition chains, 7 of the top of 762 to 763), 74,571 flops (own chain script); every chain shifts in the scan shift simulation on the final netlists | part-9, top-8 |
+| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-9 |
+| channels | at most 12 um | 9.624 um | top-9 |
+| SLVT share | at most 32% | `fit_part` 11.7%, `fit_top` 9.1% (own script) | part-9, top-9 |
+| scan chains | at most 800 flops, within 10% | 103 chains of 720 to 763 flops through both levels (96 partition chains, 7 of the top of 762 to 763), 74,571 flops (own chain script on top-9); every chain shifted in the scan shift simulation on top-8's final netlists, which has not run on top-9 | part-9, top-9 |
 | March C- on all 48 macros | at most 20,000 core cycles | 5,140 | part-9, top-8 |
 | sustained rate | at least 7.2 coordinates a cycle | 7.5 (partition and top runs) | part-9, top-8 |
-| coverage | at least 90% of lines and branches | `fit_part` 99.89% / 99.27%, `fit_top` 99.91% / 99.40% | part-9, top-8 |
-| mutants | the limits' bar | `fit_part` pass (26 of 30), `fit_top` 24 of 30 against 26 (miss) | part-9, ea5bb0e |
-| partition power | | 36.0 mW (sign-off `power`) | part-9 |
+| coverage | at least 90% of lines and branches | `fit_part` 99.89% / 99.27%, `fit_top` 99.91% / 99.40% | part-9, top-9 |
+| mutants | the limits' bar | `fit_part` pass (26 of 30), `fit_top` 26 of 30 (bar 26), 15 of 20 in control logic | part-9, 6e6a595 |
+| partition power | | 36.0 mW (sign-off `power`); 301.8 mW for the top with its eight partitions | part-9, top-9 |
 
 ## Status
 
-The block is not signed off. `fit_part` ends `SIGNOFF FAIL` in its whole run of part-9 (22 checks pass), on two items that are new to that run and now stand as a pending row and a listed crossing; with them, `--only slack,electrical,crossings,clocks` ends open. `fit_top` (run top-8) ended `SIGNOFF FAIL` with 24 checks passing and `drc` passing in its own run. It failed `slack` also on a pending row for hold that had nothing left to cover (the row is gone), and `record` because the figures moved from top-7's; `levels` was open on the partition's report, which said `FAIL`. A second partition run and a `--record` run of the top were still running when this README was written, so neither has a result here and runs/signoff.csv keeps top-7's figures for the top.
+The block is not signed off. `fit_part` ends `SIGNOFF OPEN` in its whole run at commit 4a18fb4 on part-9: 25 checks pass and `rtl`, `slack` and `clocks` are open on pending rows. `fit_top` (run top-9) ends with 24 checks passing in its `--record` run, `drc` passing in its own run and `mutants` at the bar; `slack`, `electrical` and `levels` are open on pending rows. Flat timing across both levels misses setup by 94.7 ps and hold by 10.6 ps at the slow corner in `func` and `bist`.
 
 Closed:
 
 - The specification, interface note and review table; Murphi models of the refill links and the block states (`make model`).
-- The full RTL of both levels, frozen at e0aa8c7 with the top-level changes of 076931c, e3d5f61 and ea5bb0e, and a testbench of eleven runs plus the long-fiber run, passing on the RTL and on both levels' netlists (`gatesim`). Assertions in `desc_steer` and `resp_fanout` fail a run in which a partition refuses an offer; each was seen to fail on a copy without the two-cycle offer rule.
-- The partition at 105 x 210 um, routed clean, with its data slew misses gone and its SRAM clock pins on leaves of their own (record 016).
-- The top routed to GDS with no violations on the routed partition's views, with its hand-off views (`make views-top`); the partitions' readies registered, so no failing path starts at one, setup misses down from 283 endpoints to 26, hold met, slew misses down from 8 to 1 (record 016).
-- The own ring port check (`make check-ring-ports`), which shows on the partition's netlist (part-9) that no path joins `core_clk` to a ring port in `func` and `bist`, behind the top's bound on those pairs; it fails as it must without the `test_mode` case analysis (`make checks-fail-ring`).
-- The own scripts on the exports of part-9 and top-8: floorplan (both levels), chains, SLVT, SRAM paths and ring ports pass; the scan shift simulation on the final netlists shifts all 103 chains. Each script was seen to fail on a bad input in earlier records.
-- CI: a clean clone of commit b74d93f passed `.ci/run` with an empty HOME in 35 minutes on this machine, while the partition sign-off and the top's global route ran beside it; the later commits change the top's pending list, the records and documents only.
+- The full RTL of both levels, frozen at e0aa8c7 with the top-level changes of 076931c, e3d5f61 and ea5bb0e, and a testbench of twelve runs plus the long-fiber run, passing on the RTL of both levels and in `gatesim` on the top's netlists; the partition's own `gatesim` ran with the eleven runs before `slot_quotas`. The `slot_quotas` run tests the walker pool's slot quotas on every lane, and the top's mutants meet the bar (26 of 30).
+- The partition at 105 x 210 um, routed clean (record 016). Its timing views are now written with the input edges that the top delivers and hold the top to an 80 ps edge at every data input, which brought flat timing and the top's sign-off within 24 ps of each other on the worst path (116 ps before, record 017).
+- The top routed to GDS with no violations on the routed partition's views, with its hand-off views (`make views-top`), and hold met in sign-off in every mode and corner (record 017).
+- The own scripts on the exports of part-9 and top-9: floorplan (both levels), chains, SLVT, SRAM paths and ring ports pass, and flat timing runs in every mode and corner (`make check-flat-timing`). Each script was seen to fail on a bad input in earlier records.
+- CI: a clean clone of commit 544d637 passed `.ci/run` with an empty HOME in 27.5 minutes on this machine, beside the flat timing runs; the later commits change the records, the README and the pending list only.
 
 Open:
 
-- `fit_top` setup (signoff/pending): -59.7 ps on 26 endpoints. The five worst that sign-off reports end at `u_part7`'s `desc_data` pins at the far east end of the strip: the last repeater of the worst drives two partitions over 159 um. The flow repairs slew a second time after its timing repair at global route and repairs no timing after that. A timing repair after that slew repair and a repeater beside the far partition pins are the next flow changes.
-- `fit_top` electrical: one slew miss of 331.9 ps; the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
-- `fit_part` (signoff/pending): setup -3.7 ps on 4 endpoints after routing; 70.1 ps of clock slew on 5 pins of one gated leaf whose loads spread over 72 um; one `rtl` register, `push_buffer_address[1][0]`, which is only ever loaded with 1 and which synthesis makes a constant even with every register kept (an RTL that writes the constant bit is the fix).
-- No ECO stage on the routed databases: a trial on top-5 did not converge in the detailed router (record 014).
-- Flat timing on top-8: the `func` slow-corner run reported -176.0 ps of setup and -13.9 ps of hold, then was stopped by the out-of-memory killer beside three other runs, so its paths are not known; the other modes and corners were not run on top-8.
-- `make signoff` end to end has not run; its steps ran one by one in this record.
-- `fit_top` mutants: 24 of 30 caught against 26.
-- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-8 netlist holds 6,372 hold buffers at a 25 ps hold margin.
+- `fit_top` setup (signoff/pending): -70.5 ps on 92 endpoints, all of the worst at `u_part7`'s pins. The broadcast registers of `resp_fanout` and `desc_steer` sit in the west half of the strip, and the worst path takes 927 ps through 17 small repeaters to the east end; routing took 90 ps from the global route's +19.9 ps. Placing those registers near the middle of the strip is the next change.
+- Flat timing: setup -94.7 ps on the same paths, and hold -10.6 ps on ring data from `u_ring_node` into `u_part0` at the slow corner, where the views still read +16.6 ps.
+- `fit_top` electrical: 77 partition `scan_in` pins over the views' 80 ps limit (up to 93.5 ps; the chain links are left alone and shift at 10 ns), one `resp_data` pin at 89.9 ps and one pin at 341.0 ps against 320 ps; the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
+- `fit_part` (signoff/pending): setup -3.7 ps on 4 endpoints; 70.1 ps of clock slew on 5 pins of one gated leaf; one `rtl` register, `push_buffer_address[1][0]`. The RTL fix for it (write bit 0 as 1 when the odd entry moves) changes synthesis by 418 cells, so it waits for a full partition run, which then needs a full top run.
+- No ECO stage on the routed databases: a trial on part-9 with its own extraction session left 1,107 router violations after two passes of 25 minutes and was stopped (record 017).
+- `fit_top` levels: it takes only a partition report that passes.
+- `make signoff` end to end has not run; its steps ran one by one. The scan shift and four-state reset simulations have not run on top-9.
+- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-9 netlist holds 6,034 hold buffers and 10,475 repeaters.
 
 ## Tools
 
