@@ -34,7 +34,7 @@ An ECO round on the routed partition was written and tried on a copy of part-9 (
 
 - The edits did what they should: three leaves split (the context 1, 2 and 3 gates of ``u_desc_intake``), 5 cells resized for setup, 11 hold buffers.
 - With extraction in the same session, the router saw the reordered wires as new routing and reported 1,404,473 violations at 60% of its first pass (26 GB), and it was stopped.
-- With extraction in a session of its own, the first pass left 1,310 violations and the second 1,107, at about 25 minutes a pass on six threads and 22 GB. The first start of this form was stopped by the kernel's out-of-memory killer beside the bench helper runs, the second was stopped as not converging. A routing from scratch of part-9 had left 15,350, 3,363 and 2,433 after its first three passes.
+- With extraction in a session of its own, the first pass left 1,310 violations and the second 1,107, at about 25 minutes a pass on six threads and 22 GB. The first start of this form was stopped by the kernel's out-of-memory killer beside a mutants run of the bench, the second was stopped as not converging. A routing from scratch of part-9 had left 15,350, 3,363 and 2,433 after its first three passes.
 
 No ECO stage is in the flow.
 
