@@ -413,7 +413,9 @@ module level_seq
       push_buffer_address[1] <= 7'({walk_context, level, 1'b1});
       push_buffer_data[1]    <= push_word1;
     end else if (stack_write_grant) begin
-      push_buffer_address[0] <= push_buffer_address[1];
+      // The odd entry always holds a 1 in its low bit, which synthesis keeps as a constant, so the
+      // move writes that constant and the moved address equals the netlist's before any push.
+      push_buffer_address[0] <= {push_buffer_address[1][6:1], 1'b1};
       push_buffer_data[0]    <= push_buffer_data[1];
     end
   end
