@@ -15,8 +15,9 @@ export PART_FLOW_SDC          = $(SDC_FILE)
 # REPAIR AFTER THE TREE
 # Routed wires took 21 ps of setup from what the tree's repair left in the first route, and
 # 35 ps at the clock-gate enables of the second (+20 at global route, -15.1 ps routed), so that
-# repair keeps 40 ps in hand.
-export SETUP_SLACK_MARGIN = 40
+# repair kept 40 ps in hand; run part-9 still ended at +28.2 ps at global route and -3.7 ps routed,
+# so it keeps 50.
+export SETUP_SLACK_MARGIN = 50
 
 # REPORTS
 # The ring budgets refer to a pin behind the test_mode clock mux, where report_checks -from

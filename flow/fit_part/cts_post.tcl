@@ -66,6 +66,68 @@ foreach entry $::sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# LEAF SPLIT
+# The builder gives each clock gate's branch leaves of its own, and a few of them span the partition: in run part-9
+# the leaf of context 3's gate in u_desc_intake drove 7 flops over 97 um and its edge reached 70.1 ps at the
+# typical corner, against the clock slew limit of 60 ps. A leaf whose sinks span more than 70 um (half perimeter
+# of their box) keeps the half nearer its buffer, and the far half gets a copy of the buffer at its centre, fed
+# from the same parent net, so that both halves stay at the same depth of the tree.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set sinks {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} { set leaf 1 }
+    lappend sinks [concat [list $iterm] [pin_center $iterm]]
+  }
+  if {!$leaf || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+  set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[ord::dbu_to_microns [expr {$width + $height}]] <= 70} continue
+  lassign [pin_center $driver] driver_x driver_y
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set origin [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set low_mid [lindex $low [expr {[llength $low] / 2}] $axis]
+  set high_mid [lindex $high [expr {[llength $high] / 2}] $axis]
+  set far [expr {abs($high_mid - $origin) >= abs($low_mid - $origin) ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set name clock_leaf_split_[incr split_count]
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation [expr {$sum_x / [llength $far] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "cts: leaf %s split, %d of %d sinks over %.1f um to %s" [$net getName] [llength $far] \
+    [llength $sinks] [ord::dbu_to_microns [expr {$width + $height}]] $name]
+}
+puts "cts: $split_count leaves split"
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the tree's mean arrival, which the SDC takes only once the tree is
 # marked built. The flow has dropped SDC_FILE by now, so the path comes under the part's own name.
