@@ -124,6 +124,22 @@ final-part: route-part
 	  $(ORFS_PART_BACK) do-finish do-gds
 	@head -3 $(PART_REPORTS)/asap7/fit_part/base/6_final_corners.rpt
 
+# ECO ON THE ROUTED DATABASE
+# flow/fit_part/eco.tcl repairs the routed partition on its extracted parasitics and writes the fill database of
+# the flow variant eco, whose final stage then extracts, reports and streams it. The variant's results are the
+# partition's hand-off.
+PART_FINAL     := $(PART_WORK)/results/asap7/fit_part/eco
+PART_ECO_FILES := flow/fit_part/eco.tcl flow/common/eco.tcl $(PART_FINAL_FILES)
+PART_ECO_ARGS   = RUN_SCRIPT=$(CURDIR)/flow/fit_part/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+  ECO_COMMON=$(CURDIR)/flow/common/eco.tcl ECO_SOURCE=$(CURDIR)/$(PART_RESULTS) ECO_VARIANT=eco
+.PHONY: eco-part
+eco-part: final-part
+	@$(STAGE) $(PART_STAMPS)/eco.stamp -i $(PART_STAMPS)/final.stamp $(addprefix -i ,$(PART_ECO_FILES)) \
+	  -s "$(BACK_CORES)" -r $(PART_FINAL)/6_final.odb -r $(PART_FINAL)/6_final.gds -- \
+	  bash -c "$(ORFS_PART_BACK) run $(PART_ECO_ARGS) && $(ORFS_PART_BACK) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds"
+	@grep -h '^eco:' $(PART_LOGS)/6_eco.log
+	@head -3 $(PART_REPORTS)/asap7/fit_part/eco/6_final_corners.rpt
+
 # PARTITION VIEWS
 # The top reads the partition through an abstract and a timing view for each corner, each corner
 # written in its own session from an SDC without set_driving_cell. The final views come from the
@@ -143,14 +159,14 @@ views-cts-part: cts-part
 	  -r $(PART_WORK)/views-cts/fit_part.lef $(call PART_VIEW_LIBS,$(PART_WORK)/views-cts) -- \
 	  flow/fit_part/views.sh $(PART_RESULTS)/4_cts.odb $(PART_WORK)/views-cts 1
 
-views-part: final-part
-	@$(STAGE) $(PART_STAMPS)/views.stamp -i $(PART_RESULTS)/6_final.odb -i $(PART_RESULTS)/6_final.spef \
+views-part: eco-part
+	@$(STAGE) $(PART_STAMPS)/views.stamp -i $(PART_FINAL)/6_final.odb -i $(PART_FINAL)/6_final.spef \
 	  $(addprefix -i ,$(PART_VIEW_FILES)) -r $(PART_VIEWS)/fit_part.lef $(call PART_VIEW_LIBS,$(PART_VIEWS)) \
 	  -r $(PART_VIEWS)/fit_part.gds -r $(PART_VIEWS)/fit_part_pins.txt -- \
-	  flow/fit_part/views.sh $(PART_RESULTS)/6_final.odb $(PART_VIEWS) 1 $(PART_RESULTS)/6_final.spef
+	  flow/fit_part/views.sh $(PART_FINAL)/6_final.odb $(PART_VIEWS) 1 $(PART_FINAL)/6_final.spef
 
 # The whole sign-off of the partition. It takes hours, so it stays out of CI.
-signoff-part: final-part
+signoff-part: eco-part
 	signoff run signoff/fit_part.toml --out build/signoff/fit_part
 
 # CONTINUOUS INTEGRATION

@@ -15,7 +15,7 @@ shift || true
 
 case $level in
   fit_part)
-    netlists=("${@:-$root/build/fit_part/results/asap7/fit_part/base/6_final.v}")
+    netlists=("${@:-$root/build/fit_part/results/asap7/fit_part/eco/6_final.v}")
     level_define=()
     length_limit=100  # a chain holds one segment of each of the eight partitions
     ;;
@@ -23,8 +23,8 @@ case $level in
     if [[ $# -gt 0 ]]; then
       netlists=("$@")
     else
-      netlists=("$root/build/fit_top/results/asap7/fit_top/base/6_final.v"
-                "$root/build/fit_part/results/asap7/fit_part/base/6_final.v")
+      netlists=("$root/build/fit_top/results/asap7/fit_top/eco/6_final.v"
+                "$root/build/fit_part/results/asap7/fit_part/eco/6_final.v")
     fi
     level_define=(-DLEVEL_TOP)
     length_limit=800

@@ -3,8 +3,8 @@ design = "designs/fit_part.json"
 
 [files]
 synth = "build/fit_part/results/asap7/fit_part/base/1_2_yosys.v"
-odb = "build/fit_part/results/asap7/fit_part/base/6_final.odb"
-gds = "build/fit_part/results/asap7/fit_part/base/6_final.gds"
+odb = "build/fit_part/results/asap7/fit_part/eco/6_final.odb"
+gds = "build/fit_part/results/asap7/fit_part/eco/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/fit_top/results/asap7/fit_top/base/1_2_yosys.v"
-odb = "build/fit_top/results/asap7/fit_top/base/6_final.odb"
-gds = "build/fit_top/results/asap7/fit_top/base/6_final.gds"
+odb = "build/fit_top/results/asap7/fit_top/eco/6_final.odb"
+gds = "build/fit_top/results/asap7/fit_top/eco/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -20,7 +20,7 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fit_part"
 lef = "build/fit_part/views/fit_part.lef"
-gds = "build/fit_part/results/asap7/fit_part/base/6_final.gds"
+gds = "build/fit_part/results/asap7/fit_part/eco/6_final.gds"
 lib = { slow = "build/fit_part/views/fit_part_slow.lib", fast = "build/fit_part/views/fit_part_fast.lib", typical = "build/fit_part/views/fit_part_typical.lib" }
 
 # MODES

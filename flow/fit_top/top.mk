@@ -106,12 +106,32 @@ final-top: route-top
 	  -r $(TOP_RESULTS)/6_final.odb -r $(TOP_RESULTS)/6_final.gds -- $(TOP_ORFS_BACK) do-finish do-gds
 	@head -3 $(TOP_BUILD)/reports/asap7/fit_top/base/6_final_corners.rpt
 
-views-top: final-top
-	@$(TOP_STAGE) $(TOP_STAMPS)/views.stamp -i $(TOP_RESULTS)/6_final.odb -i $(TOP_RESULTS)/6_final.spef \
+# ECO ON THE ROUTED DATABASE
+# flow/fit_top/eco.tcl repairs the routed top on its extracted parasitics against the partition's views, and writes
+# the fill database of a flow variant, whose final stage then extracts and reports it. The nets that a round
+# touches are timed on placement estimates, and on run top-9 the routed result read 64 ps less setup slack than
+# the round's estimate (+20.5 ps estimated, -43.6 ps routed), so a second round (variant eco) starts from the
+# first's (variant eco1) extracted wires. The variant eco's results are the top's hand-off.
+TOP_FINAL     := $(TOP_BUILD)/results/asap7/fit_top/eco
+TOP_ECO_FILES := flow/fit_top/eco.tcl flow/common/eco.tcl $(TOP_FINAL_FILES)
+TOP_ECO_ARGS   = RUN_SCRIPT=$(CURDIR)/flow/fit_top/eco.tcl ECO_COMMON=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO_ROUND  = $(TOP_ORFS_BACK) run $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=6_$(2) ECO_SOURCE=$(1) ECO_VARIANT=$(2) && \
+  $(TOP_ORFS_BACK) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
+.PHONY: eco-top
+eco-top: final-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/eco.stamp -i $(TOP_STAMPS)/final.stamp $(addprefix -i ,$(TOP_ECO_FILES) $(TOP_VIEWS)) \
+	  -i $(TOP_PART_VIEWS)/fit_part.gds -s "$(TOP_BACK_CORES)" -r $(TOP_FINAL)/6_final.odb -r $(TOP_FINAL)/6_final.gds -- \
+	  bash -c "$(call TOP_ECO_ROUND,$(TOP_RESULTS),eco1) && \
+	    $(call TOP_ECO_ROUND,$(TOP_BUILD)/results/asap7/fit_top/eco1,eco) && $(TOP_ORFS_BACK) FLOW_VARIANT=eco do-gds"
+	@grep -h '^eco:' $(TOP_LOGS)/6_eco1.log $(TOP_LOGS)/6_eco.log
+	@head -3 $(TOP_BUILD)/reports/asap7/fit_top/eco1/6_final_corners.rpt $(TOP_BUILD)/reports/asap7/fit_top/eco/6_final_corners.rpt
+
+views-top: eco-top
+	@$(TOP_STAGE) $(TOP_STAMPS)/views.stamp -i $(TOP_FINAL)/6_final.odb -i $(TOP_FINAL)/6_final.spef \
 	  $(addprefix -i ,$(TOP_VIEWS) $(TOP_VIEW_FILES)) -r $(TOP_BUILD)/views/fit_top.lef \
 	  -r $(TOP_BUILD)/views/fit_top.gds -- \
-	  flow/fit_top/views.sh $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/views $(TOP_RESULTS)/6_final.spef $(word 1,$(TOP_VIEWS))
+	  flow/fit_top/views.sh $(TOP_FINAL)/6_final.odb $(TOP_BUILD)/views $(TOP_FINAL)/6_final.spef $(word 1,$(TOP_VIEWS))
 
 # The whole sign-off of the top, on the routed partition's views. It takes hours, so it stays out of CI.
-signoff-top: final-top
+signoff-top: eco-top
 	signoff run signoff/fit_top.toml --out build/signoff/fit_top

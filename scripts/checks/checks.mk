@@ -9,14 +9,14 @@ CHECKS_TIMEOUT ?= 3600
 # CHECKS_SOURCE=flow reads the flows' 6_final files instead. ASAP7 has one RC set, so the flow's
 # one SPEF serves both corners.
 ifeq ($(CHECKS_SOURCE),flow)
-CHECKS_PART_DB        ?= $(PART_RESULTS)/6_final.odb
-CHECKS_TOP_DB         ?= $(TOP_RESULTS)/6_final.odb
-CHECKS_PART_NETLIST   ?= $(PART_RESULTS)/6_final.v
-CHECKS_TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
-CHECKS_PART_SPEF_SLOW ?= $(PART_RESULTS)/6_final.spef
-CHECKS_PART_SPEF_FAST ?= $(PART_RESULTS)/6_final.spef
-CHECKS_TOP_SPEF_SLOW  ?= $(TOP_RESULTS)/6_final.spef
-CHECKS_TOP_SPEF_FAST  ?= $(TOP_RESULTS)/6_final.spef
+CHECKS_PART_DB        ?= $(PART_FINAL)/6_final.odb
+CHECKS_TOP_DB         ?= $(TOP_FINAL)/6_final.odb
+CHECKS_PART_NETLIST   ?= $(PART_FINAL)/6_final.v
+CHECKS_TOP_NETLIST    ?= $(TOP_FINAL)/6_final.v
+CHECKS_PART_SPEF_SLOW ?= $(PART_FINAL)/6_final.spef
+CHECKS_PART_SPEF_FAST ?= $(PART_FINAL)/6_final.spef
+CHECKS_TOP_SPEF_SLOW  ?= $(TOP_FINAL)/6_final.spef
+CHECKS_TOP_SPEF_FAST  ?= $(TOP_FINAL)/6_final.spef
 endif
 
 CHECKS_PART_OUT     ?= build/signoff/fit_part
@@ -194,5 +194,5 @@ checks-fail-scan-inputs:
 signoff:
 	$(MAKE) --no-print-directory views-part
 	$(MAKE) --no-print-directory signoff-part
-	$(MAKE) --no-print-directory final-top signoff-top
+	$(MAKE) --no-print-directory eco-top signoff-top
 	$(MAKE) --no-print-directory checks checks-fail

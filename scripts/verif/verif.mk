@@ -1,8 +1,8 @@
 # VERIFICATION SCRIPTS
 # The scan shift and the four-state reset run on the final netlists of both levels. Other
 # netlists can be named on the command line, e.g. VERIF_PART_NETLIST=build/verif/placed/fit_part.v.
-VERIF_PART_NETLIST ?= build/fit_part/results/asap7/fit_part/base/6_final.v
-VERIF_TOP_NETLIST  ?= build/fit_top/results/asap7/fit_top/base/6_final.v
+VERIF_PART_NETLIST ?= build/fit_part/results/asap7/fit_part/eco/6_final.v
+VERIF_TOP_NETLIST  ?= build/fit_top/results/asap7/fit_top/eco/6_final.v
 VERIF_PLACED       := build/verif/placed
 
 .PHONY: long-fiber scan-shift reset-xcheck placed-netlists

@@ -1,0 +1,23 @@
+# TOP ECO ON THE ROUTED DATABASE
+# The round itself is flow/common/eco.tcl.
+#
+# The strip-long descriptor and response broadcasts come out of routing slower than their global routes promised:
+# run top-9 reached +19.9 ps of setup at global route and ended at -70.5 ps routed, all of the worst at u_part7's
+# pins at the east end of the strip, and two pins ended over their slew limit. On the extracted wires, slew and
+# capacitance are repaired first, then setup to 20 ps past zero, then hold to 10 ps, which may spend setup down to
+# 10 ps. The partition chain nets keep their do-not-touch mark from placement and stay as they are.
+#
+# Flat timing across both levels read ring-data hold into u_part0 27 ps worse at the slow corner than the
+# partition's views did on run top-9 (-10.6 ps flat, +16.6 ps from the views), for a cause not yet found. Ring data
+# runs at 10 ns, so hold on ring_clk is
+# repaired here with 40 ps of uncertainty in place of the constraints' 8, in this session only.
+proc eco_edits {} {
+  set_clock_uncertainty -hold 40 [get_clocks ring_clk]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
+  eco_report "after the edits, on the extracted and estimated wires"
+}
+
+source $::env(ECO_COMMON)
+eco_run
