@@ -22,6 +22,36 @@ proc eco_report {tag} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# A repair command run so that a failed tree stops only its net. On the routed database the resizer sometimes builds
+# a net's tree from the incremental global routes, whose guides need not join every pin, and stops with RSZ-0074
+# (on the second round of run top-9, at u_desc_steer's skid_data[4] output). That net is then held unchanged, the
+# command runs again from where it stopped, and the nets so held are named and freed once the edits are done.
+set ::eco_held_nets {}
+proc eco_repair {args} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    est::set_parasitics_src placement
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {![regexp {RSZ-0074[^\n]* net '([^']+)'} $output -> name] || [lsearch -exact $::eco_held_nets $name] >= 0
+        || [set net [$block findNet $name]] eq "NULL"} {
+      error $message
+    }
+    eco_log "$name held unchanged after RSZ-0074 in [lindex $args 0]"
+    $net setDoNotTouch 1
+    lappend ::eco_held_nets $name
+  }
+  error "eco: [lindex $args 0] stopped 20 times on RSZ-0074"
+}
+
+proc eco_release_nets {} {
+  set block [ord::get_db_block]
+  foreach name $::eco_held_nets { [$block findNet $name] setDoNotTouch 0 }
+  eco_log "[llength $::eco_held_nets] nets held after RSZ-0074: $::eco_held_nets"
+}
+
 # Each net's pins with their cells' masters and places; an edit that changes any of them makes the
 # net's wires stale. The kit's R, L and SL cells of one name differ only in their threshold implant layers, not in
 # pins or routing obstructions, so a threshold swap keeps the wires: on run top-9, 140 of the 251 resized cells
@@ -70,6 +100,19 @@ proc eco_run {} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
   eco_report before
+  set out $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/$::env(ECO_VARIANT)
+  file mkdir $out
+
+  # A database with no setup, hold, slew or capacitance violation goes on unchanged: the round repairs misses, and
+  # its margins apply only once it runs.
+  set misses [list [expr {[sta::worst_slack_cmd max] < 0}] [expr {[sta::worst_slack_cmd min] < 0}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  if {[tcl::mathop::+ {*}$misses] == 0} {
+    eco_log "nothing to repair: the database goes on unchanged"
+    write_db $out/6_1_fill.odb
+    foreach name {5_route.sdc 6_1_fill.sdc} { file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/$name }
+    return
+  }
 
   remove_fillers
   set before [eco_signatures $block]
@@ -81,6 +124,7 @@ proc eco_run {} {
   global_route -start_incremental
   est::set_parasitics_src placement
   eco_edits
+  eco_release_nets
 
   # Only new and resized cells move in legalization.
   set locked {}
@@ -129,8 +173,6 @@ proc eco_run {} {
   check_placement
   global_connect
 
-  set out $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/$::env(ECO_VARIANT)
-  file mkdir $out
   write_db $out/6_1_fill.odb
   foreach name {5_route.sdc 6_1_fill.sdc} { file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/$name }
 }

@@ -6,11 +6,11 @@
 # then hold to 10 ps, which may spend setup down to 5 ps: hold inside the partition reads a few ps worse in flat
 # timing than alone. Hold takes the delay cells, as after the tree.
 proc eco_edits {} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  eco_repair repair_design -slew_margin 10 -cap_margin 10
+  eco_repair repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 20
+  eco_repair repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 20
   set_dont_use $hold_cells
   eco_report "after the edits, on the extracted and estimated wires"
 }

@@ -13,9 +13,9 @@
 # repaired here with 40 ps of uncertainty in place of the constraints' 8, in this session only.
 proc eco_edits {} {
   set_clock_uncertainty -hold 40 [get_clocks ring_clk]
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
+  eco_repair repair_design -slew_margin 10 -cap_margin 10
+  eco_repair repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+  eco_repair repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
   eco_report "after the edits, on the extracted and estimated wires"
 }
 
