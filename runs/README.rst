@@ -237,6 +237,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 22,658 cells at synthesis, 51,377 routed (top cells), 6,327 um2
      - 017
+   * - part-10
+     - 4f2d22a (flow), eafb878 (RTL), ECO stage of d8e3f02 (passed on unchanged)
+     - ``fit_part``
+     - GDS, views and two whole ``signoff run`` (the second ``--record``)
+     - +35.2 ps (sign-off and flow final report)
+     - 0
+     - -0.9 ps (sign-off, ``u_crd0``'s write enable at the fast corner); +7.0 ps in the flow
+     - 0
+     - 0
+     - 50,312 cells at synthesis, 60,804 routed, 8,515 um2
+     - 018
    * - bench
      - 0366946
      - both
