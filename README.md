@@ -41,7 +41,7 @@ Closed:
 - An ECO stage on the routed databases of both levels (`make eco-part`, `make eco-top`), which repairs on the final stage's own extracted parasitics and hands its result to a flow variant's final stage. On a copy of top-9 one round took setup from -70.5 to -43.6 ps and hold from +3.8 to +10.4 ps, and routed clean in 52 minutes (record 018).
 - The top routed to GDS with no violations on the routed partition's views, with its hand-off views, and hold met in sign-off in every mode and corner (run top-9, record 017).
 - The own scripts on the exports of part-9 and top-9: floorplan (both levels), chains, SLVT, SRAM paths and ring ports pass, and flat timing runs in every mode and corner (`make check-flat-timing`). Each script was seen to fail on a bad input in earlier records. On part-10's sign-off exports, the SRAM paths (worst 358.2 ps), the partition's floorplan and utilization (22 items, 51.2%) and its SLVT share (11.9%) pass; its ring ports pass (4 items); flat timing and the chains have not run on part-10.
-- CI: a clean clone of commit 544d637 passed `.ci/run` with an empty HOME in 27.5 minutes on this machine. On the RTL of eafb878, `signoff run --only lock,design,bench,coverage,mutants` passed on `fit_top`, as did the whole run on `fit_part`.
+- CI: a clean clone of commit 2ffd9eb passed `.ci/run` with an empty HOME in 34.9 minutes on this machine, with no other run beside it; the later commit changes only this README line. On the RTL of eafb878, `signoff run --only lock,design,bench,coverage,mutants` passed on `fit_top`, as did the whole run on `fit_part`.
 
 Open:
 
