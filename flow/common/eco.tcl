@@ -77,6 +77,95 @@ proc eco_signatures {block} {
   return $signatures
 }
 
+# Hold repair by threshold swaps. A cell on a hold path that takes the next slower threshold (SL, then L, then R)
+# keeps its footprint, pins and wires, so the detailed router need not run for it. A swap stays only where it
+# raises the endpoint's hold slack, where every pin of the cell keeps its setup slack at setup_floor or above (or
+# loses none, if it was below already), and where no pin of the cell falls below the lesser of its earlier hold
+# slack and the margin. Only paths that a register launches are taken, and the clock network is never touched: a
+# partition's port paths are judged at the top, through its views.
+proc eco_number {value} {
+  if {[string is double -strict $value]} { return $value }
+  return 1e30
+}
+
+proc eco_slower_cell {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavor]} { return "" }
+  set next [dict get {SL L L R R {}} $flavor]
+  if {$next eq ""} { return "" }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$next] 0]
+}
+
+proc eco_pin_slacks {cell} {
+  set slacks {}
+  foreach pin [get_pins -of_objects $cell] {
+    lappend slacks [list [eco_number [get_property $pin slack_max]] [eco_number [get_property $pin slack_min]]]
+  }
+  return $slacks
+}
+
+proc eco_hold_swaps {margin setup_floor} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 1} {$round <= 10} {incr round} {
+    # The path objects do not outlive a timing update, so each path is first copied out as pin names.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      set names {}
+      foreach pin [[$path_end path] pins] { lappend names [get_full_name $pin] }
+      lappend paths $names
+    }
+    set kept 0
+    foreach names $paths {
+      # Pins run from the endpoint back to the start; the data path ends at the launching register's clock pin.
+      set data {}
+      set launched 0
+      foreach name [lrange $names 1 end] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} break
+        if {[get_property $pin is_register_clock]} { set launched 1; break }
+        lappend data $name
+      }
+      if {!$launched} continue
+      set endpoint [get_pins [lindex $names 0]]
+      set cells {}
+      foreach name $data {
+        set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+        if {[lsearch -exact $cells $cell] < 0} { lappend cells $cell }
+      }
+      foreach name $cells {
+        set end_before [eco_number [get_property $endpoint slack_min]]
+        if {$end_before >= $margin} break
+        set cell [get_cells $name]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        set slower [eco_slower_cell $master]
+        if {$slower eq ""} continue
+        set before [eco_pin_slacks $cell]
+        replace_cell $cell $slower
+        set good [expr {[eco_number [get_property $endpoint slack_min]] > $end_before + 0.01}]
+        foreach old $before new [eco_pin_slacks $cell] {
+          lassign $old setup_old hold_old
+          lassign $new setup_new hold_new
+          if {$setup_new < $setup_floor && $setup_new < $setup_old} { set good 0 }
+          if {$hold_new < min($hold_old, $margin) - 0.05} { set good 0 }
+        }
+        if {$good} {
+          incr kept
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    incr swaps $kept
+    eco_log [format "hold swaps, round %d: %d paths under %.1f ps, %d cells swapped" $round [llength $paths] \
+      $margin $kept]
+    if {$kept == 0} break
+  }
+  eco_log "$swaps cells took a slower threshold for hold"
+}
+
 proc eco_router_arguments {} {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -99,15 +188,16 @@ proc eco_run {} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
+  # A level may add constraints of this session only (the procedure eco_constraints).
+  if {[llength [info procs eco_constraints]]} { eco_constraints }
   eco_report before
   set out $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/$::env(ECO_VARIANT)
   file mkdir $out
 
-  # A database with no setup, hold, slew or capacitance violation goes on unchanged. Judged against the level's
-  # margins instead, run part-10 (+7.0 ps of hold against 10) went into a round of 13 hold buffers whose detailed
-  # route did not converge (1,138 violations after its first pass of 16 minutes, 1,132 at 80% of the second), and
-  # was stopped.
-  set misses [list [expr {[sta::worst_slack_cmd max] < 0}] [expr {[sta::worst_slack_cmd min] < 0}] \
+  # A database with no setup, slew or capacitance violation, and hold at the level's margin or above, goes on
+  # unchanged.
+  set misses [list [expr {[sta::worst_slack_cmd max] < 0}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12 < $::eco_hold_margin}] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   if {[tcl::mathop::+ {*}$misses] == 0} {
     eco_log "nothing to repair: the database goes on unchanged"
@@ -121,6 +211,11 @@ proc eco_run {} {
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+  # Threshold swaps (the procedure eco_swaps, where a level has one) come ahead of the incremental global route and
+  # are timed on the extracted wires. Made inside it, a swap marks the cell's nets for new routes, and ending the
+  # incremental route then takes their wires off: a first partition round of four swaps so left 14 nets unrouted.
+  if {[llength [info procs eco_swaps]]} { eco_swaps }
+
   # The routed database keeps guides that do not join every net's pins, so the resizer's trees from global routes
   # stop (RSZ-0074 on run top-9): a net that an edit touches is timed on its placement estimate instead.
   global_route -start_incremental
@@ -128,11 +223,12 @@ proc eco_run {} {
   eco_edits
   eco_release_nets
 
-  # Only new and resized cells move in legalization.
+  # Only new and resized cells move in legalization; a threshold swap keeps its place.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $masters $name]
+        && [eco_footprint [dict get $masters $name]] eq [eco_footprint [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -155,25 +251,47 @@ proc eco_run {} {
     }
   }
   set edited 0
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { incr edited }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      incr edited
+    } elseif {[dict get $masters $name] ne $master} {
+      if {[eco_footprint [dict get $masters $name]] eq [eco_footprint $master]} { incr swapped } else { incr edited }
+    }
   }
-  eco_log [format "%d cells held, %d cells new or resized, %d nets changed, %d of them unrouted for rerouting" \
-    [llength $locked] $edited $changed $stale]
+  eco_log [format "%d cells held (%d of them threshold swaps), %d cells new or resized, %d nets changed, %d of\
+    them unrouted for rerouting" [llength $locked] $swapped $edited $changed $stale]
   global_route -end_incremental
   global_connect
-  eco_report "after the edits, on global routes"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}[eco_router_arguments]
-  if {![design_is_routed]} { error "eco: the design has unrouted nets" }
-  set violations [detailed_route_num_drvs]
-  eco_log "$violations detailed-route violations"
-  if {$violations > 0} { error "eco: $violations violations left in detailed routing" }
+  # With no net changed, every wire stands as routed and the detailed router does not run: on run part-10 its
+  # incremental pass took every gcell again (1,138 violations after the first pass of 16 minutes).
+  if {$changed > 0} {
+    eco_report "after the edits, on global routes"
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}[eco_router_arguments]
+    if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+    set violations [detailed_route_num_drvs]
+    eco_log "$violations detailed-route violations"
+    if {$violations > 0} { error "eco: $violations violations left in detailed routing" }
+  } else {
+    eco_report "after the edits, on the extracted wires"
+    eco_log "no net changed: the routed wires stand, and the detailed router does not run"
+  }
 
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+
+  # Every signal net with two pins or more has its wires.
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  if {[llength $open] > 0} { error "eco: [llength $open] nets have no wires: [lrange $open 0 9]" }
 
   write_db $out/6_1_fill.odb
   foreach name {5_route.sdc 6_1_fill.sdc} { file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/$name }

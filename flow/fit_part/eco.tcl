@@ -3,16 +3,34 @@
 #
 # Routing took the last 30 ps of setup in run part-9 (+28.2 ps at global route, -3.7 ps routed) on four endpoints
 # of u_crd_reader. On the extracted wires, slew and capacitance are repaired first, then setup to 10 ps past zero,
-# then hold to 10 ps, which may spend setup down to 5 ps: hold inside the partition reads a few ps worse in flat
-# timing than alone. Hold takes the delay cells, as after the tree.
+# then hold.
+#
+# The flow's constraints give each SRAM clock pin its own setup uncertainty, and a pin's own uncertainty stands in
+# for the clock's at both checks, so the flow timed SRAM hold with none where sign-off takes the clock's 8 ps: on
+# run part-10, u_crd_reader/crd0_we into u_crd0's write enable read +7.1 ps in the flow and -0.9 ps in sign-off.
+# This session gives those pins the clock's 8 ps of hold uncertainty back.
+#
+# Hold on the paths that registers launch is first raised to 10 ps by threshold swaps, which keep every wire
+# (setup kept at 10 ps or more); hold inside the partition reads a few ps worse in flat timing than alone. Hold
+# buffers, which change nets and so call the detailed router, go in only where a miss is left; they take the delay
+# cells, as after the tree, and may spend setup down to 5 ps. On run part-10 a round of 13 hold buffers to 10 ps
+# did not converge in the detailed router (1,138 violations after its first pass of 16 minutes).
 set ::eco_setup_margin 10
 set ::eco_hold_margin 10
+proc eco_constraints {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { set_clock_uncertainty -hold 8 [get_pins [$inst getName]/clk] }
+  }
+}
+proc eco_swaps {} {
+  eco_hold_swaps $::eco_hold_margin $::eco_setup_margin
+}
 proc eco_edits {} {
   eco_repair repair_design -slew_margin 10 -cap_margin 10
   eco_repair repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
   unset_dont_use $hold_cells
-  eco_repair repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 5 -max_buffer_percent 20
+  eco_repair repair_timing -hold -hold_margin 0 -setup_margin 5 -max_buffer_percent 20
   set_dont_use $hold_cells
   eco_report "after the edits, on the extracted and estimated wires"
 }
