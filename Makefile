@@ -169,6 +169,17 @@ views-part: eco-part
 signoff-part: eco-part
 	signoff run signoff/fit_part.toml --out build/signoff/fit_part
 
+# The ECO stage's wire check (eco_check_wires in flow/common/eco.tcl), seen to fail on a database with a net
+# unrouted. CI runs it on the placed partition, the release on the routed one.
+ECO_WIRES_DB ?= $(PART_WORK)/placed.odb
+.PHONY: check-eco-wires-fails
+check-eco-wires-fails:
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/fit_part/backend.mk \
+	  WORK_HOME=$(CURDIR)/build/checks/eco-wires NUM_CORES=1 DONT_USE_CELLS='$(PART_DONT_USE)' run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_wires_test.tcl RUN_LOG_NAME_STEM=eco_wires \
+	  ECO_COMMON=$(CURDIR)/flow/common/eco.tcl ECO_DB=$(CURDIR)/$(ECO_WIRES_DB)
+	grep -q "failed as it should" build/checks/eco-wires/logs/asap7/fit_part/base/eco_wires.log
+
 # CONTINUOUS INTEGRATION
 # Function checks of both levels, both levels through placement with their checks, and the
 # early sign-off of each placed level. Each signoff run gets its own folder, since a run empties it.
@@ -188,7 +199,7 @@ ci-function-top:
 	signoff run signoff/fit_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fit_top
 
 ci-layout: place-part
-	$(MAKE) -j1 --no-print-directory check-floorplan-part check-floorplan-part-fails
+	$(MAKE) -j1 --no-print-directory check-floorplan-part check-floorplan-part-fails check-eco-wires-fails
 	signoff run signoff/fit_part.toml --early $(PART_WORK)/placed.odb --out $(CI_OUT)/fit_part-early
 	$(MAKE) -j1 --no-print-directory views-placed-part place-top check-floorplan-top TOP_PART_VIEWS=$(CURDIR)/$(PART_WORK)/views-placed
 	signoff run signoff/fit_top.toml --early build/fit_top/placed.odb --out $(CI_OUT)/fit_top-early

@@ -166,6 +166,18 @@ proc eco_hold_swaps {margin setup_floor} {
   eco_log "$swaps cells took a slower threshold for hold"
 }
 
+# Every signal net with two pins or more has its wires. flow/common/eco_wires_test.tcl sees this fail.
+proc eco_check_wires {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  if {[llength $open] > 0} { error "eco: [llength $open] nets have no wires: [lrange $open 0 9]" }
+  eco_log "every signal net has its wires"
+}
+
 proc eco_router_arguments {} {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -284,14 +296,7 @@ proc eco_run {} {
   check_placement
   global_connect
 
-  # Every signal net with two pins or more has its wires.
-  set open {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
-  }
-  if {[llength $open] > 0} { error "eco: [llength $open] nets have no wires: [lrange $open 0 9]" }
+  eco_check_wires $block
 
   write_db $out/6_1_fill.odb
   foreach name {5_route.sdc 6_1_fill.sdc} { file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/$name }
