@@ -7,10 +7,10 @@ fit_part,core_area_um2,21347.7
 fit_part,die_area_um2,22050
 fit_part,excepted_endpoints,6410
 fit_part,exceptions,18
-fit_part,hold_slack_ns,-0.000926
+fit_part,hold_slack_ns,0.008293
 fit_part,max_delays_ns,11.25
 fit_part,period_ns,1.25
-fit_part,power_mw,36.0689
+fit_part,power_mw,36.0688
 fit_part,setup_slack_ns,0.035235
 fit_part,synth_cells,50306
 fit_part,timed_endpoints,62172
