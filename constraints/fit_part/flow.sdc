@@ -52,5 +52,10 @@ set_input_delay {*}$core -min -80 [get_ports {scan_in[*]}]
 # (a derate of 1.10 + 40 / 218 on their 218 ps arc), which tightens every path out of one.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 if {![llength $sram_cells]} { error "flow.sdc: no SRAM macro found" }
-foreach sram $sram_cells { set_clock_uncertainty -setup 75 [get_pins [get_full_name $sram]/clk] }
+# A pin's own uncertainty stands in for the clock's at both checks, so the pins get the clock's 8 ps of hold
+# uncertainty too: without it, run part-10 timed SRAM hold with none and read +7.0 ps where sign-off read -0.9 ps.
+foreach sram $sram_cells {
+  set_clock_uncertainty -setup 75 [get_pins [get_full_name $sram]/clk]
+  set_clock_uncertainty -hold 8 [get_pins [get_full_name $sram]/clk]
+}
 set_timing_derate -late [expr {1.10 + 40.0 / 218}] -cell_delay $sram_cells

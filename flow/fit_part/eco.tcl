@@ -8,7 +8,8 @@
 # The flow's constraints give each SRAM clock pin its own setup uncertainty, and a pin's own uncertainty stands in
 # for the clock's at both checks, so the flow timed SRAM hold with none where sign-off takes the clock's 8 ps: on
 # run part-10, u_crd_reader/crd0_we into u_crd0's write enable read +7.1 ps in the flow and -0.9 ps in sign-off.
-# This session gives those pins the clock's 8 ps of hold uncertainty back.
+# The flow's constraints now set it (after run part-10); this session sets it as well, so that a database built
+# before that is timed as sign-off times it.
 #
 # Hold on the paths that registers launch is first raised to 10 ps by threshold swaps, which keep every wire
 # (setup kept at 10 ps or more); hold inside the partition reads a few ps worse in flat timing than alone. Hold

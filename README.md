@@ -13,7 +13,7 @@ The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e chang
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +35.2 ps in sign-off (part-9: -3.7 ps); `fit_top` -70.5 ps in sign-off (`func` and `bist`, 92 endpoints, the worst at `u_part7`'s pins; top-8: -59.7 ps on 26 against views with ideal input edges); flat timing across both levels -94.7 ps in `func` and `bist` (top-8: -176.0 ps), met in `shift` and at the fast corner | part-10, top-9 |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` -0.9 ps in sign-off on one endpoint, `u_crd_reader/crd0_we` into `u_crd0`'s write enable (the flow read +7.0 ps; part-9: +4.9 ps); `fit_top` +4.3 ps in sign-off, met in every mode and corner; flat timing -10.6 ps at the slow corner in `func` and `bist` on ring data into `u_part0`, met at the fast corner | part-10, top-9 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +8.3 ps in sign-off after the ECO round's seven threshold swaps (before it: -0.9 ps on `u_crd0`'s write enable, where the flow's SRAM pins lacked the hold uncertainty); `fit_top` +4.3 ps in sign-off, met in every mode and corner; flat timing -10.6 ps at the slow corner in `func` and `bist` on ring data into `u_part0`, met at the fast corner | part-10, top-9 |
 | detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` (its own run) and `lvs` pass | part-10, top-9 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 358.2 ps in the partition, into `u_crd0` (own SRAM script on the sign-off exports; part-9: 430.0 ps) | part-10 |
 | static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32% on part-9, and sign-off `ir` passes on part-10; `fit_top` 0.91%, power fed at the bump array | part-9, part-10, top-9 |
@@ -45,7 +45,7 @@ Closed:
 
 Open:
 
-- `fit_part` hold (signoff/pending): -0.9 ps at the fast corner on `u_crd_reader/crd0_we` into `u_crd0`'s write enable, where the flow read +7.0 ps. The ECO stage passed part-10 on unchanged, since the flow saw no violation. A round that repaired hold to 10 ps put in 13 hold buffers, and its detailed route did not converge (1,138 violations after the first pass of 16 minutes, 1,132 at 80% of the second), so it was stopped; the same happened in the ECO trial on part-9 (record 017). On the top the same router converged in five passes. Why the partition's incremental route does not converge is not yet found.
+- Why the partition's ECO rounds with hold buffers did not converge in the detailed router (records 017 and 018) is not found; the partition's round now needs no detailed route. The flow's constraints still give the SRAM clock pins no hold uncertainty (record 019); the partition's ECO round adds it in its own session.
 - The top on part-10: `make eco-top` (two rounds) and the top's sign-off on part-10's views have not run. Its second round's guard against RSZ-0074 has not run either. Until then the top's figures are top-9's on part-9.
 - `fit_top` setup (signoff/pending): -70.5 ps on 92 endpoints, all of the worst at `u_part7`'s pins; the broadcast registers of `resp_fanout` and `desc_steer` sit in the west half of the strip. One ECO round took it to -43.6 ps on a copy of top-9; placing those registers near the middle of the strip is the other change.
 - Flat timing: setup -94.7 ps on the same paths, and hold -10.6 ps on ring data from `u_ring_node` into `u_part0` at the slow corner, where the views read +16.6 ps. The top's ECO round repairs ring-clock hold with 40 ps of uncertainty for it; the cause of the gap is not found.
