@@ -29,7 +29,7 @@ run_view() {
 # stitched, carry data only in shift (10 ns), and a slower edge there only delays the first flop, which the
 # view's hold arc, written at 80 ps, then errs on the safe side. On run top-9 they reached 93.5 ps. A bus group
 # is matched as a pin is: before, a bus that followed an output pin took the limit of its first input line, and so
-# the scan_in bus kept 80 ps on run top-10 (71 pins over it).
+# the scan_in bus kept 80 ps on run top-10 (70 pins over it).
 for corner in slow fast typical; do
   run_view "$corner" VIEW_CORNER="$corner"
   awk '/^ *(pin|bus)\(/ { in_pin = ($0 !~ /(pin|bus)\("scan_in[\["]/) }
