@@ -49,3 +49,80 @@ Own scripts on part-10 after the round
 - ``scripts/scan_shift.sh fit_part`` on the final netlist: 96 chains of up to 91 flops, 7,090 bits compared, 0 mismatches, PASS. The ``--broken`` and ``--broken-reset`` runs failed as they must (2,308 mismatches in the first). 14.5 minutes for the three, at low priority beside the other runs.
 
 The picture ``fit_part_routed.png`` is unchanged: the round moved no cell and changed no wire.
+
+Top, run top-10
+---------------
+
+Run: ``make eco-top`` from synthesis on part-10's views, on the flow of commit b4326b6 (the ECO stage's common script as of commit f459279, which the stage read when it started), RTL of ea5bb0e. Synthesis to the clock tree read part-10's views from before the partition's ECO round; global route on read them as written after it (their arcs differ by up to 0.03 ps). The whole run took 235.7 minutes on four threads to placement and eight after, beside the partition's ECO round, its sign-off runs and a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (slow)
+     - hold WNS
+     - other
+   * - global route and repairs
+     - +10.7 ps (repair's own figure)
+     - +25.0 ps (repair margin)
+     -
+   * - detailed route, finish
+     - -57.0 ps, TNS -1,829.4 ps (top-9: -70.5 ps)
+     - +1.0 ps
+     - 0 violations after seven passes (18,300, 2,932, 2,202, 25, 2, 2, 0); 51,350 cells without taps and fill
+   * - ECO round 1 (variant ``eco1``)
+     - -7.4 ps, TNS -41.1 ps (the round's estimate: +20.0 ps)
+     - +0.8 ps (estimate +10.3 ps)
+     - 174 threshold swaps, 217 cells new or resized, 435 nets changed (207 with wires taken off); one net held after RSZ-0074 (``_05136_``); detailed route 5,048, 441, 327, 8, 0
+   * - ECO round 2 (variant ``eco``, the hand-off)
+     - +1.5 ps, TNS 0 (estimate +20.2 ps)
+     - +1.0 ps (estimate +10.6 ps)
+     - 63 threshold swaps, 49 cells new or resized, 100 nets changed (99 with wires taken off); detailed route 2,756, 204, 171, 2, 0; 51,418 cells in the picture
+
+The stages took 22 s (synthesis, from its cache), 122 s (floorplan), 449 s (placement), 368 s (clock tree), 1,743 s (global route), 4,482 s (detailed route), 435 s (finish and GDS) and 6,518 s (both ECO rounds with their final stages and the GDS). The worst setup endpoints after round 2 are ``u_part7``'s ``desc_data`` and ``resp_tag`` pins (+1.5 to +3.6 ps). The flow's final report reads one slew miss, ``_26767_/A1`` at 338.6 ps against 320 ps, besides 70 partition ``scan_in`` pins over the 80 ps that the partition views then still set on the ``scan_in`` bus.
+
+Partition views mended: ``flow/fit_part/views.sh`` added an input limit after the first ``direction : input`` line that followed a pin group, and a bus group did not end the match, so a bus that followed an output pin took the limit: the ``scan_in`` bus kept 80 ps although its pins had none. A bus group now ends the match as a pin group does; the views were written again from part-10's ECO result (``flow/fit_part/views.sh`` run directly, 5.2 minutes), and the top's sign-off reads them. The top was not rebuilt on them: the limit changes no arc.
+
+``flow/fit_top/views.sh`` wrote the top's views from the ``eco`` variant (4.2 minutes); ``make views-top`` was not used, since its stamps would rebuild the top from synthesis on the views written after the partition's round. ``runs/fit_top_routed.png`` shows the ``eco`` variant.
+
+Sign-off of top-10
+~~~~~~~~~~~~~~~~~~
+
+- ``signoff run signoff/fit_top.toml --only drc`` on top-10's ``eco`` variant: ``drc`` passes (3 items, 38.7 minutes, beside other runs).
+- ``signoff run signoff/fit_top.toml --record --only`` with every check but ``mutants`` and ``drc``: a first start at commit 50d553f was stopped by the kernel's out-of-memory killer after 6 minutes, beside the ``drc`` run and three flat timing runs; its first 18 checks had passed or were open as below (``slack`` 60 of 60, setup +1.2 ps, hold +12.1 ps; ``electrical`` open on its rows). The run again alone at commit c4cd80e (12.0 minutes): ``SIGNOFF PARTIAL fit_top``, 26 checks passing, among them ``slack`` (60 items; setup +1.2 ps at the slow corner in ``func`` and ``bist``, hold +12.1 ps at the fast corner in ``shift``), ``levels`` (the partition's passing report), ``gatesim``, ``lvs``, ``routing``, ``clocks``, ``crossings``, ``power`` (302.1 mW) and ``ir`` (0.88% at the 1,188 bump points); ``electrical`` is open on its two pending rows, the slew of ``_26767_/A1`` (338.6 ps at the slow corner against 320 ps, in every mode) and the 192 unbuffered chain ports. ``record`` wrote the top's figures to runs/signoff.csv. ``mutants`` did not run on top-10.
+
+Flat timing and own checks on top-10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 check-flat-timing CHECKS_THREADS=2`` on both final netlists with their extracted parasitics (each copy's SPEF by path); ``shift`` at the slow corner was stopped by the out-of-memory killer and ran again alone (10.4 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow corner setup / hold
+     - fast corner setup / hold
+   * - ``func``
+     - -130.0 ps (TNS -5,577 ps) / -37.1 ps (TNS -196 ps)
+     - met / -10.2 ps (TNS -50 ps)
+   * - ``bist``
+     - -32.4 ps (TNS -1,262 ps) / met
+     - met / met
+   * - ``shift``
+     - +673.7 ps / +26.4 ps
+     - +780.2 ps / +2.7 ps
+
+The worst setup path runs from ``u_desc_steer.skid_data[23]`` through 23 repeaters along the strip into ``u_part7``, where it meets two of the partition's input hold buffers (251 ps together); its capture clock arrives 97 ps earlier than its launch clock (1,078.4 against 1,175.1 ps). The worst hold paths run from the top's ``u_ring_node.ring_out_data`` into ``u_part0``'s ring node, as on top-9 (-10.6 ps there), now worse; the top's ECO rounds repaired ring-clock hold against the views with 40 ps of uncertainty, which was not enough. The flat SRAM paths pass (worst 358.2 ps, every copy).
+
+``check-floorplan-top-final`` (28 items), ``check-slvt-top`` (9.1%) and ``check-scan-chains`` (103 chains of 720 to 763 flops, 74,571 flops) pass on top-10.
+
+CI
+~~
+
+A clean clone of commit 10e3d39 passed ``.ci/run`` with an empty HOME in 37.5 minutes, beside the top's first ECO round; it ran ``check-eco-wires-fails`` on the placed partition.
+
+Simulations on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``scripts/scan_shift.sh fit_top`` on top-10 and part-10: 103 chains of up to 763 flops, 11,537 bits compared, 0 mismatches, PASS (46.8 minutes at low priority).
+- ``scripts/reset_xcheck.sh`` on the same netlists: 184 samples of 15 control outputs, none unknown, PASS; the ``--broken`` run had 72 unknown and failed as it must.

@@ -248,6 +248,28 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 50,312 cells at synthesis, 60,804 routed, 8,515 um2
      - 018
+   * - part-10 ECO
+     - ECO stage of f459279 on part-10
+     - ``fit_part``
+     - ECO round (seven threshold swaps, no detailed route), views, two whole ``signoff run --record``; ``SIGNOFF PASS``
+     - +35.2 ps (sign-off)
+     - 0
+     - +8.3 ps (sign-off, fast corner)
+     - 0
+     - 0
+     - 60,804 cells, 8,515 um2
+     - 019
+   * - top-10
+     - b4326b6 (flow), ECO stage of f459279, ea5bb0e (RTL)
+     - ``fit_top``
+     - GDS after two ECO rounds, views, sign-off without ``mutants``, ``drc`` alone, flat timing
+     - +1.2 ps (sign-off); -57.0 ps before the ECO rounds; flat -130.0 ps in ``func``
+     - 0
+     - +12.1 ps (sign-off); flat -37.1 ps in ``func`` at the slow corner
+     - 0
+     - 0
+     - 51,418 cells without taps and fill
+     - 019
    * - bench
      - 0366946
      - both

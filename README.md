@@ -8,51 +8,51 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and regist
 
 ## Targets and results
 
-The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016), and commit eafb878 changed `level_seq` for the partition's `rtl` report (record 018). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) at commit 5040cc6 on the routed partition of run part-10 (RTL of eafb878, flow of 4f2d22a, which the ECO stage passed on unchanged, record 018). Top figures come from run top-9 (flow of commit 802813e, RTL of ea5bb0e, on part-9's layout with the views of commit 4a18fb4, record 017) and `signoff run signoff/fit_top.toml --record` at commit 6e6a595 with every check but `mutants` and `drc`; `drc` ran in a run of its own, which passed, and `mutants` with the bench of commit 6e6a595. The top has not been rebuilt on part-10. Each row names its run in [runs/](runs/README.rst).
+The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016), and commit eafb878 changed `level_seq` for the partition's `rtl` report (record 018). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) at commit b5d717f on run part-10 after its ECO round of commit f459279 (RTL of eafb878, flow of 4f2d22a, records 018 and 019), which ended `SIGNOFF PASS`. Top figures come from run top-10 (`make eco-top` on the flow of b4326b6 with the ECO stage of f459279, RTL of ea5bb0e, on part-10's views, record 019) and `signoff run signoff/fit_top.toml --record` at commit 50d553f with every check but `mutants` and `drc`, and `drc` in a run of its own; `mutants` ran with the bench of commit 6e6a595. Flat timing is the own script on top-10 and part-10. Each row names its run in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +35.2 ps in sign-off (part-9: -3.7 ps); `fit_top` -70.5 ps in sign-off (`func` and `bist`, 92 endpoints, the worst at `u_part7`'s pins; top-8: -59.7 ps on 26 against views with ideal input edges); flat timing across both levels -94.7 ps in `func` and `bist` (top-8: -176.0 ps), met in `shift` and at the fast corner | part-10, top-9 |
-| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +8.3 ps in sign-off after the ECO round's seven threshold swaps (before it: -0.9 ps on `u_crd0`'s write enable, where the flow's SRAM pins lacked the hold uncertainty); `fit_top` +4.3 ps in sign-off, met in every mode and corner; flat timing -10.6 ps at the slow corner in `func` and `bist` on ring data into `u_part0`, met at the fast corner | part-10, top-9 |
-| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` (its own run) and `lvs` pass | part-10, top-9 |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +35.2 ps in sign-off (part-9: -3.7 ps); `fit_top` +1.2 ps in sign-off after two ECO rounds (-57.0 ps before them; top-9: -70.5 ps), the worst at `u_part7`'s pins; flat timing across both levels -130.0 ps in `func` and -32.4 ps in `bist` (top-9: -94.7 ps), met at the fast corner | part-10, top-10 |
+| hold at the fast corner, 8 ps uncertainty | met | `fit_part` +8.3 ps in sign-off after the ECO round's seven threshold swaps (before it: -0.9 ps on `u_crd0`'s write enable, where the flow's SRAM pins lacked the hold uncertainty); `fit_top` +12.1 ps in sign-off, met in every mode and corner; flat timing -37.1 ps at the slow corner and -10.2 ps at the fast one in `func`, on ring data from `u_ring_node` into `u_part0` (top-9: -10.6 ps), met in `bist` and `shift` at the fast corner | part-10, top-10 |
+| detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` 0, sign-off `drc` (its own run) and `lvs` pass | part-10, top-10 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 358.2 ps in the partition, into `u_crd0` (own SRAM script on the sign-off exports; part-9: 430.0 ps) | part-10 |
-| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32% on part-9, and sign-off `ir` passes on part-10; `fit_top` 0.91%, power fed at the bump array | part-9, part-10, top-9 |
+| static IR drop | 2% a rail (0.5% in the partition) | `fit_part` 0.32% on part-9, and sign-off `ir` passes on part-10; `fit_top` 0.88%, power fed at the bump array | part-9, part-10, top-10 |
 | cells per partition | about 24,000 | 50,312 at synthesis, `CONTEXTS` = 4 (part-9: 49,888); sign-off `size` passes | part-10 |
 | partition utilization | 52% on the final partition | 51.2% (8,592 um2 of cells in the free core of 105 x 210 um, floorplan check) | part-10 |
-| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-9 |
-| channels | at most 12 um | 9.624 um | top-9 |
-| SLVT share | at most 32% | `fit_part` 11.9%, `fit_top` 9.1% (own script) | part-10, top-9 |
-| scan chains | at most 800 flops, within 10% | 103 chains of 720 to 763 flops through both levels (96 partition chains, 7 of the top of 762 to 763), 74,571 flops (own chain script on top-9); every chain shifted in the scan shift simulation on top-8's final netlists, which has not run on top-9 | part-9, top-9 |
+| top outline | about 3.5:1 | 911.2 x 260.1 um (3.50:1), floorplan check passes on the routed top | top-10 |
+| channels | at most 12 um | 9.624 um | top-10 |
+| SLVT share | at most 32% | `fit_part` 11.9%, `fit_top` 9.1% (own script) | part-10, top-10 |
+| scan chains | at most 800 flops, within 10% | 103 chains of 720 to 763 flops through both levels (96 partition chains, 7 of the top of 762 to 763), 74,571 flops (own chain script on top-10); the partition's 96 segments shifted in the scan shift simulation on part-10's final netlist (0 mismatches in 7,090 bits) | part-10, top-10 |
 | March C- on all 48 macros | at most 20,000 core cycles | 5,140 | part-9, top-8 |
 | sustained rate | at least 7.2 coordinates a cycle | 7.5 (partition and top runs) | part-9, top-8 |
 | coverage | at least 90% of lines and branches | `fit_part` 99.89% / 99.27% on part-9's RTL, and sign-off `coverage` passes on eafb878's; `fit_top` 99.91% / 99.40% | part-9, part-10, top-9 |
 | mutants | the limits' bar | `fit_part` pass (26 of 30 on part-9, and pass again on eafb878's RTL), `fit_top` 26 of 30 (bar 26), 15 of 20 in control logic, and pass again on eafb878's RTL | part-9, part-10, 6e6a595 |
-| partition power | | 36.1 mW (sign-off `power`); 301.8 mW for the top with its eight partitions of part-9 | part-10, top-9 |
+| partition power | | 36.1 mW (sign-off `power`); 302.1 mW for the top with its eight partitions | part-10, top-10 |
 
 ## Status
 
-The block is not signed off. `fit_part` (run part-10) ends `SIGNOFF OPEN` in its whole `--record` run at commit 5040cc6: 26 checks pass and hold is open on its pending row, -0.9 ps at the fast corner on one SRAM write enable. `fit_top` (run top-9, built on part-9) ends with 24 checks passing in its `--record` run, `drc` passing in its own run and `mutants` at the bar; `slack`, `electrical` and `levels` are open on pending rows. The top has not been rebuilt on part-10. Flat timing across both levels (on top-9 and part-9) misses setup by 94.7 ps and hold by 10.6 ps at the slow corner in `func` and `bist`.
+The block is not signed off. `fit_part` (run part-10 after its ECO round) is signed off: its whole `--record` run at commit b5d717f ends `SIGNOFF PASS fit_part` with 27 checks passing (setup +35.2 ps, hold +8.3 ps). `fit_top` (run top-10, on part-10) ends `SIGNOFF PARTIAL` in its `--record` run at commit c4cd80e with every check but `mutants` and `drc`: 26 checks pass, `slack` among them (setup +1.2 ps, hold +12.1 ps) and `levels` on the passing partition report, and only `electrical` is open on its pending rows (one slew pin and the 192 unbuffered chain ports); `drc` passes in its own run, and `mutants` met the bar on the same RTL (commit 6e6a595). Flat timing across both levels (own script on top-10 and part-10) misses setup by 130.0 ps in `func` and 32.4 ps in `bist` at the slow corner, and hold by 37.1 ps (slow corner) and 10.2 ps (fast corner) in `func` on ring data into `u_part0`; `shift` passes at both corners.
 
 Closed:
 
 - The specification, interface note and review table; Murphi models of the refill links and the block states (`make model`).
-- The full RTL of both levels, frozen at e0aa8c7 with the top-level changes of 076931c, e3d5f61 and ea5bb0e and the `level_seq` change of eafb878, and a testbench of twelve runs plus the long-fiber run, passing on the RTL of both levels and in `gatesim` on the partition netlist of part-10 and the top netlist of top-9. The top's mutants meet the bar (26 of 30).
-- The partition at 105 x 210 um, routed clean (run part-10, record 018). Sign-off's `rtl` (every register equal to the RTL), `clocks` (the clock slew limit, after the long clock leaves were split) and setup (+35.2 ps) now pass, and the partition's scan lockups on ring registers are listed under their new names.
-- An ECO stage on the routed databases of both levels (`make eco-part`, `make eco-top`), which repairs on the final stage's own extracted parasitics and hands its result to a flow variant's final stage. On a copy of top-9 one round took setup from -70.5 to -43.6 ps and hold from +3.8 to +10.4 ps, and routed clean in 52 minutes (record 018).
-- The top routed to GDS with no violations on the routed partition's views, with its hand-off views, and hold met in sign-off in every mode and corner (run top-9, record 017).
-- The own scripts on the exports of part-9 and top-9: floorplan (both levels), chains, SLVT, SRAM paths and ring ports pass, and flat timing runs in every mode and corner (`make check-flat-timing`). Each script was seen to fail on a bad input in earlier records. On part-10's sign-off exports, the SRAM paths (worst 358.2 ps), the partition's floorplan and utilization (22 items, 51.2%) and its SLVT share (11.9%) pass; its ring ports pass (4 items); flat timing and the chains have not run on part-10.
-- CI: a clean clone of commit 2ffd9eb passed `.ci/run` with an empty HOME in 34.9 minutes on this machine, with no other run beside it; the later commit changes only this README line. On the RTL of eafb878, `signoff run --only lock,design,bench,coverage,mutants` passed on `fit_top`, as did the whole run on `fit_part`.
+- The full RTL of both levels, frozen at e0aa8c7 with the top-level changes of 076931c, e3d5f61 and ea5bb0e and the `level_seq` change of eafb878, and a testbench of twelve runs plus the long-fiber run, passing on the RTL of both levels and in `gatesim` on the final netlists of part-10 and top-10. The top's mutants meet the bar (26 of 30).
+- `fit_part`: routed clean at 105 x 210 um (run part-10, record 018), and signed off after the ECO round of record 019. The hold miss of record 018 (-0.9 ps) came from the flow's constraints, which gave the SRAM clock pins their own setup uncertainty and so no hold uncertainty; seven threshold swaps, which keep every wire, took sign-off's hold to +8.3 ps with no detailed route. The flow's constraints now set that hold uncertainty too.
+- The ECO stage of both levels (`make eco-part`, `make eco-top`): repairs on the final stage's extracted parasitics, hold by threshold swaps ahead of the incremental global route, no detailed route when no net changed, a guard against RSZ-0074 (it held one net in top-10's first round), and a check that every signal net has its wires, seen to fail on a bad input (`make check-eco-wires-fails`, in CI).
+- `fit_top` rebuilt on part-10's views (run top-10, record 019): routed clean, and two ECO rounds took setup from -57.0 ps to +1.2 ps in sign-off; hold +12.1 ps in sign-off; `slack` passes in every mode and corner.
+- Partition views: a fault in the view script left an 80 ps limit on the `scan_in` bus; mended, and the views written again from part-10's ECO result.
+- The own scripts on part-10 and top-10: floorplan of both levels (22 and 28 items), chains (103 chains of 720 to 763 flops), SLVT (11.9% and 9.1%), SRAM paths (worst 358.2 ps), ring ports (4 items in each mode) pass; flat timing ran in every mode and corner. The partition's scan shift simulation passed on part-10's final netlist, and its two broken runs failed as they must. Each script was seen to fail on a bad input (earlier records; the ECO wire check in record 019).
+- CI: a clean clone of commit 10e3d39 passed `.ci/run` with an empty HOME in 37.5 minutes on this machine, beside the top's ECO round; the later commits change the view script, the pending rows, records and this README.
 
 Open:
 
-- Why the partition's ECO rounds with hold buffers did not converge in the detailed router (records 017 and 018) is not found; the partition's round now needs no detailed route. The flow's constraints still give the SRAM clock pins no hold uncertainty (record 019); the partition's ECO round adds it in its own session.
-- The top on part-10: `make eco-top` (two rounds) and the top's sign-off on part-10's views have not run. Its second round's guard against RSZ-0074 has not run either. Until then the top's figures are top-9's on part-9.
-- `fit_top` setup (signoff/pending): -70.5 ps on 92 endpoints, all of the worst at `u_part7`'s pins; the broadcast registers of `resp_fanout` and `desc_steer` sit in the west half of the strip. One ECO round took it to -43.6 ps on a copy of top-9; placing those registers near the middle of the strip is the other change.
-- Flat timing: setup -94.7 ps on the same paths, and hold -10.6 ps on ring data from `u_ring_node` into `u_part0` at the slow corner, where the views read +16.6 ps. The top's ECO round repairs ring-clock hold with 40 ps of uncertainty for it; the cause of the gap is not found.
-- `fit_top` electrical: on top-9, 77 partition `scan_in` pins over the views' 80 ps limit (part-10's views no longer set a limit on scan inputs), one `resp_data` pin at 89.9 ps and one pin at 341.0 ps against 320 ps; the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
-- `fit_top` levels: it takes only a partition report that passes.
-- `make signoff` end to end has not run; its steps ran one by one. The scan shift and four-state reset simulations have not run on the final netlists of part-10 and top-9.
-- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-9 netlist holds 6,034 hold buffers and 10,475 repeaters; the ECO round times changed nets on placement estimates, which read 64 ps more setup slack than the routed wires on top-9.
+- `fit_top` electrical (signoff/pending): `_26767_/A1` at 338.6 ps against 320 ps at the slow corner in every mode (332 and 330 ps at the other corners), which the ECO rounds left; and the 192 partition chain ports have no port buffers, since the 1.9 um edge margins hold no rows.
+- `fit_top` is not signed off: `mutants` was not run on top-10 (it reads only the RTL and bench, which did not change since it met the bar), and `electrical` is open.
+- Flat timing (own script, top-10 on part-10): setup -130.0 ps in `func` at the slow corner on descriptor broadcasts from `u_desc_steer` into `u_part7` (the capture clock at `u_part7` 97 ps earlier than the launch, and 251 ps of the partition's own input hold buffers on the path), -32.4 ps in `bist`; hold -37.1 ps (slow) and -10.2 ps (fast) in `func` on ring data from `u_ring_node` into `u_part0`, where the views read the top's hold as met. The gap between the views and flat timing is not explained; the top's ECO repaired ring-clock hold with 40 ps of uncertainty and it was not enough.
+- The flow's SRAM hold uncertainty and the view script's fix are committed after part-10 was built, so `make` rebuilds the partition from its clock tree and the top from synthesis; that rebuild has not run. The top's synthesis to clock tree read part-10's views from before its ECO round (up to 0.03 ps different).
+- Why the partition's ECO rounds with hold buffers did not converge in the detailed router (records 017 and 018) is not found; the partition's round now needs no detailed route.
+- `make signoff` end to end has not run; its steps ran one by one this session (record 019). The scan shift (103 chains of up to 763 flops, 11,537 bits, 0 mismatches) and the four-state reset simulation (184 samples of 15 control outputs, none unknown) passed on the final netlists of top-10 and part-10, and their broken runs failed as they must.
+- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-10 netlist holds 6,034 hold buffers and 10,502 repeaters (counted by name in the final netlist); the ECO round times changed nets on placement estimates, which read up to 19 ps more setup slack than the routed wires on top-10 (round 2: +20.2 estimated, +1.5 routed); hold swaps skip do-not-touch scan muxes.
 
 ## Tools
 
