@@ -8,7 +8,7 @@ Cause of the partition's hold miss
 
 Sign-off read -0.9 ps of hold at the fast corner on ``u_crd_reader/crd0_we`` into ``u_crd0``'s write enable, where the flow read +7.0 ps. The path was reported in both (``report_checks -path_delay min -to u_crd0/u_macro/we_in`` in a session on the final database with its extracted parasitics, against sign-off's ``timing/func/FF/hold.rpt``): the arrival is the same, 382.1 ps, and the difference is the 8 ps of clock uncertainty that sign-off adds and the flow does not. The flow's constraints give each SRAM clock pin its own setup uncertainty (75 ps, for the SRAM paths' 40 ps of margin), and a pin's own uncertainty stands in for the clock's at both checks, so the flow timed every SRAM hold check with none. Record 018 gave the SRAMs' typical view as the cause; that was wrong. Register endpoints read the same in both (``u_desc_intake/intake_desc[17]``'s scan input +9.7 ps in each).
 
-The flow's constraints still carry the gap for a new run of the partition; the partition's ECO round gives those pins the clock's 8 ps of hold uncertainty in its own session.
+The flow's constraints set that hold uncertainty from commit 10e3d39 on, after part-10 was built; the partition's ECO round gives those pins the clock's 8 ps of hold uncertainty in its own session as well.
 
 Why the partition's earlier ECO round did not converge
 -------------------------------------------------------

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, formats and regist
 
 ## Targets and results
 
-The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016), and commit eafb878 changed `level_seq` for the partition's `rtl` report (record 018). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) at commit b5d717f on run part-10 after its ECO round of commit f459279 (RTL of eafb878, flow of 4f2d22a, records 018 and 019), which ended `SIGNOFF PASS`. Top figures come from run top-10 (`make eco-top` on the flow of b4326b6 with the ECO stage of f459279, RTL of ea5bb0e, on part-10's views, record 019) and `signoff run signoff/fit_top.toml --record` at commit 50d553f with every check but `mutants` and `drc`, and `drc` in a run of its own; `mutants` ran with the bench of commit 6e6a595. Flat timing is the own script on top-10 and part-10. Each row names its run in [runs/](runs/README.rst).
+The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e changed top-level units after the freeze, each for a sign-off report of the top (records 015 and 016), and commit eafb878 changed `level_seq` for the partition's `rtl` report (record 018). Partition figures come from `signoff run signoff/fit_part.toml --record` (whole, every mode) at commit b5d717f on run part-10 after its ECO round of commit f459279 (RTL of eafb878, flow of 4f2d22a, records 018 and 019), which ended `SIGNOFF PASS`. Top figures come from run top-10 (`make eco-top` on the flow of b4326b6 with the ECO stage of f459279, RTL of ea5bb0e, on part-10's views, record 019) and `signoff run signoff/fit_top.toml --record` at commit c4cd80e with every check but `mutants` and `drc`, and `drc` in a run of its own; `mutants` ran with the bench of commit 6e6a595. Flat timing is the own script on top-10 and part-10. Each row names its run in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,8 +51,8 @@ Open:
 - Flat timing (own script, top-10 on part-10): setup -130.0 ps in `func` at the slow corner on descriptor broadcasts from `u_desc_steer` into `u_part7` (the capture clock at `u_part7` 97 ps earlier than the launch, and 251 ps of the partition's own input hold buffers on the path), -32.4 ps in `bist`; hold -37.1 ps (slow) and -10.2 ps (fast) in `func` on ring data from `u_ring_node` into `u_part0`, where the views read the top's hold as met. The gap between the views and flat timing is not explained; the top's ECO repaired ring-clock hold with 40 ps of uncertainty and it was not enough.
 - The flow's SRAM hold uncertainty and the view script's fix are committed after part-10 was built, so `make` rebuilds the partition from its clock tree and the top from synthesis; that rebuild has not run. The top's synthesis to clock tree read part-10's views from before its ECO round (up to 0.03 ps different).
 - Why the partition's ECO rounds with hold buffers did not converge in the detailed router (records 017 and 018) is not found; the partition's round now needs no detailed route.
-- `make signoff` end to end has not run; its steps ran one by one this session (record 019). The scan shift (103 chains of up to 763 flops, 11,537 bits, 0 mismatches) and the four-state reset simulation (184 samples of 15 control outputs, none unknown) passed on the final netlists of top-10 and part-10, and their broken runs failed as they must.
-- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-10 netlist holds 6,034 hold buffers and 10,502 repeaters (counted by name in the final netlist); the ECO round times changed nets on placement estimates, which read up to 19 ps more setup slack than the routed wires on top-10 (round 2: +20.2 estimated, +1.5 routed); hold swaps skip do-not-touch scan muxes.
+- `make signoff` end to end has not run; its steps ran one by one (record 019). The scan shift (103 chains of up to 763 flops, 11,537 bits, 0 mismatches) and the four-state reset simulation (184 samples of 15 control outputs, none unknown) passed on the final netlists of top-10 and part-10, and their broken runs failed as they must.
+- Weaknesses: the `level_seq` model took 374 s on four threads; the eight port maps of `fit_top` repeat; the top-10 netlist holds 6,034 hold buffers and 10,502 repeaters (counted by name in the final netlist); the ECO round times changed nets on placement estimates, which read 19 to 27 ps more setup slack than the routed wires on top-10 (round 1: +20.0 estimated, -7.4 routed; round 2: +20.2 and +1.5); hold swaps skip do-not-touch scan muxes.
 
 ## Tools
 
