@@ -42,7 +42,7 @@ Closed:
 - `fit_top` rebuilt on part-10's views (run top-10, record 019): routed clean, and two ECO rounds took setup from -57.0 ps to +1.2 ps in sign-off; hold +12.1 ps in sign-off; `slack` passes in every mode and corner.
 - Partition views: a fault in the view script left an 80 ps limit on the `scan_in` bus; mended, and the views written again from part-10's ECO result.
 - The own scripts on part-10 and top-10: floorplan of both levels (22 and 28 items), chains (103 chains of 720 to 763 flops), SLVT (11.9% and 9.1%), SRAM paths (worst 358.2 ps), ring ports (4 items in each mode) pass; flat timing ran in every mode and corner. The partition's scan shift simulation passed on part-10's final netlist, and its two broken runs failed as they must. Each script was seen to fail on a bad input (earlier records; the ECO wire check in record 019).
-- CI: a clean clone of commit 10e3d39 passed `.ci/run` with an empty HOME in 37.5 minutes on this machine, beside the top's ECO round; the later commits change the view script, the pending rows, records and this README.
+- CI: a clean clone of commit 040f331 passed `.ci/run` with an empty HOME in 34.0 minutes on this machine, with no other run beside it; the later commit changes only this README line.
 
 Open:
 
