@@ -75,21 +75,38 @@ foreach entry $partitions {
 check "partition placement" [expr {![llength $misplaced]}] \
   "[llength $misplaced] faults in [llength $partitions] blocks fixed at R0 in one row[examples $misplaced]"
 
-# STRIP
+# STRIP AND EDGE ROWS
+# Rows under the partitions make the strip. Above it, rows may stand only in the two edge margins, west of the first
+# partition and east of the last, clear of them by the macro halo; they hold the partition chain port buffers.
+set halo_setting missing
+regexp -line {^export\s+MACRO_ROWS_HALO_X\s*\??=\s*(\S+)} $config -> halo_setting
+check "setting MACRO_ROWS_HALO_X" [string is double -strict $halo_setting] $halo_setting
+set halo_x [expr {[string is double -strict $halo_setting] ? round($halo_setting * [$block getDbUnitsPerMicron]) : 0}]
+set partition_bottom [expr {[llength $partitions] ? [[[lindex $partitions 0 1] getBBox] yMin] : [$core yMax]}]
+set edge_west [expr {[llength $partitions] ? [[[lindex $partitions 0 1] getBBox] xMin] - $halo_x : [$core xMin]}]
+set edge_east [expr {[llength $partitions] ? [[[lindex $partitions end 1] getBBox] xMax] + $halo_x : [$core xMax]}]
 set row_bottom [$core yMax]
 set row_top [$core yMin]
 set row_area 0.0
+set edge_rows 0
+set misplaced_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_bottom [expr {min($row_bottom, [$box yMin])}]
-  set row_top [expr {max($row_top, [$box yMax])}]
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  if {[$box xMax] <= $edge_west || [$box xMin] >= $edge_east} {
+    incr edge_rows
+  } elseif {[$box yMax] <= $partition_bottom} {
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+  } else {
+    lappend misplaced_rows [$row getName]
+  }
 }
 set strip [um [expr {$row_top - $row_bottom}]]
 check "strip height" [expr {$strip >= $strip_floor}] [format "%.2f um of rows (at least %s um)" $strip $strip_floor]
-set partition_bottom [expr {[llength $partitions] ? [[[lindex $partitions 0 1] getBBox] yMin] : [$core yMax]}]
-check "rows under the partitions" [expr {$row_top <= $partition_bottom}] \
-  [format "rows end at y = %.3f um, partitions start at y = %.3f um" [um $row_top] [um $partition_bottom]]
+check "rows under the partitions" [expr {![llength $misplaced_rows]}] \
+  [format "strip rows end at y = %.3f um, partitions start at y = %.3f um; %d edge rows, %d rows beside or over a\
+  partition%s" [um $row_top] [um $partition_bottom] $edge_rows [llength $misplaced_rows] [examples $misplaced_rows]]
 
 set stray {}
 set cell_area 0.0
@@ -97,9 +114,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[[$inst getBBox] yMax] > $row_top} { lappend stray [$inst getName] }
+  set box [$inst getBBox]
+  if {[$box yMax] > $row_top && [$box xMax] > $edge_west && [$box xMin] < $edge_east} { lappend stray [$inst getName] }
 }
-check "cells in the strip" [expr {![llength $stray]}] "[llength $stray] above the strip[examples $stray]"
+check "cells in the strip" [expr {![llength $stray]}] "[llength $stray] above the strip outside the edge margins[examples $stray]"
 puts [format "strip: cells %.1f um2 in %.1f um2 of rows (%.1f%%)" $cell_area $row_area [expr {100.0 * $cell_area / max($row_area, 1.0)}]]
 
 # PINS

@@ -32,8 +32,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_LIB_FAST)
 
 # FLOORPLAN
 # Outline for a partition of 105 x 210 um, derived in the plan, section Top outline and strip.
-export DIE_AREA            = 0 0 911.2 260.1
-export CORE_AREA           = 1.026 1.08 910.116 259.08
+export DIE_AREA            = 0 0 921.6 260.1
+export CORE_AREA           = 1.026 1.08 920.516 259.08
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
 # The scan swap comes after the flow's own floorplan repair, which would otherwise size against the unbuffered
 # scan_en net with wire-load models.

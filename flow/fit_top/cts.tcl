@@ -141,9 +141,13 @@ foreach inst [$block getInsts] {
   }
 }
 set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+# The strip's rows are those under the partitions; the edge rows beside the partition row are not part of it.
+set partition_bottom [[$block getCoreArea] yMax]
+foreach inst $partitions { set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}] }
 set strip_top 0
 foreach row [$block getRows] {
-  set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+  set row_top [[$row getBBox] yMax]
+  if {$row_top <= $partition_bottom} { set strip_top [expr {max($strip_top, $row_top)}] }
 }
 set strip_top [um $strip_top]
 set core [$block getCoreArea]
