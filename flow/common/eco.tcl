@@ -166,6 +166,64 @@ proc eco_hold_swaps {margin setup_floor} {
   eco_log "$swaps cells took a slower threshold for hold"
 }
 
+# Slew on the extracted wires. A round times a net that it touches on its placement estimate, and repair_design
+# judges every net so, which leaves a long routed net whose wire came out slower than its estimate over its limit:
+# after both rounds of run top-10, a BUFx16f drove a single AO21x1 148 um away at 338.6 ps against 320 ps. The load
+# pins over their limit are listed on the extracted wires before the edits (eco_slew_loads), and each such net then
+# gets a buffer halfway from its driver to those loads (eco_split_slew_nets), which the detailed router wires anew.
+proc eco_slew_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set loads {}
+  set rows 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    incr rows
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[lsearch -exact $loads $name] < 0} { lappend loads $name }
+  }
+  if {[sta::max_slew_violation_count] > 0 && $rows == 0} {
+    error "eco: [sta::max_slew_violation_count] slew violations counted, none read from the report"
+  }
+  eco_log "[llength $loads] load pins over their slew limit on the extracted wires: [lrange $loads 0 9]"
+  return $loads
+}
+
+proc eco_split_slew_nets {loads cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach name $loads {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    dict lappend groups [$net getName] $name
+  }
+  set split 0
+  dict for {net_name names} $groups {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] - dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach name $names {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] - x y
+      set lx [expr {$lx + $x / double([llength $names])}]
+      set ly [expr {$ly + $y / double([llength $names])}]
+    }
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    insert_buffer -load_pins [get_pins $names] -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location [list $x $y] -buffer_name eco_slew
+    eco_log [format "%s: a %s at (%.1f, %.1f) um for %d loads" $net_name $cell $x $y [llength $names]]
+    incr split
+  }
+  eco_log "$split nets split for slew"
+}
+
 # Every signal net with two pins or more has its wires. flow/common/eco_wires_test.tcl sees this fail.
 proc eco_check_wires {block} {
   set open {}

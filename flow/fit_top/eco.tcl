@@ -11,10 +11,18 @@
 # partition's views did on run top-9 (-10.6 ps flat, +16.6 ps from the views), for a cause not yet found. Ring data
 # runs at 10 ns, so hold on ring_clk is
 # repaired here with 40 ps of uncertainty in place of the constraints' 8, in this session only.
+#
+# Pins over their slew limit on the extracted wires are listed before the edits, and their nets split by a buffer
+# halfway (eco_slew_loads and eco_split_slew_nets in the common script), since repair_design judges them on
+# their placement estimates.
 set ::eco_setup_margin 20
 set ::eco_hold_margin 10
+proc eco_constraints {} {
+  set ::eco_slew_loads [eco_slew_loads]
+}
 proc eco_edits {} {
   set_clock_uncertainty -hold 40 [get_clocks ring_clk]
+  eco_split_slew_nets $::eco_slew_loads BUFx4f_ASAP7_75t_L
   eco_repair repair_design -slew_margin 10 -cap_margin 10
   eco_repair repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal
   eco_repair repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 10 -max_buffer_percent 20
