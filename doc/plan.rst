@@ -723,9 +723,9 @@ Floorplan
 Top
 ^^^
 
-The top is 911.2 x 260.1 um (3.50:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 9.624 um between them. The top logic fills a strip about 46 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
+The top is 921.6 x 260.1 um (3.54:1). The eight partitions stand in a row along the north edge, ``u_part0`` at the west end, with channels of 9.624 um between them and edge margins of about 7 um to the west and east die edges. The top logic fills a strip about 46 um high along the south edge. Every wide interface is on the south edge, in the pin order of the intersect unit and fabric, so ``desc_steer``, the request side of ``refill_arb`` and ``resp_fanout`` sit at the west end of the strip and ``lane_merge`` spreads along the rest. ``bist_ctrl`` and the top's ``ring_node`` are at the west end too, near their pins.
 
-The channels hold no cells. Their rows are removed before the taps go in, since a row 10 um long is shorter than the 14 um that a tap needs beside a macro. A channel carries only the ring hop, the scan segments and the supply straps between two neighbours, and ``ring_out`` and ``scan_out`` of one partition face ``ring_in`` and ``scan_in`` of the next at the same height. The ring enters the top's node in the strip, runs through the partitions west to east, and returns along the strip to ``ring_out`` on the west edge.
+The channels hold no cells. Their rows are removed before the taps go in, since a row 10 um long is shorter than the 14 um that a tap needs beside a macro. The edge margins keep their rows, each with a tap at either end: they hold one buffer for each partition chain port, level with its pin. A channel carries only the ring hop, the scan segments and the supply straps between two neighbours, and ``ring_out`` and ``scan_out`` of one partition face ``ring_in`` and ``scan_in`` of the next at the same height. The ring enters the top's node in the strip, runs through the partitions west to east, and returns along the strip to ``ring_out`` on the west edge.
 
 The pins are placed by script in this order:
 
@@ -751,9 +751,9 @@ The pins are placed by script in this order:
      - ``scan_out[0]`` to ``scan_out[S-1]``, level with the partition's ``scan_out`` pins
      - the partition pin's layer
 
-The partition chains therefore enter and leave the row in straight wires across the edge margins.
+The partition chains therefore enter and leave the row in straight wires across the edge margins, each through its port buffer in the edge rows.
 
-Cells are placed only in the strip, timing driven at both corners. The placement density is set to 0.45 to spread the registers along the buses they serve, and taps stand every 25 um in a checkerboard, inside the kit's 30 um.
+Cells are placed in the strip and in the edge rows, timing driven at both corners. The placement density is set to 0.45 to spread the registers along the buses they serve, and taps stand every 25 um in a checkerboard, inside the kit's 30 um.
 
 Partition
 ^^^^^^^^^
@@ -893,7 +893,7 @@ The routed partition at 104 x 208 um (record 010) holds 8,551 um2 of standard ce
 
 - At 52% the cells need 16,444 um2 of free core, and with the columns about 21,150 um2 of core.
 - At 1:2 and with the 1.08 um margins that is an outline of 104.5 x 209 um, rounded up to 105 x 210 um (core 102.84 x 207.84 um, 21,375 um2), which gives 51.3% at the same area.
-- At the top, a 9.5 um channel rounded up to the 0.576 um grid gives the same pitch of 114.624 um and channels of 9.624 um. The row is 7 x 114.624 + 105 = 907.4 um, which fits the 911.2 um die with about 1.7 um at the ends. The partitions stand from y = 48.768 to 258.768 um, which leaves a strip of 45.7 um under the row keep-out. The die stays 911.2 x 260.1 um (3.50:1).
+- At the top, a 9.5 um channel rounded up to the 0.576 um grid gives the same pitch of 114.624 um and channels of 9.624 um. The row is 7 x 114.624 + 105 = 907.4 um, which fits the 911.2 um die with about 1.7 um at the ends. The partitions stand from y = 48.768 to 258.768 um, which leaves a strip of 45.7 um under the row keep-out. The die stays 911.2 x 260.1 um (3.50:1); from run top-11 on it is 921.6 um wide for the edge rows (section Top outline and strip).
 
 The partition and the top use these from the commit of record 012 on.
 
@@ -931,7 +931,7 @@ The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um wit
 
 - Partition origins sit on a 0.576 um grid in x, a multiple of every vertical pitch (M3, M5, M7), and on a 0.192 um grid in y, a multiple of the M4 and M6 pitches, so the partition's tracks and pins lie on the top's tracks.
 - The 9.5 um channel, rounded up to that grid, gives a partition pitch of 114.624 um and a channel of 9.624 um. The row is 7 x 114.624 + 105 = 907.368 um wide.
-- An edge margin of about 1.7 um at each end takes the west and east pins, so the die is 911.2 um wide.
+- An edge margin of about 7 um at each end takes the west and east pins and rows for the partition chain port buffers (2 um of halo beside the partition, about 4 um of rows), so the die is 921.6 um wide. Until run top-10 the margins were about 1.7 um with no rows, and the chain ports had no buffers (signoff electrical).
 - The height is a 1.08 um margin at the south edge, the strip, the 2 um row keep-out under the partitions, the 210 um row and the north margin, 260.1 um in all.
 
 .. list-table::
@@ -940,17 +940,19 @@ The plan's first outline was 718 x 210 um: a row of 8 x 80 + 7 x 10 = 710 um wit
    * - item
      - value
    * - die
-     - 911.2 x 260.1 um (3.50:1)
+     - 921.6 x 260.1 um (3.54:1)
    * - core
-     - (1.026, 1.08) to (910.116, 259.08) um
+     - (1.026, 1.08) to (920.516, 259.08) um
    * - partition row
-     - x from 1.728 um at a pitch of 114.624 um, y from 48.768 to 258.768 um
+     - x from 6.912 um at a pitch of 114.624 um, y from 48.768 to 258.768 um
    * - channels
      - 9.624 um
    * - strip rows
      - 169 rows from 1.08 to 46.71 um (45.6 um)
+   * - edge rows
+     - 786 rows on each side from 46.71 um up, west from 1.026 to 4.912 um and east from 916.28 to 920.516 um, each with a tap at either end
 
-The ratio stays at about 3.5:1 because the strip's height is set by its wires, not by the partitions. The die and core are set in the flow configuration, and the floorplan script computes the origins and pitch from the partition's abstract. It stops if the row does not fit, if the strip comes out below 45 um, or if a channel comes out above 12 um, and the floorplan check (``make check-floorplan-top``) holds the placed top to the same outline, the pin sides and order, the row and the routing layers.
+The ratio stays at about 3.5:1 because the strip's height is set by its wires, not by the partitions. The die was 911.2 um wide up to run top-10; the edge rows came with run top-11. The die and core are set in the flow configuration, and the floorplan script computes the origins and pitch from the partition's abstract. It stops if the row does not fit, if the strip comes out below 45 um, or if a channel comes out above 12 um, and the floorplan check (``make check-floorplan-top``) holds the placed top to the same outline, the pin sides and order, the row and the routing layers.
 
 The strip is sized by its horizontal tracks, not by its cells. The worst cut, under the middle of the row, carries about 900 wires:
 

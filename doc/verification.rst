@@ -287,7 +287,8 @@ The ``signoff`` command times each level on its own, with the partition as a Lib
 A few limits are derived here:
 
 - The floorplan script holds the placed partition to the plan's 40% to 52% utilization. On the final partition (``FLOORPLAN_STAGE=final``) the band runs from the figure that the next smaller outline would give up to 52%. The outline moves in steps of 1 x 2 um to keep 1:2, and at 104 x 208 um the band is 50.7% to 52.0%. A lower figure means that the outline is larger than the target needs.
-- The top's script accepts an aspect of 3.0 to 4.0, wider than the requirement's 3.5:1. The outline of 911.2 x 260.1 um gives 3.50:1.
+- The top's script accepts an aspect of 3.0 to 4.0, wider than the requirement's 3.5:1. The outline of 921.6 x 260.1 um gives 3.54:1 (911.2 um and 3.50:1 up to run top-10).
+- The top's script counts the edge rows beside the partition row apart from the strip: a row above the strip must lie wholly west of the first partition or east of the last, clear of them by the macro halo, and a cell above the strip must stand in those margins. On the floorplan database before the tap step (rows still across the partitions) the row item failed as it must (779 rows beside or over a partition); on run top-11's placed top it passes (1,572 edge rows, a strip of 45.63 um).
 - A partition segment holds at most 100 flops, one eighth of the 800 that a chain may hold. Balance is checked on segments and on chains.
 - Taps, fill and decap are left out of the SLVT share. The flow places them in one threshold and they carry no logic. The log gives the share with them as well.
 

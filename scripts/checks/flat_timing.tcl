@@ -18,6 +18,13 @@ if {!$trial} {
   set part_spef [input_file FLAT_PART_SPEF]
 }
 
+# The run names the files that it reads by content, so that a record can tell which export it timed: on run
+# top-10, the func runs read a top export that a stopped sign-off run had left in place.
+set inputs [list $part_netlist $top_netlist]
+if {!$trial} { lappend inputs $top_spef $part_spef }
+set input_digests [exec sha256sum {*}$inputs]
+puts "inputs:\n$input_digests"
+
 # LIBRARIES AND NETLISTS
 read_libraries FLAT_LIBS
 read_verilog $part_netlist
@@ -69,6 +76,7 @@ set sta_recovery_removal_checks_enabled 1
 
 # SLACK
 set summary [open $out/summary.txt w]
+foreach line [split $input_digests "\n"] { puts $summary "input $line" }
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
