@@ -249,11 +249,35 @@ proc eco_router_arguments {} {
   return $arguments
 }
 
+# global_connect skips do-not-touch cells (ODB-0383), so that the partition chain port buffers of run top-11, marked
+# in placement before their supplies were joined, reached routing with no supply connections. The round joins every
+# do-not-touch cell's supply pins and marks it again.
+proc eco_connect_held_cells {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  set open 0
+  foreach inst $held {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+    }
+  }
+  if {$open > 0} { error "eco: $open supply pins of do-not-touch cells left unconnected" }
+  eco_log "[llength $held] do-not-touch cells joined to their supplies"
+}
+
 proc eco_run {} {
   # ECO_SOURCE names the results folder of the run that the round repairs: the flow's own, or an earlier round's.
   set ::env(RESULTS_DIR) $::env(ECO_SOURCE)
   load_design 6_final.odb 6_final.sdc
   set block [ord::get_db_block]
+  eco_connect_held_cells $block
   set_propagated_clock [all_clocks]
   foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

@@ -60,6 +60,8 @@ foreach name $chain_ports {
   lappend chain_buffers [sta::sta_to_db_inst $buffer]
 }
 detailed_placement
+# global_connect skips do-not-touch cells (ODB-0383): on run top-11 the 192 buffers so kept no supply connections.
+global_connect
 foreach inst $chain_buffers {
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
