@@ -263,13 +263,24 @@ One row for each run that decided something. Times are slow-corner setup with id
      - b4326b6 (flow), ECO stage of f459279, ea5bb0e (RTL)
      - ``fit_top``
      - GDS after two ECO rounds, views, sign-off without ``mutants``, ``drc`` alone, flat timing
-     - +1.2 ps (sign-off); -57.0 ps before the ECO rounds; flat -130.0 ps in ``func``
+     - +1.2 ps (sign-off); -57.0 ps before the ECO rounds; flat -32.4 ps in ``func`` and ``bist`` (record 020; record 019's ``func`` figure of -130.0 ps read another export); -40.3 ps on part-10's views written with the derates (record 020)
      - 0
-     - +12.1 ps (sign-off); flat -37.1 ps in ``func`` at the slow corner
+     - +12.1 ps (sign-off); flat +26.4 ps (slow corner) and +10.9 ps (fast corner) in ``func`` (record 020)
      - 0
      - 0
      - 51,418 cells without taps and fill
-     - 019
+     - 019, 020
+   * - top-11
+     - 17893b5 (flow), ECO stage of 65e8921, ea5bb0e (RTL), part-10's views mended by eab64ac from detailed route on
+     - ``fit_top``
+     - GDS after two ECO rounds; ``electrical`` passes and ``slack`` fails in sign-off probes; own scripts and flat ``func`` at the slow corner
+     - -52.6 ps (``signoff --only electrical,slack`` and the flow); -82.5 ps after round 1 (flat -68.3 ps), -125.6 ps before the rounds
+     - 0
+     - +14.6 ps (sign-off probe); +14.9 ps after round 1
+     - 0
+     - 0
+     - 51,405 cells without taps and fill
+     - 020
    * - bench
      - 0366946
      - both
