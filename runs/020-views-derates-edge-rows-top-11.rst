@@ -118,7 +118,7 @@ Sign-off was not run whole on top-11. Probes, each with its own output folder, r
 - ``signoff run signoff/fit_top.toml --only electrical,slack`` on the hand-off (variant ``eco``, 3.0 minutes): ``electrical`` passes every item but the two pending rows, which had nothing left to cover (no pin over its slew limit in any mode or corner, a buffer at every port), and both rows are taken out; ``slack`` 58 of 60, setup -52.6 ps at the slow corner in ``func`` and ``bist`` (``u_resp_fanout.send_data[21]`` to ``u_part7/resp_data[21]``, 183 of 9,803 endpoints, 3.415 ns in all), hold +14.6 ps. The setup miss is now a pending row.
 - ``--only electrical,slack`` on round 1's result (``eco1``): ``electrical`` passes every item but the pending slew row, which had nothing left to cover; ``slack`` 58 of 60, setup -82.5 ps at the slow corner in ``func`` and ``bist`` (``u_resp_fanout.send_data[16]`` to ``u_part7/resp_data[16]``, 202 of 9,803 endpoints, 5.886 ns in all), hold +14.9 ps.
 
-Own scripts on round 1's result (the probe's export): ``check-floorplan-top-final`` 29 items pass (921.6 x 260.1 um, 3.54:1, a strip of 45.63 um, 1,572 edge rows), ``check-slvt-top`` passes (9.1%), ``check-scan-chains`` 13 items pass (103 chains of 720 to 763 flops, 74,571 flops). Flat timing in ``func`` at the slow corner: setup -68.3 ps (TNS -3,711 ps), hold +26.4 ps; the other modes and corners did not run. The worst flat path ends at ``u_part7/u_level_seq/g_entry[1].data[16]``, and 288 ps of it lie in the partition's own input buffers (``hold16614``, ``hold11159``, ``input1740``, ``hold11160``): the partition's budgets give its inputs a minimum delay of zero from the mean clock arrival, and its hold repair pads every response and descriptor input to that, although at the top these inputs come from registers a whole strip away.
+Own scripts on round 1's result (the probe's export): ``check-floorplan-top-final`` 29 items pass (921.6 x 260.1 um, 3.54:1, a strip of 45.63 um, 1,572 edge rows), ``check-slvt-top`` passes (9.1%), ``check-scan-chains`` 13 items pass (103 chains of 720 to 763 flops, 74,571 flops). Flat timing in ``func`` at the slow corner: setup -68.3 ps (TNS -3,711 ps), hold +26.4 ps. On the hand-off (the probe's export of variant ``eco``): setup -52.1 ps (TNS -1,533 ps), hold +26.4 ps, within 0.5 ps of the mended views' -52.6 ps. The other modes and corners did not run on top-11. ``flow/fit_top/views.sh`` wrote the top's views from the hand-off. The worst flat path ends at ``u_part7/u_level_seq/g_entry[1].data[16]``, and 288 ps of it lie in the partition's own input buffers (``hold16614``, ``hold11159``, ``input1740``, ``hold11160``): the partition's budgets give its inputs a minimum delay of zero from the mean clock arrival, and its hold repair pads every response and descriptor input to that, although at the top these inputs come from registers a whole strip away.
 
 On the routed netlist before the ECO rounds, with part-10's: ``scripts/scan_shift.sh fit_top`` passes (103 chains of up to 763 flops, 11,537 bits compared, 0 mismatches), and ``scripts/reset_xcheck.sh`` passes (184 samples of 15 control outputs, none unknown). Neither was run on the ECO results; the rounds change no chain connection but may put buffers on chain paths.
 

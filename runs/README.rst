@@ -274,7 +274,7 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 17893b5 (flow), ECO stage of 65e8921, ea5bb0e (RTL), part-10's views mended by eab64ac from detailed route on
      - ``fit_top``
      - GDS after two ECO rounds; ``electrical`` passes and ``slack`` fails in sign-off probes; own scripts and flat ``func`` at the slow corner
-     - -52.6 ps (``signoff --only electrical,slack`` and the flow); -82.5 ps after round 1 (flat -68.3 ps), -125.6 ps before the rounds
+     - -52.6 ps (``signoff --only electrical,slack`` and the flow); flat -52.1 ps in ``func``; -82.5 ps after round 1 (flat -68.3 ps), -125.6 ps before the rounds
      - 0
      - +14.6 ps (sign-off probe); +14.9 ps after round 1
      - 0

@@ -12,7 +12,7 @@ The RTL was frozen at commit e0aa8c7; commits 076931c, e3d5f61 and ea5bb0e chang
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +35.2 ps in sign-off (part-9: -3.7 ps); `fit_top` top-11 -52.6 ps after its two ECO rounds in the flow's final report and in `signoff run --only electrical,slack` (-82.5 ps after the first, -125.6 ps before them; flat timing -68.3 ps after the first), on the partition views mended for on-chip variation, the worst at `u_part7`'s `resp_data` and `desc_data` pins; the 1.25 ns ring return bound met (+0.4 ps); top-10 +1.2 ps in sign-off on the views before the mend, where flat timing across both levels read -32.4 ps in `func` and `bist` and the mended views -40.3 ps | top-11, part-10, top-10 |
+| core clock, slow corner (SS), 35 ps uncertainty, 5% OCV | 1.25 ns | `fit_part` +35.2 ps in sign-off (part-9: -3.7 ps); `fit_top` top-11 -52.6 ps after its two ECO rounds in the flow's final report and in `signoff run --only electrical,slack` (-82.5 ps after the first, -125.6 ps before them; flat timing across both levels -52.1 ps in `func` on the hand-off), on the partition views mended for on-chip variation, the worst at `u_part7`'s `resp_data` and `desc_data` pins; the 1.25 ns ring return bound met (+0.4 ps); top-10 +1.2 ps in sign-off on the views before the mend, where flat timing across both levels read -32.4 ps in `func` and `bist` and the mended views -40.3 ps | top-11, part-10, top-10 |
 | hold at the fast corner, 8 ps uncertainty | met | `fit_part` +8.3 ps in sign-off after the ECO round's seven threshold swaps; `fit_top` top-11 +14.6 ps in `signoff run --only electrical,slack` on its hand-off (+11.6 ps in the flow's final report); top-10 +12.1 ps in sign-off, and flat timing +10.9 ps at the fast corner and +26.4 ps at the slow one in `func` (`shift` +2.7 ps at the fast corner) | top-11, part-10, top-10 |
 | detailed-route violations, DRC, LVS | none | `fit_part` 0, sign-off `drc` and `lvs` pass; `fit_top` top-11 0 after routing and after each ECO round, `drc` and `lvs` not run on it; top-10 0, sign-off `drc` (its own run) and `lvs` pass | part-10, top-11, top-10 |
 | SRAM path setup slack in `func`, collars in | at least 40 ps | worst 358.2 ps in the partition, into `u_crd0` (own SRAM script on the sign-off exports; part-9: 430.0 ps) | part-10 |
@@ -49,7 +49,7 @@ Open:
 
 - `fit_top` setup (top-11): -52.6 ps after both ECO rounds on `u_part7`'s `resp_data` and `desc_data` pins (pending row). Each round estimated +20.1 ps on its changed nets' placement estimates, and the routed wires read 102.6 and 72.7 ps less. With the mended views these broadcasts need about 40 ps more than top-10 had. Flat timing puts 288 ps of the worst path in the partition's own input hold buffers, which its input budgets (a minimum delay of zero from the mean clock arrival) call for although the top launches these inputs a strip away; a minimum budget that follows the top's paths would free most of them, but needs the partition rebuilt. A register stage on the east half of the broadcasts is the other lever. Neither is done.
 - `fit_top` sign-off on top-11 has not run whole: only `--only electrical,slack` on the hand-off (setup -52.6 ps, hold +14.6 ps; `slack` 58 of 60 items) and probes of earlier stages. `drc`, `lvs`, `ir`, `power`, `gatesim` and the rest were last run on top-10, and `mutants` in CI. `drc`, `lvs`, `ir`, `power` and the rest were last run on top-10.
-- Flat timing on top-11 ran only in `func` at the slow corner, on the first ECO round (-68.3 ps setup, +26.4 ps hold); on top-10 it misses setup by 32.4 ps (above).
+- Flat timing on top-11 ran only in `func` at the slow corner: -52.1 ps setup and +26.4 ps hold on the hand-off (-68.3 ps after the first round), within 1 ps of the mended views; the other modes and corners did not run. On top-10 it misses setup by 32.4 ps (above).
 - The views were mended and written again by running the view script directly, and top-11 read the mended views only from its detailed route on. `make` would rebuild the partition from its clock tree (the flow's SRAM hold uncertainty came after part-10) and the top from synthesis (new views); neither rebuild nor `make signoff` end to end has run.
 - The top's post-route slew repair on top-11 took 3,429 s against 421 s on top-10, with a full detailed placement after almost every inserted buffer; the cause is not found.
 - Why the partition's ECO rounds with hold buffers did not converge in the detailed router (records 017 and 018) is not found; the partition's round now needs no detailed route.
