@@ -43,7 +43,7 @@ Closed:
 - `fit_top` electrical (record 020): the die is 921.6 um wide, edge rows beside `u_part0` and `u_part7` hold one buffer for each of the 192 chain ports, and the ECO round splits nets over their slew limit. `signoff run signoff/fit_top.toml --only electrical,slack` on top-11's hand-off passes every `electrical` item (no pin over its slew limit, a buffer at every port); both pending rows are gone.
 - Flat timing of top-10 read again (record 020): record 019's `func` figures (-130.0 ps setup, -37.1 and -10.2 ps hold) came from another top export left by a stopped sign-off run. On top-10's own export: setup -32.4 ps in `func` and `bist` at the slow corner, met at the fast one; hold met in every mode and corner (worst +2.7 ps, `shift` at the fast corner). The script now names its inputs by SHA-256.
 - The own scripts: floorplan of both levels (22 items on part-10; 29 on top-11's placed top and on its first ECO round, among them the new edge-row items, seen to fail on the database before the tap step), chains (103 chains of 720 to 763 flops), SLVT (11.9% and 9.1% on part-10 and top-10), SRAM paths (worst 358.2 ps), ring ports pass. The scan shift simulation (103 chains, 11,537 bits, 0 mismatches) and the four-state reset simulation (184 samples of 15 control outputs, none unknown) pass on top-11's routed netlist before its ECO rounds with part-10's.
-- CI: a clean clone of commit eab64ac passed `.ci/run` with an empty HOME in 31.9 minutes on this machine, beside run top-11; the later commits change the top's placement script (supply joins), the ECO and flat timing scripts, the pending list and documents; CI runs neither the ECO nor flat timing, and placement of the top runs in it on the placed partition's views.
+- CI: a clean clone of commit 507bcbb passed `.ci/run` with an empty HOME in 31.7 minutes on this machine (mutants of both levels pass there), and one of eab64ac in 31.9 minutes beside run top-11; the later commits change only documents.
 
 Open:
 
