@@ -120,7 +120,7 @@ Every input and output of ``fit_top`` except the clocks, resets and static test 
      - 1
      - west
      - asynchronous, synchronized
-     - a rising edge starts March C- while ``bist_mode`` is high
+     - a rising edge held for at least two ``core_clk`` cycles, or a high level as the core leaves reset, starts March C- while ``bist_mode`` is high
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1
@@ -234,7 +234,7 @@ Descriptor
      - reserved
      - must be zero
 
-The top's ``desc_steer`` registers a descriptor and offers it to the partition that ``lane`` names. ``desc_ready`` is high while that register is empty or is being emptied in the same cycle. A partition accepts a descriptor while it has a free context, so a descriptor for a full lane waits in ``desc_steer`` and holds the link. A source must therefore keep at most ``CONTEXTS`` descriptors outstanding on each lane, counting a descriptor from its transfer to its terminal token. It reads ``CONTEXTS`` from the ``ID`` register. Within these rules no descriptor waits in ``desc_steer`` for more than two cycles.
+The top's ``desc_steer`` registers a descriptor and offers it to the partition that ``lane`` names. ``desc_ready`` is high while that register is empty or is being emptied in the same cycle. A partition accepts a descriptor while it has a free context, so a descriptor for a full lane waits in ``desc_steer`` and holds the link. A source must therefore keep at most ``CONTEXTS`` descriptors outstanding on each lane, counting a descriptor from its transfer until its terminal token transfers, and it may send a new one in that cycle. It reads ``CONTEXTS`` from the ``ID`` register. Within these rules no descriptor waits in ``desc_steer`` for more than two cycles.
 
 Walk
 ----
@@ -269,7 +269,7 @@ Level 0 is the root fiber: positions ``q`` from ``root_lo`` to ``root_hi - 1``. 
 
 The walk is depth first. Every element gives one coordinate token, and its children follow it before its next sibling. Each fiber below the root ends with a stop token of its own level, which follows the last child's subtree, and an empty fiber gives its stop token alone. The root fiber ends with a stop token of level 0, and the descriptor ends with a done token. A walk of two compressed levels with root elements a and b therefore gives ``C0(a) C1 ... C1 S1 C0(b) C1 ... S1 S0 D``.
 
-Tokens on a lane appear in the order in which the lane's descriptors were accepted, and the tokens of one descriptor are never interleaved with another's.
+Tokens on a lane appear in the order in which the lane's descriptors were accepted, and the tokens of one descriptor are never interleaved with another's. A lane may serve a later descriptor from blocks that its earlier descriptors read while it holds any descriptor, so memory that a lane reads must not change while its ``STATUS[0]`` is set.
 
 Tokens
 ------
@@ -340,7 +340,7 @@ Errors
      - a compressed pair has ``pos[p+1] < pos[p]``
      - during the walk
 
-An error found at intake gives the error token alone, with level 0. The intake checks are made in code order and the first that fails is reported. An error found during the walk stops it: the tokens already sent stand, no stop token follows for the open fibers, and the error token ends the descriptor. Blocks that the walk had requested are still landed and then freed. The lane then goes on with its next descriptor.
+An error found at intake gives the error token alone, with level 0. The intake checks are made in code order and the first that fails is reported. An error found during the walk stops it: the tokens already sent stand, no stop token follows for the open fibers, and the error token ends the descriptor. Blocks that the walk had requested are still landed and then freed. A walk that stops on an error may have requested blocks past the failing element. The lane then goes on with its next descriptor.
 
 Refill links
 ------------
@@ -427,7 +427,7 @@ Resets and the ring
 Each node crosses into ``core_clk`` by a request and acknowledge handshake. A reset of either domain cancels the access in flight: both halves of the handshake are cleared, each domain keeps a flag of its own reset until the other domain has acknowledged it, and no new access starts until both halves have been seen idle.
 
 - A ring reset alone loses the frame in flight and keeps every core register. A write that was in flight when ``ring_rst_n`` fell has either been performed by the third ``core_clk`` cycle after it, or is never performed. It is never performed after the ring leaves reset.
-- A core reset alone clears the core registers. Until the core domain is out of reset and the cancellation has been acknowledged, every write and read returns ``CORE_RESET`` and is not started, and a fetch of an access that the reset cancelled returns ``CORE_RESET``. A cancelled write is never performed after the core leaves reset.
+- A core reset alone clears the core registers. Until the core domain is out of reset and the cancellation has been acknowledged, every write and read returns ``CORE_RESET`` and is not started. This lasts at most ten ``ring_clk`` cycles after ``core_rst_n`` rises. A write or read decided within four ``ring_clk`` cycles after ``core_rst_n`` falls may still return ``OK``, and the reset then cancels it. A fetch of an access that the reset cancelled returns ``CORE_RESET``, and a cancelled write is never performed after the core leaves reset.
 - While either domain is in reset no frame is taken by that domain.
 - The ring nodes leave reset two ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame that is under way when they leave reset is dropped whole, and a node takes frames again after one idle cycle on its input. A source must therefore leave at least one idle cycle after a ring reset before its next frame.
 
@@ -505,14 +505,14 @@ Hops 1 to 8. Every register is 32 bits. Level ``l`` (0 to 3) has its set at ``0x
      - 0
      - ``[0]`` fail, ``[1]`` compared since the last clear, ``[15:8]`` first failing address
 
-Unused high bits of the ``_HI`` halves read as zero. Macros ``m`` are 0 and 1 the position SRAMs (``u_ptr0``, ``u_ptr1``), 2 and 3 the coordinate SRAMs (``u_crd0``, ``u_crd1``), 4 the mask SRAM (``u_bmp``) and 5 the stack SRAM (``u_stack``).
+Bits outside the listed fields read as zero and ignore writes. Macros ``m`` are 0 and 1 the position SRAMs (``u_ptr0``, ``u_ptr1``), 2 and 3 the coordinate SRAMs (``u_crd0``, ``u_crd1``), 4 the mask SRAM (``u_bmp``) and 5 the stack SRAM (``u_stack``).
 
 A level register may change only while its partition holds no descriptor. A write to ``FORMAT``, ``DIM`` or a base while ``STATUS[0]`` is set, or while ``bist_mode`` is high, is refused: the register keeps its value and a fetch returns ``REFUSED``. A source therefore writes a lane's level registers only after the terminal tokens of all its descriptors on that lane have arrived, and before it sends the next one. A descriptor always walks with the values that stood when it was accepted.
 
 Top registers
 ^^^^^^^^^^^^^
 
-Hop 0.
+Hop 0. Bits outside the listed fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +574,7 @@ March C- runs on all 48 macros in parallel at core speed, once with a solid back
 
 The pattern is zero for a solid background and ``0x5555_5555_5555_5555`` at even addresses and ``0xAAAA_AAAA_AAAA_AAAA`` at odd ones for a checkerboard (``bist_checker``), inverted when ``bist_invert`` is set. A collar of a 128-word macro ignores commands with ``bist_addr[7]`` set. On the first mismatch a collar sets its sticky fail flag and keeps the address. One run takes at most 5,200 core cycles from its start to ``bist_done``.
 
-``bist_mode`` changes only while ``core_rst_n`` is asserted. While it is high no functional port takes a transfer: ``desc_ready``, ``req_valid``, ``lane_valid`` and ``resp_credit`` stay low. A rising edge of ``bist_start``, or a write of ``BIST_CTRL[0]``, starts a run. ``bist_done`` rises at its end and stays high until the next start or a core reset, and ``bist_fail`` is then the OR of all collars' fail flags. Each macro's result is read over the ring from ``BIST_RESULT_m`` of its partition.
+``bist_mode`` changes only while ``core_rst_n`` is asserted. While it is high no functional port takes a transfer: ``desc_ready``, ``req_valid``, ``lane_valid`` and ``resp_credit`` stay low. A rising edge of ``bist_start``, or a write of ``BIST_CTRL[0]``, starts a run. A start while a run is in progress is ignored, and a write of 1 to ``BIST_CTRL[0]`` then, or while ``bist_mode`` is low, is refused and its fetch returns ``REFUSED``. ``bist_start`` must be held high for at least two ``core_clk`` cycles, and a level that is high when the core leaves reset counts as a rising edge. ``bist_done`` rises at its end and stays high until the next start or a core reset, and ``bist_fail`` is then the OR of all collars' fail flags. Each macro's result is read over the ring from ``BIST_RESULT_m`` of its partition.
 
 Where requests meet
 -------------------
@@ -591,7 +591,7 @@ Where requests meet
    * - two responses for one block
      - only one can be outstanding; the second is stale and is discarded and counted
    * - a ring access while either domain is in reset
-     - as in Resets and the ring: not started, status ``CORE_RESET``, or the frame is lost with the ring domain
+     - as in Resets and the ring: not started or cancelled, status ``CORE_RESET``, or the frame is lost with the ring domain
    * - a level register write while the lane holds a descriptor
      - refused, status ``REFUSED``, the register keeps its value
    * - a descriptor for a lane at its ``CONTEXTS`` limit

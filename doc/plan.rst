@@ -255,7 +255,7 @@ Three clients ask for blocks:
    * - streamer demand
      - a block that the streamer needs and finds neither resident nor outstanding, because its slot was taken by the oldest context or allocated again before this context held it
 
-No request is made for data that the walk will not read, and short fibers cost no extra traffic. The request port serves the clients round robin, one request every two cycles. A client whose commit finds the request queue full keeps its turn. The cursor asks in nearly every cycle while leaves stream, and the refill arbiter takes a partition's request only every six cycles, so without that rule the cursor took every place that freed in the queue and a walker miss waited a whole round trip. In the first cycle the lookup, the free-slot search, the quota counts and the reserve are computed from registered state into a stage register, and in the second the request commits. Only the commit allocates or makes a block outstanding, so the need for a request found in the first cycle still stands. A free slot chosen in the first cycle may have been hit by a read since, so the commit checks again that it is still free and otherwise waits. The allocation is then in the table before the next lookup, and no bypass is needed. The walker client registers the number of entries that the fiber still reads with its first block and works out its last block from that register, and a fill of more than 64 entries runs to the end of the group. A miss is placed in the bank away from the array's previous allocation when a slot is free there, and otherwise in either bank. Each request carries the tag of the slot and block that reserve its landing place, so a partition can always land what it asks for, and leaves through a two-entry queue in the order of commit.
+No request is made for data that a walk without error will not read, and short fibers cost no extra traffic. The request port serves the clients round robin, one request every two cycles. A client whose commit finds the request queue full keeps its turn. The cursor asks in nearly every cycle while leaves stream, and the refill arbiter takes a partition's request only every six cycles, so without that rule the cursor took every place that freed in the queue and a walker miss waited a whole round trip. In the first cycle the lookup, the free-slot search, the quota counts and the reserve are computed from registered state into a stage register, and in the second the request commits. Only the commit allocates or makes a block outstanding, so the need for a request found in the first cycle still stands. A free slot chosen in the first cycle may have been hit by a read since, so the commit checks again that it is still free and otherwise waits. The allocation is then in the table before the next lookup, and no bypass is needed. The walker client registers the number of entries that the fiber still reads with its first block and works out its last block from that register, and a fill of more than 64 entries runs to the end of the group. A miss is placed in the bank away from the array's previous allocation when a slot is free there, and otherwise in either bank. Each request carries the tag of the slot and block that reserve its landing place, so a partition can always land what it asks for, and leaves through a two-entry queue in the order of commit.
 
 One request every two cycles is 0.5 blocks a cycle, four coordinates a cycle, against the one block every eight cycles that a partition's share of the refill link gives it.
 
@@ -480,7 +480,7 @@ The other failed requests have outcomes of their own, none of which stops a walk
      - no effect, a fetch returns ``BAD_ADDRESS``
    * - a write or read while the node's last access is in progress
      - nothing started, status ``BUSY``
-   * - a write or read while the node's core side is in reset or has not acknowledged a reset
+   * - a write or read after the node's ring side has seen a core reset and before the core side has acknowledged it
      - nothing started, status ``CORE_RESET``
    * - a frame whose hop reaches no node
      - returned at ``ring_out`` with a hop other than ``0xF``
@@ -642,7 +642,7 @@ A core reset alone does the following:
 - The SRAMs keep their contents, but no slot is valid, so none of it is read again.
 - Descriptors held by the partitions are lost without a terminal token. The source must treat every outstanding descriptor as lost, write the level registers again and send the descriptors again.
 - The fabric port is reset with the walker and discards what it holds (the interface note's integration rule), so no response outlives the reset and reused tags are safe.
-- The ring keeps running and frames pass every node. Until a node's core side is out of reset and has acknowledged the cancellation, a write or read to it returns ``CORE_RESET``, and a fetch of an access that the reset cancelled returns ``CORE_RESET``. A cancelled write is never performed later.
+- The ring keeps running and frames pass every node. Once a node's ring side has seen the reset, and until its core side is out of reset and has acknowledged the cancellation, a write or read to it returns ``CORE_RESET``, and a fetch of an access that the reset cancelled returns ``CORE_RESET``. A cancelled write is never performed later.
 - ``bist_done`` falls and a BIST run in progress stops. This is also the only time at which ``bist_mode`` may change.
 
 A ring reset alone does the following:

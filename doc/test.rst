@@ -15,7 +15,7 @@ Controller
 
 Each element runs over addresses 0 to 255, and a pass is 10 operations an address, 2,560 commands. A run is one clear command, a pass with the solid background, a pass with the checkerboard and 16 drain cycles, one command a cycle. With the start synchronizer that is about 5,140 core cycles, against the interface note's 5,200 and the specification's limit of 20,000. ``BIST_STATUS`` records the length of the last run, and the bench figure ``bist_cycles`` reads it.
 
-A run starts on a rising edge of ``bist_start`` (through a ``sync_2ff``) or on a write of 1 to ``BIST_CTRL[0]``, and only while ``bist_mode`` is high. ``bist_mode`` itself changes only while ``core_rst_n`` is asserted.
+A run starts on a rising edge of ``bist_start`` (through a ``sync_2ff``) or on a write of 1 to ``BIST_CTRL[0]``, and only while ``bist_mode`` is high. Because the pin is sampled by that synchronizer, it must be held high for at least two ``core_clk`` cycles, and a level that is high when the core leaves reset counts as a rising edge. ``bist_mode`` itself changes only while ``core_rst_n`` is asserted.
 
 Command bus
 ^^^^^^^^^^^
