@@ -155,7 +155,6 @@ module ring_node
 
   // BYTES OF A TARGET FRAME
   logic target_byte;
-  logic access_frame;
   logic fetch_frame;
   logic address_byte;
   logic data_byte;
@@ -163,66 +162,90 @@ module ring_node
   logic status_byte;
 
   assign target_byte    = byte_valid & frame_target;
-  assign access_frame   = (frame_command == RING_WRITE) | (frame_command == RING_READ);
   assign fetch_frame    = frame_command == RING_FETCH;
   assign address_byte   = target_byte & (byte_index == 3'd1);
   assign data_byte      = target_byte & (byte_index >= 3'd2) & (byte_index <= 3'd5);
   assign last_data_byte = target_byte & (byte_index == 3'd5);
   assign status_byte    = target_byte & (byte_index == 3'd6);
 
+  // FRAME FIELDS
+  // A write frame keeps its address and first data bytes here until byte 5,
+  // so the request payload of an earlier access stays untouched.
+  logic [7:0]  frame_address;
+  logic [23:0] frame_data;
+
+  always_ff @(posedge ring_clk) begin
+    if (address_byte && frame_command == RING_WRITE)
+      frame_address <= ring_in_data;
+    // Bytes are placed by a case rather than a part-select at a variable offset. Yosys writes
+    // that select out as a part-select with a negative base, which Verilator evaluates wrongly.
+    if (data_byte && frame_command == RING_WRITE) begin
+      case (byte_index)
+        3'd2: frame_data[7:0]   <= ring_in_data;
+        3'd3: frame_data[15:8]  <= ring_in_data;
+        3'd4: frame_data[23:16] <= ring_in_data;
+        default: ;
+      endcase
+    end
+  end
+
   // ACCESS START
-  // A frame claims the payload registers at its address byte. A read is
-  // raised there, a write after its last data byte, which keeps every access
-  // within eight ring cycles of its byte 0.
+  // A read is decided at its address byte and a write at its last data byte.
+  // An access that finds the previous one complete but its acknowledge not
+  // yet low is taken and waits in request_pending, and its request rises once
+  // the handshake is idle.
+  logic       request_pending;
   logic       core_blocked;
-  logic       ring_idle;
+  logic       reset_clearing;
+  logic       handshake_idle;
+  logic       access_open;
   logic [2:0] start_status;
   logic [2:0] frame_status;
+  logic       decision_byte;
   logic       start_read;
   logic       start_write;
+  logic       start_access;
 
-  assign core_blocked = core_reset_flag_sync | core_reset_ack;
-  assign ring_idle    = ~request & ~acknowledge_sync & ~ring_reset_flag & ~ring_reset_ack_sync;
+  assign core_blocked   = core_reset_flag_sync | core_reset_ack;
+  assign reset_clearing = ring_reset_flag | ring_reset_ack_sync;
+  assign handshake_idle = ~request & ~acknowledge_sync & ~reset_clearing;
+  assign access_open    = request_pending | (request & ~acknowledge_sync);
 
   always_comb begin
     if (core_blocked)
       start_status = STATUS_CORE_RESET;
-    else if (!ring_idle)
+    else if (reset_clearing || access_open)
       start_status = STATUS_BUSY;
     else
       start_status = STATUS_OK;
   end
 
-  assign start_read  = address_byte & (frame_command == RING_READ) & (start_status == STATUS_OK);
-  assign start_write = last_data_byte & (frame_command == RING_WRITE) & (frame_status == STATUS_OK) & ~core_blocked;
+  assign decision_byte = (address_byte & (frame_command == RING_READ)) | (last_data_byte & (frame_command == RING_WRITE));
+  assign start_read    = address_byte & (frame_command == RING_READ) & (start_status == STATUS_OK);
+  assign start_write   = last_data_byte & (frame_command == RING_WRITE) & (start_status == STATUS_OK);
+  assign start_access  = start_read | start_write;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n)
       frame_status <= STATUS_OK;
-    else if (address_byte)
+    else if (decision_byte)
       frame_status <= start_status;
-    else if (last_data_byte && frame_command == RING_WRITE && frame_status == STATUS_OK && core_blocked)
-      frame_status <= STATUS_CORE_RESET;
   end
 
   // PAYLOAD
   // No reset here, so a request caught by the core side just as the ring
-  // resets still carries its own address and data.
+  // resets still carries its own address and data. A new payload may be
+  // loaded in the cycle in which the previous request falls, because the core
+  // side's acknowledge is still high then and keeps reg_valid low.
   always_ff @(posedge ring_clk) begin
-    if (address_byte && access_frame && start_status == STATUS_OK) begin
-      request_write   <= frame_command == RING_WRITE;
+    if (start_read) begin
+      request_write   <= 1'b0;
       request_address <= ring_in_data;
     end
-    // Bytes are placed by a case rather than a part-select at a variable offset. Yosys writes
-    // that select out as a part-select with a negative base, which Verilator evaluates wrongly.
-    if (data_byte && frame_command == RING_WRITE && frame_status == STATUS_OK) begin
-      case (byte_index)
-        3'd2: request_data[7:0]   <= ring_in_data;
-        3'd3: request_data[15:8]  <= ring_in_data;
-        3'd4: request_data[23:16] <= ring_in_data;
-        3'd5: request_data[31:24] <= ring_in_data;
-        default: ;
-      endcase
+    if (start_write) begin
+      request_write   <= 1'b1;
+      request_address <= frame_address;
+      request_data    <= {ring_in_data, frame_data};
     end
   end
 
@@ -233,21 +256,27 @@ module ring_node
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      request       <= 1'b0;
-      last_was_read <= 1'b0;
-      last_status   <= STATUS_NOTHING;
-      last_data     <= 32'd0;
-    end else if (start_read || start_write) begin
-      request       <= 1'b1;
-      last_was_read <= start_read;
-      last_status   <= STATUS_BUSY;
-    end else if (request && core_reset_flag_sync) begin
-      request       <= 1'b0;
-      last_status   <= STATUS_CORE_RESET;
+      request         <= 1'b0;
+      request_pending <= 1'b0;
+      last_was_read   <= 1'b0;
+      last_status     <= STATUS_NOTHING;
+      last_data       <= 32'd0;
+    end else if (start_access) begin
+      request         <= handshake_idle;
+      request_pending <= ~handshake_idle;
+      last_was_read   <= start_read;
+      last_status     <= STATUS_BUSY;
+    end else if ((request || request_pending) && core_reset_flag_sync) begin
+      request         <= 1'b0;
+      request_pending <= 1'b0;
+      last_status     <= STATUS_CORE_RESET;
     end else if (request && acknowledge_sync) begin
-      request       <= 1'b0;
-      last_status   <= core_status;
-      last_data     <= core_rdata;
+      request         <= 1'b0;
+      last_status     <= core_status;
+      last_data       <= core_rdata;
+    end else if (request_pending && handshake_idle) begin
+      request         <= 1'b1;
+      request_pending <= 1'b0;
     end
   end
 
