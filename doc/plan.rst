@@ -204,6 +204,8 @@ A slot is 32 SRAM words and holds one aligned group of eight 32-byte blocks (256
      - 8 + 8
    * - hold, one a context
      - ``CONTEXTS``
+   * - prefetch hold, one a context, and the leaf fiber that it is for (coordinate slots)
+     - ``CONTEXTS`` + 4
    * - stale
      - 1
 
@@ -215,12 +217,12 @@ A slot is valid from its first allocation until a core reset. It is busy while s
 
 Holds are set and cleared as follows:
 
-- The request port sets the requester's hold on a hit or an allocation, so a prefetch that finds its group already in a slot holds it as a read would.
+- The request port sets the requester's hold on a hit or an allocation, so a prefetch that finds its group already in a slot holds it as a read would. The prefetch cursor sets a prefetch hold, kept apart from the read holds and marked with the number of its leaf fiber. Compressed leaf fibers are numbered modulo 16 as the walker pushes their ranges and again as the streamer starts them. A prefetch hold ends when the streamer reads the slot in that fiber or starts a later one.
 - Every walker read holds its slot and lets go of the slot that the same stream (array and level) read before. A walker miss lets go of the stream's old slot before it asks for a new one, so a stream never needs more than its quota to move on.
-- Every streamer read holds its slot. When the streamer reads a different slot or for a different context, the previous slot's hold is cleared.
+- Every streamer read holds its slot. When the streamer reads a different slot or for a different context, the previous slot's read hold is cleared. A later leaf fiber of the same context may read the group again, so that release must not clear a prefetch hold.
 - When the walk of a context ends, its holds are cleared except those on leaf coordinate slots, and when the context is released all of them are.
 
-Walker and streamer holds and releases reach the table a cycle after their read, from registers, so no lookup feeds the table in the same cycle. A slot is free, judged from its registered bits, once its last hold has cleared and its last block has landed, and a walker or streamer hold on its way to the slot keeps it busy in that cycle. A read can still meet a free slot in the cycle in which the request port allocates it again, before its hold reaches the table. Its data are correct, since the allocation clears the slot's resident bits at once and its first word cannot land for several cycles, so the SRAM still holds the old block, and the stream's next lookup misses and asks again. The hold of that read then lands on the new allocation and pins it until the stream moves on. A slot is never allocated again with a block outstanding, also after an error exit (design review, second review, case 2).
+Walker and streamer holds and releases reach the table a cycle after their read, from registers, so no lookup feeds the table in the same cycle. A slot is free, judged from its registered bits, once its last hold has cleared and its last block has landed, and a walker or streamer hold on its way to the slot keeps it busy in that cycle. A read can still meet a free slot in the cycle in which the request port allocates it again, before its hold reaches the table. Its data are correct, since the allocation clears the slot's resident bits at once and its first word cannot land for several cycles, so the SRAM still holds the old block, and the stream's next lookup misses and asks again. The hold of that read then lands on the new allocation and pins it until the stream moves on. A coordinate from the word that the streamer already holds needs no read, so it is issued from that word whatever has become of its slot. A slot is never allocated again with a block outstanding, also after an error exit (design review, second review, case 2).
 
 Allocation
 ^^^^^^^^^^
@@ -229,7 +231,7 @@ At level ``l`` a compressed format needs a position stream (for ``l`` of 1 or mo
 
 - The oldest context may always allocate for a stream that holds fewer slots than its share (one, or two for a position stream).
 - Every other allocation needs the array's free count (empty and free slots) to stay at or above what the oldest context lacks of its guarantee afterwards, summed over its streams. The oldest context's lack and the free count of each array are counted from the slot table into registers every cycle, a cycle ahead of the request that uses them, and the free count is corrected for an allocation made in the cycle in which it was counted. Allocations that rely on the reserve are held off for two cycles after the head changes, since the registered reserve was computed for the old head.
-- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model checks three younger leaf slots (no error in 16.9 million states).
+- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A streamer demand of the oldest context is for the block that it reads next, so it needs no quota and no reserve, and it may take a younger context's slot beyond the share. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model checks three younger leaf slots (no error in 16.9 million states).
 - A stream takes its groups in walk order. A prefetch never allocates a later group of a stream before the stream holds every earlier group that it still has to read.
 - When no slot is free, the oldest context may take, within its share, a slot that it does not hold and that has nothing outstanding. The younger holders lose their hold. A younger walker stream misses and asks again, and a younger leaf stream is served by the streamer's demand path when it reaches the block.
 - A younger context's hit on a slot that another context holds sets its hold without a quota check. It can at worst pin slots until it becomes the oldest, which the reserve and the take rule allow for.
@@ -396,9 +398,9 @@ Register ring
 
 The ring's frame format, commands, status codes and register map are in the interface note, section Register ring. Each level has one ``ring_node`` on ``ring_clk`` and its registers (``top_regs`` or ``part_regs``) on ``core_clk``. A node passes every byte on one ``ring_clk`` cycle after it arrives, decrements the hop of a frame addressed further on, and marks a frame that it takes with hop ``0xF``.
 
-The target node keeps the command, address and write data of the frame in registers and raises a request level to its core side through ``sync_2ff``. The core side performs the access in one cycle, stores the status and read data in registers, and raises an acknowledge level back through ``sync_2ff``. The held address and data need no synchronizer, because they are stable from before the request rises until the acknowledge is seen. Each side lowers its half only while the handshake is idle, and acts on the other half only while the other domain's synchronized reset flag shows it out of reset.
+The target node decides a read at its address byte and a write at byte 5. A write frame's address and first data bytes wait in registers of the frame until then, so the payload of an access in progress is never overwritten. A started access loads the payload registers and raises a request level to its core side through ``sync_2ff``. The core side performs the access in one cycle, stores the status and read data in registers, and raises an acknowledge level back through ``sync_2ff``. The held address and data need no synchronizer, because they are stable from before the request rises until the acknowledge is seen. Each side lowers its half only while the handshake is idle, and acts on the other half only while the other domain's synchronized reset flag shows it out of reset.
 
-An access finishes within eight ``ring_clk`` cycles of the frame's byte 0. For a write, byte 5 arrives in cycle 5 and the request rises in cycle 6. The two ``core_clk`` synchronizer flops, the access and the acknowledge register take at most 5 ns, inside the same ring cycle, and two ``ring_clk`` flops bring the acknowledge back by cycle 8. A read starts at its address byte and finishes earlier. A fetch sends read data from byte 2 and the status in byte 6, so a read that completes between them is reported as ``BUSY``, because its data missed the frame. The next frame to reach the node starts in cycle 7 at the earliest and returns its status in byte 6, so a fetch sent in the frame after the one that started the access always finds it complete.
+An access finishes within eight ``ring_clk`` cycles of the frame's byte 0. For a write, byte 5 arrives in cycle 5 and the request rises in cycle 6. The two ``core_clk`` synchronizer flops, the access and the acknowledge register take at most 5 ns, inside the same ring cycle, and two ``ring_clk`` flops bring the acknowledge back by cycle 8. A read starts at its address byte and finishes earlier. An access that finds the one before it complete but the acknowledge not yet low is accepted with ``OK`` and raises its request once the handshake is idle, which only a read right after a write can meet, and it still finishes by cycle 7. A fetch sends read data from byte 2 and the status in byte 6, so a read that completes between them is reported as ``BUSY``, because its data missed the frame. The next frame to reach the node starts in cycle 7 at the earliest and returns its status in byte 6, so a fetch sent in the frame after the one that started the access always finds it complete.
 
 Throughput
 ----------
