@@ -1219,11 +1219,13 @@ module level_seq
       end
       S_DESCEND: begin
         if (child_format != FMT_DENSE && !pointer_resident && !pointer_outstanding) begin
+          // A held lo starts the request at pos[q+1], one entry later.
           walker_request_start   = 1'b1;
           if (level_fmt == FMT_BITMAP)
-            walker_request_entries = (child_format == FMT_COMPRESSED) ? 32'd2 : 32'd1;
+            walker_request_entries = (child_format == FMT_COMPRESSED) ? 32'd2 - 32'(lo_held_now) : 32'd1;
           else
-            walker_request_entries = current_b - current_a[31:0] + ((child_format == FMT_COMPRESSED) ? 32'd2 : 32'd1);
+            walker_request_entries = current_b - current_a[31:0]
+                                   + ((child_format == FMT_COMPRESSED) ? 32'd2 - 32'(lo_held_now) : 32'd1);
         end else if (child_format == FMT_BITMAP && !data_resident && !data_outstanding) begin
           walker_request_start   = 1'b1;
           walker_request_array   = ARRAY_MASK;
