@@ -331,9 +331,11 @@ module crd_reader
             issue_token     = {source_a[31:0], 32'd0, source_level, TOKEN_COORD};
             issue_from_read = 1'b1;
             issue_read      = ~source_reuse;
-            stall           = ~hit_resident
-                            | (issue_read & walker_read_valid & (walker_read_bank == hit_slot[3]))
-                            | (issue_read & land_ok & (land_bank == hit_slot[3]));
+            // A coordinate of the word already held needs no read, and so no resident
+            // block. Its slot may have been allocated again since that word was read.
+            stall           = issue_read & (~hit_resident
+                                           | (walker_read_valid & (walker_read_bank == hit_slot[3]))
+                                           | (land_ok & (land_bank == hit_slot[3])));
           end
         end
         FMT_DENSE: begin

@@ -174,8 +174,18 @@ module level_seq
   logic [NS-1:0]       slot_stale;        // left from before an idle period, never hit
   logic [7:0]          slot_resident    [NS];
   logic [7:0]          slot_outstanding [NS];
-  logic [CONTEXTS-1:0] slot_hold        [NS];
+  logic [CONTEXTS-1:0] slot_hold        [NS];   // walker, streamer and demand holds
+  logic [CONTEXTS-1:0] slot_prefetch    [16];   // prefetch cursor holds on coordinate slots
+  logic [3:0]          prefetch_fiber   [16];   // leaf fiber of the latest prefetch hold
+  logic [CONTEXTS-1:0] slot_holder      [NS];   // held or prefetched
   logic [NS-1:0]       slot_busy;         // held, outstanding, or a hold on its way
+
+  for (genvar s = 0; s < NS; s++) begin : g_holder
+    if (s >= 16 && s < 32)
+      assign slot_holder[s] = slot_hold[s] | slot_prefetch[s-16];
+    else
+      assign slot_holder[s] = slot_hold[s];
+  end
 
   for (genvar j = 0; j < 16; j++) begin : g_crd_tags
     assign crd_slot_valid[j]             = slot_valid[16+j] & ~slot_stale[16+j];
@@ -489,8 +499,10 @@ module level_seq
   logic [1:0]        range_level   [RANGES];
   logic [47:0]       range_start   [RANGES];
   logic [47:0]       range_end     [RANGES];
+  logic [3:0]        range_fiber   [RANGES];
   logic              cursor_valid;
   logic [CW-1:0]     cursor_context;
+  logic [3:0]        cursor_fiber;
   logic [1:0]        cursor_level;
   logic [42:0]       cursor_block;
   logic [47:0]       cursor_end;
@@ -499,6 +511,26 @@ module level_seq
   logic [42:0]       cursor_next_block;
   logic              cursor_finished;
   logic              cursor_end_aligned;
+
+  // LEAF FIBER NUMBERS
+  // Compressed leaf fibers are numbered as the walker pushes their ranges, and again as the
+  // streamer makes their first reads, in the same order. A prefetch hold names the fiber that
+  // it was made for. At most four such fibers wait in the command queue and the cursor is at
+  // most three behind the streamer, so four bits tell the fibers in flight apart.
+  logic [3:0] fibers_pushed;
+  logic [3:0] fibers_streamed;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fibers_pushed   <= 4'd0;
+      fibers_streamed <= 4'd0;
+    end else begin
+      if (range_push)
+        fibers_pushed <= fibers_pushed + 4'd1;
+      if (leaf_first_read)
+        fibers_streamed <= fibers_streamed + 4'd1;
+    end
+  end
 
   assign range_full        = range_valid[RANGES-1];
   // The cursor is on its last block when it reaches the block of the range end, or
@@ -540,15 +572,18 @@ module level_seq
         range_level[r]   <= act_root ? 2'd0 : child_level;
         range_start[r]   <= bounds_lo_address;
         range_end[r]     <= bounds_hi_address;
+        range_fiber[r]   <= fibers_pushed + 4'd1;
       end else if (cursor_load && r + 1 < RANGES) begin
         range_context[r] <= range_context[r+1];
         range_level[r]   <= range_level[r+1];
         range_start[r]   <= range_start[r+1];
         range_end[r]     <= range_end[r+1];
+        range_fiber[r]   <= range_fiber[r+1];
       end
     end
     if (cursor_load) begin
       cursor_context  <= range_context[0];
+      cursor_fiber    <= range_fiber[0];
       cursor_level    <= range_level[0];
       cursor_block    <= range_start[0][47:5];
       cursor_end         <= range_end[0];
@@ -579,6 +614,7 @@ module level_seq
   logic [39:0]       r_group;
   logic [2:0]        r_block;
   logic [CW-1:0]     r_context;
+  logic [3:0]        r_fiber;
   logic              r_hit;
   logic              r_hit_free;
   logic              r_need;
@@ -647,7 +683,7 @@ module level_seq
           view_present[j] = 1'b1;
           view_valid[j]   = slot_valid[j];
           view_level[j]   = slot_level[j];
-          view_hold[j]    = slot_hold[j];
+          view_hold[j]    = slot_holder[j];
           view_idle[j]    = slot_outstanding[j] == 8'd0;
           view_busy[j]    = slot_busy[j];
         end
@@ -655,7 +691,7 @@ module level_seq
           view_present[j] = 1'b1;
           view_valid[j]   = slot_valid[16+j];
           view_level[j]   = slot_level[16+j];
-          view_hold[j]    = slot_hold[16+j];
+          view_hold[j]    = slot_holder[16+j];
           view_idle[j]    = slot_outstanding[16+j] == 8'd0;
           view_busy[j]    = slot_busy[16+j];
         end
@@ -663,7 +699,7 @@ module level_seq
           view_present[j] = j < 8;
           view_valid[j]   = (j < 8) & slot_valid[32 + (j % 8)];
           view_level[j]   = slot_level[32 + (j % 8)];
-          view_hold[j]    = slot_hold[32 + (j % 8)];
+          view_hold[j]    = slot_holder[32 + (j % 8)];
           view_idle[j]    = slot_outstanding[32 + (j % 8)] == 8'd0;
           view_busy[j]    = (j < 8) & slot_busy[32 + (j % 8)];
         end
@@ -784,7 +820,7 @@ module level_seq
           end
           for (int j = 0; j < size; j++) begin
             logic held;
-            held = slot_valid[first + j] & (slot_level[first + j] == 2'(l)) & slot_hold[first + j][head];
+            held = slot_valid[first + j] & (slot_level[first + j] == 2'(l)) & slot_holder[first + j][head];
             two = two | (one & held);
             one = one | held;
           end
@@ -829,6 +865,7 @@ module level_seq
       r_group       <= select_group;
       r_block       <= select_block;
       r_context     <= select_context;
+      r_fiber       <= cursor_fiber;
       r_hit         <= |port_match;
       r_hit_slot    <= port_slot;
       r_hit_free    <= ~slot_busy[port_slot];
@@ -857,11 +894,17 @@ module level_seq
   logic [5:0]  commit_slot;
   logic        quota_ok;
   logic        free_still;
+  logic        head_demand;
 
   always_comb begin
+    // The streamer asks only for a block that it reads next, so a demand of the oldest
+    // context needs no quota and no reserve. It may find its stream at the cap, with
+    // every slot prefetched for later groups, when a slot that it still needed was
+    // taken or freed before the stream reached it.
+    head_demand  = (port_client == 2'd2) & r_is_head & ~r_head_moved;
     // A hit on a free slot takes it back into use, so it needs the quota and the
     // reserve of an allocation.
-    quota_ok     = r_under_cap & ~r_head_moved & ((r_is_head & r_under_share) | r_reserve_ok);
+    quota_ok     = head_demand | (r_under_cap & ~r_head_moved & ((r_is_head & r_under_share) | r_reserve_ok));
     commit_hit   = port_commit & r_hit & (~r_hit_free | quota_ok);
     // Only a commit makes a block outstanding, so the need found by the lookup
     // still holds at the commit.
@@ -870,12 +913,12 @@ module level_seq
     // only younger contexts hold and that has nothing outstanding. They look
     // the group up again when they reach it. No block can become outstanding
     // between the two cycles of a request, so the candidate needs no second check.
-    alloc_steal  = ~r_free_any & r_steal_any & r_is_head & r_under_share;
+    alloc_steal  = ~r_free_any & r_steal_any & r_is_head & (r_under_share | head_demand);
     alloc_slot   = alloc_steal ? r_steal_slot : r_free_slot;
     // A free slot may have been hit since the lookup, so it is checked again.
     free_still   = ~slot_valid[r_free_slot] | ~slot_busy[r_free_slot];
-    commit_alloc = port_commit & ~r_hit & r_under_cap & fifo_space & ~r_head_moved
-                 & ((r_free_any & free_still & ((r_is_head & r_under_share) | r_reserve_ok)) | alloc_steal);
+    commit_alloc = port_commit & ~r_hit & fifo_space & ((r_under_cap & ~r_head_moved) | head_demand)
+                 & ((r_free_any & free_still & ((r_is_head & r_under_share) | r_reserve_ok | head_demand)) | alloc_steal);
     commit_done  = (commit_hit & (~commit_need | fifo_space)) | commit_alloc;
     commit_request = (commit_need & fifo_space) | commit_alloc;
     commit_slot  = commit_hit ? r_hit_slot : alloc_slot;
@@ -1871,8 +1914,11 @@ module level_seq
   end
 
   logic [CONTEXTS-1:0] hold_next        [NS];
+  logic [CONTEXTS-1:0] prefetch_next    [16];
+  logic [3:0]          prefetch_fiber_next [16];
   logic [7:0]          outstanding_next [NS];
   logic [7:0]          resident_next    [NS];
+  logic                cursor_commit;
 
   // Decoded sources
   function automatic logic [NS-1:0] slot_vector(input logic valid, input logic [5:0] slot);
@@ -1925,6 +1971,7 @@ module level_seq
   assign commit_contexts         = context_vector(r_context);
   assign commit_blocks           = 8'(1) << r_block;
   assign landed_blocks           = 8'(1) << land_done_block;
+  assign cursor_commit           = port_client == 2'd1;
 
   always_comb begin
     for (int s = 0; s < NS; s++) begin
@@ -1938,11 +1985,11 @@ module level_seq
             | ({CONTEXTS{walk_finish & ~leaf_slot}} & walk_contexts)
             | ({CONTEXTS{context_release}} & head_contexts);
       set   = ({CONTEXTS{walker_hold_slots[s]}} & request_contexts)
-            | ({CONTEXTS{commit_slots[s]}} & commit_contexts)
+            | ({CONTEXTS{commit_slots[s] & ~cursor_commit}} & commit_contexts)
             | ({CONTEXTS{reader_hold_slots[s]}} & reader_hold_contexts);
 
       if (alloc_slots[s]) begin
-        hold_next[s]        = commit_contexts;
+        hold_next[s]        = cursor_commit ? '0 : commit_contexts;
         outstanding_next[s] = commit_blocks;
         resident_next[s]    = 8'd0;
       end else begin
@@ -1953,7 +2000,35 @@ module level_seq
       end
 
       slot_busy[s] = walker_hold_slots[s] | reader_hold_slots[s]
-                   | (slot_hold[s] != '0) | (slot_outstanding[s] != 8'd0);
+                   | (slot_holder[s] != '0) | (slot_outstanding[s] != 8'd0);
+    end
+  end
+
+  // PREFETCH HOLDS
+  // A prefetch hold lasts until the streamer reads the slot in the fiber that the hold
+  // was made for, or starts a later fiber. It is kept apart from the streamer's own
+  // hold, so the streamer leaving a group does not clear the hold that the cursor has
+  // already set for a later fiber of the same context that reads the group again.
+  // Holds of several fibers on one slot last until the latest of them ends.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic behind;
+      logic read;
+      logic expire;
+      logic [3:0] distance;
+      distance = prefetch_fiber[j] - fibers_streamed;
+      behind   = distance[3];
+      read     = reader_hold_valid & (reader_hold_slot == 4'(j)) & (distance == 4'd0);
+      expire   = behind | read;
+
+      if (alloc_slots[16+j]) begin
+        prefetch_next[j]       = cursor_commit ? commit_contexts : '0;
+        prefetch_fiber_next[j] = r_fiber;
+      end else begin
+        prefetch_next[j]       = (slot_prefetch[j] & ~{CONTEXTS{expire}} & ~({CONTEXTS{context_release}} & head_contexts))
+                               | ({CONTEXTS{commit_slots[16+j] & cursor_commit}} & commit_contexts);
+        prefetch_fiber_next[j] = (commit_slots[16+j] && cursor_commit) ? r_fiber : prefetch_fiber[j];
+      end
     end
   end
 
@@ -1984,6 +2059,10 @@ module level_seq
       else if (!(|context_loaded))
         slot_stale[s] <= 1'b1;
     end
+    for (int j = 0; j < 16; j++) begin
+      slot_prefetch[j]  <= prefetch_next[j];
+      prefetch_fiber[j] <= prefetch_fiber_next[j];
+    end
   end
 
   // ASSERTIONS
@@ -1997,6 +2076,9 @@ module level_seq
       // A landing writes only a block that is outstanding; any other is counted stale.
       if (land_grant)
         assert (slot_valid[land_slot] && slot_outstanding[land_slot][land_block]);
+
+      // Leaf fibers pushed and not yet started stay within the window of the fiber numbers.
+      assert (4'(fibers_pushed - fibers_streamed) < 4'd8);
     end
   end
 
