@@ -34,6 +34,13 @@ module crd_reader
   input  logic [7:0]             walker_read_address,
   input  logic                   walker_read_upper,
 
+  // FIRST READ OF A DESCENT, NOT REGISTERED
+  input  logic                   early_hold,       // a first read may come in this cycle
+  input  logic                   early_read_valid,
+  input  logic                   early_read_bank,
+  input  logic [7:0]             early_read_address,
+  input  logic                   early_read_upper,
+
   // COORDINATE SLOT TAGS
   input  logic [15:0]            slot_valid,
   input  logic [31:0]            slot_level,
@@ -146,7 +153,10 @@ module crd_reader
   end
 
   // WALKER READ PIPELINE
+  // The word of a first read fills only the entry pushed in the cycle after it, which is
+  // the child's first element. Otherwise the element reads again later and the word is dropped.
   logic        walker_pins_valid;
+  logic        walker_pins_early;
   logic        walker_pins_bank;
   logic        walker_pins_upper;
   logic        walker_data_valid;
@@ -158,16 +168,18 @@ module crd_reader
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       walker_pins_valid <= 1'b0;
+      walker_pins_early <= 1'b0;
       walker_data_valid <= 1'b0;
     end else begin
-      walker_pins_valid <= walker_read_valid;
-      walker_data_valid <= walker_pins_valid;
+      walker_pins_valid <= walker_read_valid | early_read_valid;
+      walker_pins_early <= early_read_valid;
+      walker_data_valid <= walker_pins_valid & (~walker_pins_early | (push_valid & push_pending));
     end
   end
 
   always_ff @(posedge core_clk) begin
-    walker_pins_bank  <= walker_read_bank;
-    walker_pins_upper <= walker_read_upper;
+    walker_pins_bank  <= early_hold ? early_read_bank : walker_read_bank;
+    walker_pins_upper <= early_hold ? early_read_upper : walker_read_upper;
     walker_data_bank  <= walker_pins_bank;
     walker_data_upper <= walker_pins_upper;
   end
@@ -333,7 +345,7 @@ module crd_reader
             issue_read      = ~source_reuse;
             // A coordinate of the word already held needs no read, and so no resident
             // block. Its slot may have been allocated again since that word was read.
-            stall           = issue_read & (~hit_resident
+            stall           = issue_read & (~hit_resident | early_hold
                                            | (walker_read_valid & (walker_read_bank == hit_slot[3]))
                                            | (land_ok & (land_bank == hit_slot[3])));
           end
@@ -426,11 +438,14 @@ module crd_reader
 
   // SRAM PORTS
   // The walker read was registered a cycle ago and always goes first, then the
-  // streamer, then a landing. The landing grant is judged without the streamer's
-  // lookup: a landing waits while the streamer may read its bank, which is the bank
-  // of the last read while the stream stays in its group. A streamer that could not
-  // issue in the last cycle lets a landing go first, since it may be waiting for that
-  // very block, and stalls on a bank that the landing took.
+  // streamer, then a landing. A first read of a descent comes unregistered, in a cycle
+  // in which the streamer makes no read and no landing is granted. Both address flops
+  // take its address in that cycle, so their enables do not wait for the walker's
+  // lookup, and the chip enable of the other bank stays low. The landing grant is
+  // judged without the streamer's lookup: a landing waits while the streamer may read
+  // its bank, which is the bank of the last read while the stream stays in its group.
+  // A streamer that could not issue in the last cycle lets a landing go first, since it
+  // may be waiting for that very block, and stalls on a bank that the landing took.
   logic       read_bank;
   logic       streamer_read;
   logic [7:0] read_address;
@@ -447,7 +462,7 @@ module crd_reader
   assign stream_bank_known = job_active & stream_bank_valid & (job_c[7:3] != 5'd0);
   assign stream_may_read   = source_valid & (source_format == FMT_COMPRESSED) & ~source_reuse & ~stream_waiting
                            & (~stream_bank_known | (stream_bank == land_bank));
-  assign land_ok           = (|land_request)
+  assign land_ok           = (|land_request) & ~early_hold
                            & ~(walker_read_valid & (walker_read_bank == land_bank))
                            & ~stream_may_read;
   assign land_grant        = land_ok;
@@ -477,9 +492,11 @@ module crd_reader
       crd1_ce <= 1'b0;
       crd1_we <= 1'b0;
     end else begin
-      crd0_ce <= (walker_read_valid & ~walker_read_bank) | (streamer_read & ~read_bank) | (land_ok & ~land_bank);
+      crd0_ce <= (walker_read_valid & ~walker_read_bank) | (streamer_read & ~read_bank) | (land_ok & ~land_bank)
+               | (early_read_valid & ~early_read_bank);
       crd0_we <= land_ok & ~land_bank;
-      crd1_ce <= (walker_read_valid & walker_read_bank) | (streamer_read & read_bank) | (land_ok & land_bank);
+      crd1_ce <= (walker_read_valid & walker_read_bank) | (streamer_read & read_bank) | (land_ok & land_bank)
+               | (early_read_valid & early_read_bank);
       crd1_we <= land_ok & land_bank;
     end
   end
@@ -491,12 +508,16 @@ module crd_reader
       crd0_address <= read_address;
     else if (land_ok && !land_bank)
       crd0_address <= land_address;
+    else if (early_hold)
+      crd0_address <= early_read_address;
     if (walker_read_valid && walker_read_bank)
       crd1_address <= walker_read_address;
     else if (streamer_read && read_bank)
       crd1_address <= read_address;
     else if (land_ok && land_bank)
       crd1_address <= land_address;
+    else if (early_hold)
+      crd1_address <= early_read_address;
   end
 
   // TOKEN PIPELINE
@@ -600,5 +621,12 @@ module crd_reader
   // which is all that the descent bound allows for.
   assign streamer_idle  = ~job_active & (count <= (PW+1)'(1));
   assign reader_stalled = ~job_active & head_valid & ~head_pending & ~pop;
+
+  // ASSERTIONS
+  // A first read of a descent meets no other read or landing, since the walker sends no
+  // registered read in the cycle of S_ACT.
+  always @(posedge core_clk)
+    if (rst_n && early_read_valid)
+      assert (early_hold && !walker_read_valid && !streamer_read && !land_ok);
 
 endmodule

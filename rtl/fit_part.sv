@@ -277,6 +277,11 @@ module fit_part
   logic               crd_read_bank;
   logic [7:0]         crd_read_address;
   logic               crd_read_upper;
+  logic               crd_early_hold;
+  logic               crd_early_valid;
+  logic               crd_early_bank;
+  logic [7:0]         crd_early_address;
+  logic               crd_early_upper;
   logic [15:0]        crd_slot_valid;
   logic [31:0]        crd_slot_level;
   logic [16*TAG_BITS-1:0] crd_slot_group;
@@ -385,6 +390,11 @@ module fit_part
     .crd_read_bank          (crd_read_bank),
     .crd_read_address       (crd_read_address),
     .crd_read_upper         (crd_read_upper),
+    .crd_early_hold         (crd_early_hold),
+    .crd_early_valid        (crd_early_valid),
+    .crd_early_bank         (crd_early_bank),
+    .crd_early_address      (crd_early_address),
+    .crd_early_upper        (crd_early_upper),
     .crd_slot_valid         (crd_slot_valid),
     .crd_slot_level         (crd_slot_level),
     .crd_slot_group         (crd_slot_group),
@@ -487,6 +497,11 @@ module fit_part
     .walker_read_bank    (crd_read_bank),
     .walker_read_address (crd_read_address),
     .walker_read_upper   (crd_read_upper),
+    .early_hold          (crd_early_hold),
+    .early_read_valid    (crd_early_valid),
+    .early_read_bank     (crd_early_bank),
+    .early_read_address  (crd_early_address),
+    .early_read_upper    (crd_early_upper),
     .slot_valid          (crd_slot_valid),
     .slot_level          (crd_slot_level),
     .slot_group          (crd_slot_group),

@@ -117,6 +117,13 @@ module level_seq
   output logic [7:0]             crd_read_address,
   output logic                   crd_read_upper,
 
+  // FIRST COORDINATE READ OF A DESCENT, NOT REGISTERED
+  output logic                   crd_early_hold,   // a first read may come in this cycle
+  output logic                   crd_early_valid,
+  output logic                   crd_early_bank,
+  output logic [7:0]             crd_early_address,
+  output logic                   crd_early_upper,
+
   // COORDINATE SLOT TAGS FOR THE READER
   output logic [15:0]            crd_slot_valid,
   output logic [31:0]            crd_slot_level,
@@ -1165,9 +1172,9 @@ module level_seq
   always_comb begin
     pointer_lookup_level   = child_level;
     pointer_lookup_address = (state == S_SECOND || (state == S_DESCEND && lo_held_now)) ? pos_next_address : pos_address;
-    data_lookup_array      = (state == S_ELEMENT) ? ARRAY_CRD : ARRAY_MASK;
+    data_lookup_array      = (state == S_ELEMENT || state == S_ACT) ? ARRAY_CRD : ARRAY_MASK;
     data_lookup_level      = (state == S_ELEMENT) ? level : child_level;
-    data_lookup_address    = (state == S_ELEMENT) ? crd_address : mask_address;
+    data_lookup_address    = (state == S_ELEMENT) ? crd_address : (state == S_ACT) ? bounds_lo_address : mask_address;
   end
 
   // Resident reads of this cycle.
@@ -1206,11 +1213,29 @@ module level_seq
   assign bmp_read_address = {data_slot[2:0], mask_address[7:3]};
   assign bmp_read_dim     = child_dim[6:0];
 
+  // A descent into a compressed level above the leaf reads the child's first coordinate
+  // in S_ACT, from the lookup of the registered lo address, and passes that read to the
+  // reader's SRAM address flops unregistered. The reader gives it the cycle: the streamer
+  // does not read and a landing waits in any cycle in which such a read may come. The
+  // child's first element then takes the word of that read in S_ELEMENT, without a read
+  // of its own, so the read is at the SRAM in cycle 5 of the descent.
+  logic early_done;
+
+  assign crd_early_hold    = (state == S_ACT) & ~act_wait & ~act_root & ~child_is_leaf
+                           & (child_format == FMT_COMPRESSED) & ~bounds_bad & ~bounds_empty;
+  assign crd_early_valid   = crd_early_hold & data_resident;
+  assign crd_early_bank    = data_slot[3];
+  assign crd_early_address = {data_slot[2:0], bounds_lo_address[7:3]};
+  assign crd_early_upper   = bounds_lo_address[2];
+
   always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       crd_read_valid <= 1'b0;
-    else
-      crd_read_valid <= element_read;
+      early_done     <= 1'b0;
+    end else begin
+      crd_read_valid <= element_read & ~early_done;
+      early_done     <= crd_early_valid;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -2082,41 +2107,61 @@ module level_seq
     end
   end
 
-  // Descent of resident data: parent accepted to first child coordinate read.
+  // Descent of resident data: parent accepted (cycle 0) to the cycle in which the first
+  // child coordinate read is at the SRAM. crd_reader loads its SRAM address flops with a
+  // walker read in the cycle in which the read reaches it and with a leaf's first read in
+  // the cycle of its issue, so the read is at the SRAM in the cycle after.
   logic       descent_watch;
   logic       descent_leaf;
+  logic       descent_issued;
   logic [3:0] descent_cycles;
   logic       descent_clean;
-  logic       child_first_read;
+  logic       descent_wasted;
+  logic       child_read_issued;
 
   assign descent_clean = !(state == S_SECOND && !second_read) && !(state == S_ACT && act_wait)
+                       && !(!descent_leaf && crd_early_hold && !data_resident)
                        && !(!descent_leaf && state == S_ELEMENT && !element_read && descent_cycles != 4'd0)
                        && !(descent_leaf && (reader_stalled || !streamer_idle));
-  assign child_first_read = descent_leaf ? leaf_first_read : element_read;
+  assign child_read_issued = descent_leaf ? leaf_first_read : (crd_read_valid | crd_early_valid);
+  // The word of a first read is dropped when the element cannot take it in the next cycle.
+  assign descent_wasted    = !descent_leaf && early_done && !element_read;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       descent_watch  <= 1'b0;
       descent_leaf   <= 1'b0;
+      descent_issued <= 1'b0;
       descent_cycles <= 4'd0;
     end else begin
       if (descend_pointer_read && child_format == FMT_COMPRESSED && (!child_is_leaf || streamer_idle)) begin
         descent_watch  <= 1'b1;
         descent_leaf   <= child_is_leaf;
+        descent_issued <= 1'b0;
         descent_cycles <= 4'd1;
       end else if (descent_watch) begin
-        if (child_first_read || !descent_clean || (state == S_ACT && (bounds_empty || bounds_bad))) begin
+        if (descent_issued || !descent_clean || (state == S_ACT && (bounds_empty || bounds_bad))) begin
           descent_watch  <= 1'b0;
+          descent_issued <= 1'b0;
           descent_cycles <= 4'd0;
         end else begin
+          descent_issued <= child_read_issued;
           descent_cycles <= descent_cycles + 4'd1;
         end
       end
     end
   end
 
+  // The read is at the SRAM in cycle 5 at the latest, so its address flops are loaded
+  // before cycle 5.
   always @(posedge core_clk)
-    if (rst_n && descent_watch && descent_clean)
-      assert (descent_cycles <= 4'd5);
+    if (rst_n && descent_watch) begin
+      if (descent_issued) begin
+        if (!descent_wasted)
+          assert (descent_cycles <= 4'd5);
+      end else if (descent_clean) begin
+        assert (descent_cycles <= 4'd4);
+      end
+    end
 
 endmodule
