@@ -117,6 +117,13 @@ module level_seq
   output logic [7:0]             crd_read_address,
   output logic                   crd_read_upper,
 
+  // FIRST COORDINATE READ OF A DESCENT, NOT REGISTERED
+  output logic                   crd_early_hold,   // a first read may come in this cycle
+  output logic                   crd_early_valid,
+  output logic                   crd_early_bank,
+  output logic [7:0]             crd_early_address,
+  output logic                   crd_early_upper,
+
   // COORDINATE SLOT TAGS FOR THE READER
   output logic [15:0]            crd_slot_valid,
   output logic [31:0]            crd_slot_level,
@@ -174,8 +181,18 @@ module level_seq
   logic [NS-1:0]       slot_stale;        // left from before an idle period, never hit
   logic [7:0]          slot_resident    [NS];
   logic [7:0]          slot_outstanding [NS];
-  logic [CONTEXTS-1:0] slot_hold        [NS];
+  logic [CONTEXTS-1:0] slot_hold        [NS];   // walker, streamer and demand holds
+  logic [CONTEXTS-1:0] slot_prefetch    [16];   // prefetch cursor holds on coordinate slots
+  logic [3:0]          prefetch_fiber   [16];   // leaf fiber of the latest prefetch hold
+  logic [CONTEXTS-1:0] slot_holder      [NS];   // held or prefetched
   logic [NS-1:0]       slot_busy;         // held, outstanding, or a hold on its way
+
+  for (genvar s = 0; s < NS; s++) begin : g_holder
+    if (s >= 16 && s < 32)
+      assign slot_holder[s] = slot_hold[s] | slot_prefetch[s-16];
+    else
+      assign slot_holder[s] = slot_hold[s];
+  end
 
   for (genvar j = 0; j < 16; j++) begin : g_crd_tags
     assign crd_slot_valid[j]             = slot_valid[16+j] & ~slot_stale[16+j];
@@ -489,8 +506,10 @@ module level_seq
   logic [1:0]        range_level   [RANGES];
   logic [47:0]       range_start   [RANGES];
   logic [47:0]       range_end     [RANGES];
+  logic [3:0]        range_fiber   [RANGES];
   logic              cursor_valid;
   logic [CW-1:0]     cursor_context;
+  logic [3:0]        cursor_fiber;
   logic [1:0]        cursor_level;
   logic [42:0]       cursor_block;
   logic [47:0]       cursor_end;
@@ -499,6 +518,26 @@ module level_seq
   logic [42:0]       cursor_next_block;
   logic              cursor_finished;
   logic              cursor_end_aligned;
+
+  // LEAF FIBER NUMBERS
+  // Compressed leaf fibers are numbered as the walker pushes their ranges, and again as the
+  // streamer makes their first reads, in the same order. A prefetch hold names the fiber that
+  // it was made for. At most four such fibers wait in the command queue and the cursor is at
+  // most three behind the streamer, so four bits tell the fibers in flight apart.
+  logic [3:0] fibers_pushed;
+  logic [3:0] fibers_streamed;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fibers_pushed   <= 4'd0;
+      fibers_streamed <= 4'd0;
+    end else begin
+      if (range_push)
+        fibers_pushed <= fibers_pushed + 4'd1;
+      if (leaf_first_read)
+        fibers_streamed <= fibers_streamed + 4'd1;
+    end
+  end
 
   assign range_full        = range_valid[RANGES-1];
   // The cursor is on its last block when it reaches the block of the range end, or
@@ -540,15 +579,18 @@ module level_seq
         range_level[r]   <= act_root ? 2'd0 : child_level;
         range_start[r]   <= bounds_lo_address;
         range_end[r]     <= bounds_hi_address;
+        range_fiber[r]   <= fibers_pushed + 4'd1;
       end else if (cursor_load && r + 1 < RANGES) begin
         range_context[r] <= range_context[r+1];
         range_level[r]   <= range_level[r+1];
         range_start[r]   <= range_start[r+1];
         range_end[r]     <= range_end[r+1];
+        range_fiber[r]   <= range_fiber[r+1];
       end
     end
     if (cursor_load) begin
       cursor_context  <= range_context[0];
+      cursor_fiber    <= range_fiber[0];
       cursor_level    <= range_level[0];
       cursor_block    <= range_start[0][47:5];
       cursor_end         <= range_end[0];
@@ -579,6 +621,7 @@ module level_seq
   logic [39:0]       r_group;
   logic [2:0]        r_block;
   logic [CW-1:0]     r_context;
+  logic [3:0]        r_fiber;
   logic              r_hit;
   logic              r_hit_free;
   logic              r_need;
@@ -647,7 +690,7 @@ module level_seq
           view_present[j] = 1'b1;
           view_valid[j]   = slot_valid[j];
           view_level[j]   = slot_level[j];
-          view_hold[j]    = slot_hold[j];
+          view_hold[j]    = slot_holder[j];
           view_idle[j]    = slot_outstanding[j] == 8'd0;
           view_busy[j]    = slot_busy[j];
         end
@@ -655,7 +698,7 @@ module level_seq
           view_present[j] = 1'b1;
           view_valid[j]   = slot_valid[16+j];
           view_level[j]   = slot_level[16+j];
-          view_hold[j]    = slot_hold[16+j];
+          view_hold[j]    = slot_holder[16+j];
           view_idle[j]    = slot_outstanding[16+j] == 8'd0;
           view_busy[j]    = slot_busy[16+j];
         end
@@ -663,7 +706,7 @@ module level_seq
           view_present[j] = j < 8;
           view_valid[j]   = (j < 8) & slot_valid[32 + (j % 8)];
           view_level[j]   = slot_level[32 + (j % 8)];
-          view_hold[j]    = slot_hold[32 + (j % 8)];
+          view_hold[j]    = slot_holder[32 + (j % 8)];
           view_idle[j]    = slot_outstanding[32 + (j % 8)] == 8'd0;
           view_busy[j]    = (j < 8) & slot_busy[32 + (j % 8)];
         end
@@ -784,7 +827,7 @@ module level_seq
           end
           for (int j = 0; j < size; j++) begin
             logic held;
-            held = slot_valid[first + j] & (slot_level[first + j] == 2'(l)) & slot_hold[first + j][head];
+            held = slot_valid[first + j] & (slot_level[first + j] == 2'(l)) & slot_holder[first + j][head];
             two = two | (one & held);
             one = one | held;
           end
@@ -829,6 +872,7 @@ module level_seq
       r_group       <= select_group;
       r_block       <= select_block;
       r_context     <= select_context;
+      r_fiber       <= cursor_fiber;
       r_hit         <= |port_match;
       r_hit_slot    <= port_slot;
       r_hit_free    <= ~slot_busy[port_slot];
@@ -857,11 +901,17 @@ module level_seq
   logic [5:0]  commit_slot;
   logic        quota_ok;
   logic        free_still;
+  logic        head_demand;
 
   always_comb begin
+    // The streamer asks only for a block that it reads next, so a demand of the oldest
+    // context needs no quota and no reserve. It may find its stream at the cap, with
+    // every slot prefetched for later groups, when a slot that it still needed was
+    // taken or freed before the stream reached it.
+    head_demand  = (port_client == 2'd2) & r_is_head & ~r_head_moved;
     // A hit on a free slot takes it back into use, so it needs the quota and the
     // reserve of an allocation.
-    quota_ok     = r_under_cap & ~r_head_moved & ((r_is_head & r_under_share) | r_reserve_ok);
+    quota_ok     = head_demand | (r_under_cap & ~r_head_moved & ((r_is_head & r_under_share) | r_reserve_ok));
     commit_hit   = port_commit & r_hit & (~r_hit_free | quota_ok);
     // Only a commit makes a block outstanding, so the need found by the lookup
     // still holds at the commit.
@@ -870,12 +920,12 @@ module level_seq
     // only younger contexts hold and that has nothing outstanding. They look
     // the group up again when they reach it. No block can become outstanding
     // between the two cycles of a request, so the candidate needs no second check.
-    alloc_steal  = ~r_free_any & r_steal_any & r_is_head & r_under_share;
+    alloc_steal  = ~r_free_any & r_steal_any & r_is_head & (r_under_share | head_demand);
     alloc_slot   = alloc_steal ? r_steal_slot : r_free_slot;
     // A free slot may have been hit since the lookup, so it is checked again.
     free_still   = ~slot_valid[r_free_slot] | ~slot_busy[r_free_slot];
-    commit_alloc = port_commit & ~r_hit & r_under_cap & fifo_space & ~r_head_moved
-                 & ((r_free_any & free_still & ((r_is_head & r_under_share) | r_reserve_ok)) | alloc_steal);
+    commit_alloc = port_commit & ~r_hit & fifo_space & ((r_under_cap & ~r_head_moved) | head_demand)
+                 & ((r_free_any & free_still & ((r_is_head & r_under_share) | r_reserve_ok | head_demand)) | alloc_steal);
     commit_done  = (commit_hit & (~commit_need | fifo_space)) | commit_alloc;
     commit_request = (commit_need & fifo_space) | commit_alloc;
     commit_slot  = commit_hit ? r_hit_slot : alloc_slot;
@@ -1122,9 +1172,9 @@ module level_seq
   always_comb begin
     pointer_lookup_level   = child_level;
     pointer_lookup_address = (state == S_SECOND || (state == S_DESCEND && lo_held_now)) ? pos_next_address : pos_address;
-    data_lookup_array      = (state == S_ELEMENT) ? ARRAY_CRD : ARRAY_MASK;
+    data_lookup_array      = (state == S_ELEMENT || state == S_ACT) ? ARRAY_CRD : ARRAY_MASK;
     data_lookup_level      = (state == S_ELEMENT) ? level : child_level;
-    data_lookup_address    = (state == S_ELEMENT) ? crd_address : mask_address;
+    data_lookup_address    = (state == S_ELEMENT) ? crd_address : (state == S_ACT) ? bounds_lo_address : mask_address;
   end
 
   // Resident reads of this cycle.
@@ -1163,11 +1213,29 @@ module level_seq
   assign bmp_read_address = {data_slot[2:0], mask_address[7:3]};
   assign bmp_read_dim     = child_dim[6:0];
 
+  // A descent into a compressed level above the leaf reads the child's first coordinate
+  // in S_ACT, from the lookup of the registered lo address, and passes that read to the
+  // reader's SRAM address flops unregistered. The reader gives it the cycle: the streamer
+  // does not read and a landing waits in any cycle in which such a read may come. The
+  // child's first element then takes the word of that read in S_ELEMENT, without a read
+  // of its own, so the read is at the SRAM in cycle 5 of the descent.
+  logic early_done;
+
+  assign crd_early_hold    = (state == S_ACT) & ~act_wait & ~act_root & ~child_is_leaf
+                           & (child_format == FMT_COMPRESSED) & ~bounds_bad & ~bounds_empty;
+  assign crd_early_valid   = crd_early_hold & data_resident;
+  assign crd_early_bank    = data_slot[3];
+  assign crd_early_address = {data_slot[2:0], bounds_lo_address[7:3]};
+  assign crd_early_upper   = bounds_lo_address[2];
+
   always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       crd_read_valid <= 1'b0;
-    else
-      crd_read_valid <= element_read;
+      early_done     <= 1'b0;
+    end else begin
+      crd_read_valid <= element_read & ~early_done;
+      early_done     <= crd_early_valid;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -1219,11 +1287,13 @@ module level_seq
       end
       S_DESCEND: begin
         if (child_format != FMT_DENSE && !pointer_resident && !pointer_outstanding) begin
+          // A held lo starts the request at pos[q+1], one entry later.
           walker_request_start   = 1'b1;
           if (level_fmt == FMT_BITMAP)
-            walker_request_entries = (child_format == FMT_COMPRESSED) ? 32'd2 : 32'd1;
+            walker_request_entries = (child_format == FMT_COMPRESSED) ? 32'd2 - 32'(lo_held_now) : 32'd1;
           else
-            walker_request_entries = current_b - current_a[31:0] + ((child_format == FMT_COMPRESSED) ? 32'd2 : 32'd1);
+            walker_request_entries = current_b - current_a[31:0]
+                                   + ((child_format == FMT_COMPRESSED) ? 32'd2 - 32'(lo_held_now) : 32'd1);
         end else if (child_format == FMT_BITMAP && !data_resident && !data_outstanding) begin
           walker_request_start   = 1'b1;
           walker_request_array   = ARRAY_MASK;
@@ -1869,8 +1939,11 @@ module level_seq
   end
 
   logic [CONTEXTS-1:0] hold_next        [NS];
+  logic [CONTEXTS-1:0] prefetch_next    [16];
+  logic [3:0]          prefetch_fiber_next [16];
   logic [7:0]          outstanding_next [NS];
   logic [7:0]          resident_next    [NS];
+  logic                cursor_commit;
 
   // Decoded sources
   function automatic logic [NS-1:0] slot_vector(input logic valid, input logic [5:0] slot);
@@ -1923,6 +1996,7 @@ module level_seq
   assign commit_contexts         = context_vector(r_context);
   assign commit_blocks           = 8'(1) << r_block;
   assign landed_blocks           = 8'(1) << land_done_block;
+  assign cursor_commit           = port_client == 2'd1;
 
   always_comb begin
     for (int s = 0; s < NS; s++) begin
@@ -1936,11 +2010,11 @@ module level_seq
             | ({CONTEXTS{walk_finish & ~leaf_slot}} & walk_contexts)
             | ({CONTEXTS{context_release}} & head_contexts);
       set   = ({CONTEXTS{walker_hold_slots[s]}} & request_contexts)
-            | ({CONTEXTS{commit_slots[s]}} & commit_contexts)
+            | ({CONTEXTS{commit_slots[s] & ~cursor_commit}} & commit_contexts)
             | ({CONTEXTS{reader_hold_slots[s]}} & reader_hold_contexts);
 
       if (alloc_slots[s]) begin
-        hold_next[s]        = commit_contexts;
+        hold_next[s]        = cursor_commit ? '0 : commit_contexts;
         outstanding_next[s] = commit_blocks;
         resident_next[s]    = 8'd0;
       end else begin
@@ -1951,7 +2025,35 @@ module level_seq
       end
 
       slot_busy[s] = walker_hold_slots[s] | reader_hold_slots[s]
-                   | (slot_hold[s] != '0) | (slot_outstanding[s] != 8'd0);
+                   | (slot_holder[s] != '0) | (slot_outstanding[s] != 8'd0);
+    end
+  end
+
+  // PREFETCH HOLDS
+  // A prefetch hold lasts until the streamer reads the slot in the fiber that the hold
+  // was made for, or starts a later fiber. It is kept apart from the streamer's own
+  // hold, so the streamer leaving a group does not clear the hold that the cursor has
+  // already set for a later fiber of the same context that reads the group again.
+  // Holds of several fibers on one slot last until the latest of them ends.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic behind;
+      logic read;
+      logic expire;
+      logic [3:0] distance;
+      distance = prefetch_fiber[j] - fibers_streamed;
+      behind   = distance[3];
+      read     = reader_hold_valid & (reader_hold_slot == 4'(j)) & (distance == 4'd0);
+      expire   = behind | read;
+
+      if (alloc_slots[16+j]) begin
+        prefetch_next[j]       = cursor_commit ? commit_contexts : '0;
+        prefetch_fiber_next[j] = r_fiber;
+      end else begin
+        prefetch_next[j]       = (slot_prefetch[j] & ~{CONTEXTS{expire}} & ~({CONTEXTS{context_release}} & head_contexts))
+                               | ({CONTEXTS{commit_slots[16+j] & cursor_commit}} & commit_contexts);
+        prefetch_fiber_next[j] = (commit_slots[16+j] && cursor_commit) ? r_fiber : prefetch_fiber[j];
+      end
     end
   end
 
@@ -1982,6 +2084,10 @@ module level_seq
       else if (!(|context_loaded))
         slot_stale[s] <= 1'b1;
     end
+    for (int j = 0; j < 16; j++) begin
+      slot_prefetch[j]  <= prefetch_next[j];
+      prefetch_fiber[j] <= prefetch_fiber_next[j];
+    end
   end
 
   // ASSERTIONS
@@ -1995,44 +2101,67 @@ module level_seq
       // A landing writes only a block that is outstanding; any other is counted stale.
       if (land_grant)
         assert (slot_valid[land_slot] && slot_outstanding[land_slot][land_block]);
+
+      // Leaf fibers pushed and not yet started stay within the window of the fiber numbers.
+      assert (4'(fibers_pushed - fibers_streamed) < 4'd8);
     end
   end
 
-  // Descent of resident data: parent accepted to first child coordinate read.
+  // Descent of resident data: parent accepted (cycle 0) to the cycle in which the first
+  // child coordinate read is at the SRAM. crd_reader loads its SRAM address flops with a
+  // walker read in the cycle in which the read reaches it and with a leaf's first read in
+  // the cycle of its issue, so the read is at the SRAM in the cycle after.
   logic       descent_watch;
   logic       descent_leaf;
+  logic       descent_issued;
   logic [3:0] descent_cycles;
   logic       descent_clean;
-  logic       child_first_read;
+  logic       descent_wasted;
+  logic       child_read_issued;
 
   assign descent_clean = !(state == S_SECOND && !second_read) && !(state == S_ACT && act_wait)
+                       && !(!descent_leaf && crd_early_hold && !data_resident)
                        && !(!descent_leaf && state == S_ELEMENT && !element_read && descent_cycles != 4'd0)
                        && !(descent_leaf && (reader_stalled || !streamer_idle));
-  assign child_first_read = descent_leaf ? leaf_first_read : element_read;
+  assign child_read_issued = descent_leaf ? leaf_first_read : (crd_read_valid | crd_early_valid);
+  // The word of a first read is dropped when the element cannot take it in the next cycle.
+  assign descent_wasted    = !descent_leaf && early_done && !element_read;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       descent_watch  <= 1'b0;
       descent_leaf   <= 1'b0;
+      descent_issued <= 1'b0;
       descent_cycles <= 4'd0;
     end else begin
       if (descend_pointer_read && child_format == FMT_COMPRESSED && (!child_is_leaf || streamer_idle)) begin
         descent_watch  <= 1'b1;
         descent_leaf   <= child_is_leaf;
+        descent_issued <= 1'b0;
         descent_cycles <= 4'd1;
       end else if (descent_watch) begin
-        if (child_first_read || !descent_clean || (state == S_ACT && (bounds_empty || bounds_bad))) begin
+        if (descent_issued || !descent_clean || (state == S_ACT && (bounds_empty || bounds_bad))) begin
           descent_watch  <= 1'b0;
+          descent_issued <= 1'b0;
           descent_cycles <= 4'd0;
         end else begin
+          descent_issued <= child_read_issued;
           descent_cycles <= descent_cycles + 4'd1;
         end
       end
     end
   end
 
+  // The read is at the SRAM in cycle 5 at the latest, so its address flops are loaded
+  // before cycle 5.
   always @(posedge core_clk)
-    if (rst_n && descent_watch && descent_clean)
-      assert (descent_cycles <= 4'd5);
+    if (rst_n && descent_watch) begin
+      if (descent_issued) begin
+        if (!descent_wasted)
+          assert (descent_cycles <= 4'd5);
+      end else if (descent_clean) begin
+        assert (descent_cycles <= 4'd4);
+      end
+    end
 
 endmodule
