@@ -130,7 +130,7 @@ A dense product ``p*dim`` matters only up to 2^32. When the leading zeros of ``p
 Descent pipeline
 ^^^^^^^^^^^^^^^^
 
-The addresses of an element are formed in the cycle before it is accepted. The coordinate address of a compressed element is kept incrementally, and one adder on the registered base view gives the pointer address ``pos_base + 4p`` and the next word. Whether the pair continues the held one is decided in the same cycle, so cycle 0 starts from registers. For resident data the descent of a compressed leaf takes five cycles from the parent's acceptance to the first child coordinate read:
+The addresses of an element are formed in the cycle before it is accepted. The coordinate address of a compressed element is kept incrementally, and one adder on the registered base view gives the pointer address ``pos_base + 4p`` and the next word. Whether the pair continues the held one is decided in the same cycle, so cycle 0 starts from registers. For resident data the descent into a compressed child takes five cycles from the parent's acceptance to the first child coordinate read at the SRAM:
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +152,14 @@ The addresses of an element are formed in the cycle before it is accepted. The c
      - pair to ``[lo, hi)``, ``hi < lo`` and empty checks, coordinate address of ``lo``, all registered
    * - 4
      - ``S_ACT``
-     - leaf command pushed, taken by ``crd_reader`` through the queue bypass, block looked up and SRAM address flop loaded, and the address of ``hi`` for the prefetch range formed from the registered ``hi``
+     - leaf command pushed, taken by ``crd_reader`` through the queue bypass, block looked up and SRAM address flop loaded, and the address of ``hi`` for the prefetch range formed from the registered ``hi``; above the leaf, the walker's lookup of ``lo`` and its read sent to the same flop
    * - 5
      -
      - first child coordinate read at the SRAM
 
 The bounds stage is one cycle from flops to flops. A straddling pair takes no extra cycle. Its second word returns in cycle 3 and goes from the SRAM output straight to the ``hi`` compare, while ``lo`` and the address adders use the registered first word. This 32-bit compare is the one place where SRAM read data meets logic before a flop.
 
-The block hit check of a leaf fiber is made by the streamer when it takes the leaf command, not in the bounds cycle. With the queue bypass this keeps the first child read in cycle 5. For a compressed child that is not a leaf, the walker reads the first child coordinate itself. It loads its registered coordinate request in cycle 5, and ``crd_reader`` gives that request the SRAM in cycle 6. A dense child takes ``S_PRODUCT`` and ``S_SUM`` in place of the pointer read.
+The block hit check of a leaf fiber is made by the streamer when it takes the leaf command, not in the bounds cycle. With the queue bypass this keeps the first child read in cycle 5. For a compressed child that is not a leaf, the walker reads the first child coordinate itself. In ``S_ACT`` its data lookup takes the registered address of ``lo``, and a resident block sends the read unregistered to the SRAM address flops of ``crd_reader``, which holds off the streamer and landings in that cycle on registered state alone. The child's first element then takes that word without a read of its own. When it cannot (queue full, slot allocated again) the word is dropped and the element reads later. A dense child takes ``S_PRODUCT`` and ``S_SUM`` in place of the pointer read.
 
 A pair that continues the previous one (sequential siblings) reuses ``hi`` as the next ``lo``. The walker keeps the last ``hi`` with its level and index and reads only the word of the new ``hi``. The held pointer is dropped at the end of each context's walk, since the level registers may change between descriptors.
 
@@ -285,7 +285,7 @@ Every SRAM's chip enable, write enable and address come from flops in the unit t
      - landing
      -
    * - ``u_crd0``, ``u_crd1``
-     - walker coordinate read, registered a cycle earlier
+     - walker coordinate read, registered a cycle earlier, or its first read of a descent in ``S_ACT``, unregistered
      - streamer read
      - landing
    * - ``u_bmp``
@@ -313,10 +313,10 @@ These are the only stalls and bypasses of the partition's pipeline:
 
 - The walker waits until its block is resident. Its miss starts a refill through the walker client, which may go on filling the group while the walker proceeds.
 - The walker waits for queue room before a push, and for a free range entry before a compressed leaf command.
-- The streamer waits for a block that is not resident, for the walker's read of the same bank, and for room in ``out_pack``.
-- The command queue passes a leaf command straight to the streamer when it is empty, ``out_pack`` passes a token straight to the lane register when it is empty, and the second word of a straddling pair goes straight from the SRAM to the ``hi`` compare.
+- The streamer waits for a block that is not resident, for the walker's read of the same bank, and for room in ``out_pack``. In ``S_ACT`` of a descent into a compressed level above the leaf, the streamer and the coordinate landings wait a cycle for the walker's first read.
+- The command queue passes a leaf command straight to the streamer when it is empty, ``out_pack`` passes a token straight to the lane register when it is empty, the second word of a straddling pair goes straight from the SRAM to the ``hi`` compare, and the walker's first coordinate read of a descent above the leaf goes straight to the SRAM address flops of ``crd_reader``.
 
-Assertions in the RTL check that the bounds result is valid exactly one cycle after the bounds stage, that the first child coordinate read follows the parent's acceptance within five cycles when the data are resident and nothing ahead holds the streamer, that a slot is never allocated again with a block outstanding, and that every landing write is for a block outstanding in a valid slot.
+Assertions in the RTL check that the bounds result is valid exactly one cycle after the bounds stage, that the first child coordinate read of a compressed child, leaf or not, is at the SRAM within five cycles of the parent's acceptance when the data are resident and nothing ahead holds the streamer, that a slot is never allocated again with a block outstanding, and that every landing write is for a block outstanding in a valid slot.
 
 Nothing ahead holds the streamer when, at the parent's acceptance, it has no leaf in progress and the queue holds at most the parent's own coordinate token. With eight entries the walker can run far enough ahead that older tokens and short leaf commands still wait in the queue when it descends, and the streamer takes at least a cycle for each of them before the child's leaf command. The formats run met that case (a bitmap level over compressed leaves) when the queue first had eight entries, and the descent itself then still took five cycles.
 
@@ -350,7 +350,7 @@ The first version of the RTL was 1,749 ps short of the period at global placemen
      - address stepped a cycle later in two halves, kept on the stack, position counted
      - none
 
-The descent still takes five cycles, the bounds stage one cycle, and a fiber change no lane cycle beyond its stop token. Every SRAM input comes from a flop through the collar mux only. SRAM read data meet logic before a flop only at the ``hi`` compare of a straddling pair, a mask AND in ``bitmap_pop``, and the stack words into the walker's state.
+One path crosses again, from the walker's data lookup in ``S_ACT`` through one mux into the coordinate SRAM address flops, so that a descent above the leaf also reads at the SRAM in cycle 5. The descent still takes five cycles, the bounds stage one cycle, and a fiber change no lane cycle beyond its stop token. Every SRAM input comes from a flop through the collar mux only. SRAM read data meet logic before a flop only at the ``hi`` compare of a straddling pair, a mask AND in ``bitmap_pop``, and the stack words into the walker's state.
 
 Only control state has a reset. The slot table resets its valid bits alone, and every datapath register is plain, so it needs no scan mux and is written before it is read.
 
