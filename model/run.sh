@@ -79,6 +79,7 @@ check refill 3 'landed data of another group'
 check level_seq 1 'deadlock'
 check level_seq 2 'landed data of another group'
 check level_seq 3 'deadlock'
+check level_seq 4 'deadlock'
 
 if [ $failures -ne 0 ]; then
   echo "model: $failures check(s) failed"
