@@ -231,7 +231,7 @@ At level ``l`` a compressed format needs a position stream (for ``l`` of 1 or mo
 
 - The oldest context may always allocate for a stream that holds fewer slots than its share (one, or two for a position stream).
 - Every other allocation needs the array's free count (empty and free slots) to stay at or above what the oldest context lacks of its guarantee afterwards, summed over its streams. The oldest context's lack and the free count of each array are counted from the slot table into registers every cycle, a cycle ahead of the request that uses them, and the free count is corrected for an allocation made in the cycle in which it was counted. Allocations that rely on the reserve are held off for two cycles after the head changes, since the registered reserve was computed for the old head.
-- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A streamer demand of the oldest context is for the block that it reads next, so it needs no quota and no reserve, and it may take a younger context's slot beyond the share. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model checks three younger leaf slots (no error in 16.9 million states).
+- Beyond its share, the oldest context may hold up to four slots in its leaf coordinate stream. A streamer demand of the oldest context is for the block that it reads next, so it needs no quota and no reserve, and it may take a younger context's slot beyond the share. A younger context may hold one slot for each stream above its leaf and three for each leaf stream, and they allocate in descriptor order. With two, a short last fiber of the oldest context ran into a next fiber prefetched only 128 coordinates deep (runs/003). The ``level_seq`` model has three younger leaf slots, which its walks never fill.
 - A stream takes its groups in walk order. A prefetch never allocates a later group of a stream before the stream holds every earlier group that it still has to read.
 - When no slot is free, the oldest context may take, within its share, a slot that it does not hold and that has nothing outstanding. The younger holders lose their hold. A younger walker stream misses and asks again, and a younger leaf stream is served by the streamer's demand path when it reaches the block.
 - A younger context's hit on a slot that another context holds sets its hold without a quota check. It can at worst pin slots until it becomes the oldest, which the reserve and the take rule allow for.
@@ -492,7 +492,7 @@ The other failed requests have outcomes of their own, none of which stops a walk
 Protocol models
 ---------------
 
-The refill protocol and the sequencer's block states are model-checked in Murphi. ``make model`` builds each model with Rumur and ``gcc -O2 -mcx16``, runs the design, and then runs each configuration with one fix removed, which must fail. It fails on any error, on a model with no verdict within 300 s, and on a broken configuration that passes. It runs outside CI.
+The refill protocol and the sequencer's block states are model-checked in Murphi. ``make model`` builds each model with Rumur and ``gcc -O2 -mcx16``, runs the design, and then runs each configuration with a fix removed, which must fail. It fails on any error, on a model with no verdict within 300 s, and on a broken configuration that passes. It runs outside CI.
 
 Both models check ownership (a block is written only by the response to its own request), data (a landed block holds the group of its slot's tag), order (requests and reads follow the walk) and deadlock, where a state in which every rule is disabled or changes nothing counts as a deadlock.
 
@@ -516,7 +516,7 @@ Both models check ownership (a block is written only by the response to its own 
      - old data landed as resident
    * - ``level_seq``
      - design
-     - no error, 16,946,486 states
+     - no error, 6,828,270 states
    * - ``level_seq``
      - no reserve and no taking of younger slots
      - deadlock
@@ -526,12 +526,21 @@ Both models check ownership (a block is written only by the response to its own 
    * - ``level_seq``
      - reserve alone, without taking younger slots
      - deadlock
+   * - ``level_seq``
+     - one hold for each context, cleared by the streamer's release, and the oldest context's demand under the share, cap and reserve of an allocation
+     - deadlock
 
-The ``level_seq`` design run took 721 s on two threads, with about a fifth more states than before the free slots, and gave no verdict within 300 s on three. ``run.sh`` takes every thread of the machine unless ``MODEL_THREADS`` is set, and it has not been timed that way. Every other run takes a few seconds. A broken configuration stops at its first error, after a number of states that varies from run to run because the search is multi-threaded.
+With ``MODEL_THREADS=4`` the ``level_seq`` design run takes 143 s and ``make model`` 4 min 15 s in all. ``run.sh`` takes every thread of the machine unless ``MODEL_THREADS`` is set, and it has been timed at four threads only. The ``level_seq`` configuration with a slot allocated again takes about a minute, and every other run at most 10 s. A broken configuration stops at its first error, after a number of states that varies from run to run because the search is multi-threaded.
 
 Refill model. Two partitions share the top's buffer, so their responses meet there. Each partition has one slot of two blocks that can be tagged with either of two groups, requests its blocks one at a time, lands responses through a one-entry landing buffer and frees the slot when nothing is outstanding. The top has two credits and two buffer entries, and the fabric holds up to four requests and answers them in any order while it has a credit. ``core_rst_n`` is asserted once at any point, clears every level and the fabric port, and each level leaves reset on its own in any order. The model checks that every outstanding block has its request or response in flight, that no landing writes another group's data, that no response reaches a block that is not outstanding, that credits are conserved once every level is out of reset, that no response meets a full buffer, and that the links can always drain. It leaves out the arbiter's order, the top's tag bits, the check of a slot above 39 and the cycle counts of the credit grant. It lets the top grant only after the fabric has left reset, which the eighth-cycle start and the seven-cycle limit guarantee.
 
-``level_seq`` model. One buffer array, the coordinate array of a two-level compressed walk, with the ancestor and leaf streams drawing on one pool. One rule firing is one cycle of a five-stage pipeline, in which a context is picked, its hit check and any allocation are made in stage 3, and its read in stage 4, while one response may arrive and the landing buffer writes unless the read takes the same bank. Its tables are the context queue, the slot table, the landing buffer and the responses in flight. This is the pipeline of the plan before the RTL was written. The RTL moves the leaf hit check into the streamer and makes allocations in a two-cycle request port, so the model stands for the allocation and freeing rules and the block states, not for the RTL's exact cycles. A slot that no context holds and that has nothing outstanding is free but keeps its group and blocks, and can be hit until it is allocated again, which takes an empty slot first and then a free one of the same level. A prefetch that hits a free slot needs the quota of an allocation. To keep the run short the model keeps free slots of the ancestor level only, and makes a free leaf slot, a free slot without a resident block and every free slot while no context is loaded empty (the last is what the stale bit does in the RTL). Each descriptor reads five blocks in walk order (a row coordinate, two leaf blocks, the next row coordinate and its first leaf block), picks its groups freely so that descriptors can share any group, and may carry a bad pointer pair in its second row. The model checks that a read finds its slot and its block resident, that no landing writes another group's data, that a group is held by one slot at most and only by active contexts, that no younger context reads a leaf coordinate, and that nothing deadlocks.
+``level_seq`` model. One buffer array, the coordinate array of a two-level compressed walk, with the ancestor and leaf streams drawing on one pool. One rule firing is one cycle of a three-stage pipeline (pick, hit check with any allocation, read), while one response may arrive and the landing buffer writes unless the read takes the same bank. Its tables are the context queue, the slot table, the landing buffer and the responses in flight. The RTL makes the leaf hit check in the streamer and allocations in a two-cycle request port, so the model stands for the allocation and freeing rules and the block states, not for the RTL's exact cycles.
+
+Each descriptor reads six blocks in walk order: a row coordinate, a first leaf fiber from the last block of its group into the next group, the next row coordinate (in the same ancestor group or the next), and a second leaf fiber. The second fiber starts in the next leaf group, or back in the first group when the descriptor overlaps, and ends in the third, so a walk spans all three leaf groups. A fiber's reads between its first and last group are left out. A descriptor picks its groups freely, so descriptors can share any group, and may carry a bad pointer pair in its second row. A younger context reads only its first row coordinate and asks ahead for its first leaf fiber.
+
+The hit check stage makes one prefetch in a cycle without a read, for the oldest context first and then in descriptor order. One prefetch cursor walks the leaf reads of every context in descriptor order, asks for each block once and never goes back. Its holds are kept apart from the read holds and tagged with the fiber that they are for, and they end when the streamer reads the slot in that fiber or starts a later fiber. The walker asks ahead only for its next read, in its first group or the group that its stream holds. The walker lets go of its stream's old slot before the lookup of a new group, while the streamer lets go of its slot only when it reads another. A demand of the oldest context needs only a free slot, and when none is free it takes a slot that only younger contexts hold and that has nothing outstanding, beyond the share.
+
+A slot that no context holds and that has nothing outstanding is free but keeps its group and blocks, and can be hit until it is allocated again, which takes an empty slot first and then a free one of the same level. A prefetch that hits a free slot needs the quota of an allocation. To keep the run short the model keeps free slots of the ancestor level only, and makes a free leaf slot, a free slot without a resident block and every free slot while no context is loaded empty (the last is what the stale bit does in the RTL). States are stored with the groups renumbered so that the oldest context's are 0, since nothing in the model depends on a group's number. The model checks that a read finds its slot and its block resident, that no landing writes another group's data, that a group is held by one slot at most and only by active contexts, that no younger context reads a leaf coordinate, and that nothing deadlocks.
 
 .. list-table::
    :header-rows: 1
@@ -551,15 +560,19 @@ Refill model. Two partitions share the top's buffer, so their responses meet the
    * - slots of an array, blocks a slot
      - 16, 8
      - 1, 2
-     - 3 (two in bank A, one in bank B), 2
+     - 4 (two in each bank), 1
    * - groups a level
      - 2^40
      - 2
-     - 2
+     - 2 ancestor, 3 leaf
    * - leaf slots of the oldest context
      - 4
      -
      - 2
+   * - leaf slots of a younger context
+     - 3
+     -
+     - 3
    * - credits and top buffer entries
      - 8
      - 2
@@ -569,7 +582,9 @@ Refill model. Two partitions share the top's buffer, so their responses meet the
      - 1, 1
      - 1, 1
 
-The ``level_seq`` model leaves out the position and mask arrays, which are taken to hit (their rules are the same, with a share of two slots for a position stream), so the pointer blocks that the walker asks for ahead are not modelled, the cycle between a read's lookup and its hold reaching the table (covered by the check at the commit), walks of three and four levels, dense and bitmap levels, more than one younger context (so the descriptor order among younger contexts is not exercised), the stack SRAM and the token path. Its pool is cut to three slots, because with four the two groups of each level always fit and the contexts never compete.
+The ``level_seq`` model leaves out the position and mask arrays, which are taken to hit (their rules are the same, with a share of two slots for a position stream), so the pointer blocks that the walker asks for ahead are not modelled, the cycle between a read's lookup and its hold reaching the table (covered by the check at the commit), walks of three and four levels, dense and bitmap levels, more than one younger context (so the descriptor order among younger contexts is not exercised), the stack SRAM and the token path. It has no coordinate words, so the word that the streamer holds, whose coordinates issue without a read while its slot may be allocated again, is not modelled. To stay within the time limit a slot has one block and the pipeline three stages. Fibers overlap only at the start of the first fiber, and never one level up. A slot's fiber is the fiber index of the youngest context with a prefetch hold on it, not a 4-bit number, so the wrap of the fiber numbers is not covered. A younger context holds at most two leaf slots, so its quota of three never binds. The model checks for deadlock only, not liveness.
+
+The pool has four slots, so that a younger context holding its ancestor slot cannot keep the oldest from its next leaf group. With three, the configuration with one hold for each context hangs without any overlap, which the RTL's pool does not allow, so it would not show the hang of overlapping fibers. That configuration finds no error with the overlap taken out, and either the separate prefetch holds or the design's demand rule alone is enough for no error, so the model cannot tell which of the two the RTL needs.
 
 Each counterexample is a bench case, which passes when every descriptor's tokens match the reference model and the named counters are as stated:
 
@@ -600,6 +615,10 @@ Each counterexample is a bench case, which passes when every descriptor's tokens
      - ``limits``
      - D0 with root rows 62 to 65 (across a 64-entry group) and long leaf fibers, then ``CONTEXTS`` - 1 descriptors with root rows in 0 to 61 whose leaf fibers take the other coordinate slots
      - D0 completes after it moves to row 64, and so does every later descriptor
+   * - a leaf fiber re-reads groups of the one before
+     - ``leaf_overlap``
+     - on every lane, six descriptors back to back whose second leaf fiber starts at or inside the first and runs past its end (lane 6 with the overlap one level up), round trip 20 to 150 cycles, reordered
+     - every descriptor completes with its done token
 
 Clocks and resets
 -----------------
