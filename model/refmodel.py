@@ -756,6 +756,247 @@ def case_race():
     return case
 
 
+def overlapping_pairs(rng, low, high, inside):
+    # Two fibers of one stream: the second starts at or inside the first and runs on past its end.
+    first = rng.randint(low, high)
+    if inside or rng.random() < 0.5:
+        offset = rng.randint(first // 5, 3 * first // 4)
+    else:
+        offset = 0
+    second = rng.randint(max(first // 2, first - offset + 1), 2 * first)
+    return first, offset, second
+
+
+def overlap_leaf(case, lane, allocator, descs):
+    # compressed, bitmap of dim 10, compressed: two root elements, one bit each, whose leaf
+    # fibers at level-1 positions X and X + 17 overlap
+    rng = case.rng
+    levels = [Level(), Level(fmt=BITMAP, dim=10), Level(), Level()]
+    pointers1 = []
+    masks1 = []
+    pointers2 = [0] * (32 * descs)
+    coordinates = []
+    for index in range(descs):
+        first, offset, second = overlapping_pairs(rng, 150, 500, False)
+        start = len(coordinates) + rng.randrange(64)
+        end = start + max(first, offset + second)
+        coordinates += sorted_coordinates(rng, end - len(coordinates), 3 * (end - len(coordinates)))
+        position = 32 * index
+        pointers1 += [position, position + 17]
+        masks1 += [1 << rng.randrange(10), 1 << rng.randrange(10)]
+        pointers2[position] = start
+        pointers2[position + 1] = start + first
+        pointers2[position + 17] = start + offset
+        pointers2[position + 18] = start + offset + second
+    levels[0].crd_base = allocator.place(sorted_coordinates(rng, 2 * descs, 8 * descs), 4)
+    levels[1].pos_base = allocator.place(pointers1, 4)
+    levels[1].mask_base = allocator.place(masks1, 8)
+    levels[2].pos_base = allocator.place(pointers2, 4)
+    levels[2].crd_base = allocator.place(coordinates, 4, offset=4 * rng.randrange(8))
+    case.configure(lane, levels)
+    for index in range(descs):
+        case.add(lane, 2 * index, 2 * index + 2, 3)
+
+
+def overlap_middle(case, lane, allocator, descs):
+    # compressed, bitmap, compressed, compressed: the two level-2 fibers overlap, and every
+    # level-2 element has a short leaf fiber
+    rng = case.rng
+    levels = [Level(), Level(fmt=BITMAP, dim=10), Level(), Level()]
+    pointers1 = []
+    masks1 = []
+    pointers2 = [0] * (32 * descs)
+    middle = 0
+    for index in range(descs):
+        first, offset, second = overlapping_pairs(rng, 12, 40, False)
+        start = middle + rng.randrange(16)
+        middle = start + max(first, offset + second)
+        position = 32 * index
+        pointers1 += [position, position + 17]
+        masks1 += [1 << rng.randrange(10), 1 << rng.randrange(10)]
+        pointers2[position] = start
+        pointers2[position + 1] = start + first
+        pointers2[position + 17] = start + offset
+        pointers2[position + 18] = start + offset + second
+    pointers3 = [0]
+    for _ in range(middle):
+        pointers3.append(pointers3[-1] + rng.randint(1, 4))
+    levels[0].crd_base = allocator.place(sorted_coordinates(rng, 2 * descs, 8 * descs), 4)
+    levels[1].pos_base = allocator.place(pointers1, 4)
+    levels[1].mask_base = allocator.place(masks1, 8)
+    levels[2].pos_base = allocator.place(pointers2, 4)
+    levels[2].crd_base = allocator.place(sorted_coordinates(rng, middle, 3 * middle), 4)
+    levels[3].pos_base = allocator.place(pointers3, 4)
+    levels[3].crd_base = allocator.place(sorted_coordinates(rng, pointers3[-1], 3 * pointers3[-1]), 4)
+    case.configure(lane, levels)
+    for index in range(descs):
+        case.add(lane, 2 * index, 2 * index + 2, 4)
+
+
+def overlap_bitmaps(case, lane, allocator, descs):
+    # dense, bitmap, bitmap, compressed: one root element with two level-1 bits, each with one
+    # level-2 bit, and the second leaf fiber starts inside the first
+    rng = case.rng
+    levels = [Level(fmt=DENSE), Level(fmt=BITMAP, dim=64), Level(fmt=BITMAP, dim=64), Level()]
+    pointers1 = []
+    masks1 = []
+    pointers2 = []
+    masks2 = []
+    pointers3 = [0] * (32 * descs)
+    coordinates = []
+    for index in range(descs):
+        first, offset, second = overlapping_pairs(rng, 150, 500, True)
+        start = len(coordinates) + rng.randrange(64)
+        end = start + max(first, offset + second)
+        coordinates += sorted_coordinates(rng, end - len(coordinates), 3 * (end - len(coordinates)))
+        bits = rng.sample(range(64), 2)
+        pointers1.append(2 * index)
+        masks1.append(1 << bits[0] | 1 << bits[1])
+        position = 32 * index
+        pointers2 += [position, position + 17]
+        masks2 += [1 << rng.randrange(64), 1 << rng.randrange(64)]
+        pointers3[position] = start
+        pointers3[position + 1] = start + first
+        pointers3[position + 17] = start + offset
+        pointers3[position + 18] = start + offset + second
+    levels[1].pos_base = allocator.place(pointers1, 4)
+    levels[1].mask_base = allocator.place(masks1, 8)
+    levels[2].pos_base = allocator.place(pointers2, 4)
+    levels[2].mask_base = allocator.place(masks2, 8)
+    levels[3].pos_base = allocator.place(pointers3, 4)
+    levels[3].crd_base = allocator.place(coordinates, 4, offset=4 * rng.randrange(8))
+    case.configure(lane, levels)
+    for index in range(descs):
+        case.add(lane, index, index + 1, 4)
+
+
+def case_leaf_overlap():
+    # Lanes 0 to 5 walk the leaf overlap, lane 6 the overlap one level up, lane 7 two bitmap
+    # levels above it.
+    case = Case("leaf_overlap", 32)
+    for lane in range(LANES):
+        allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x40000)
+        if lane < 6:
+            overlap_leaf(case, lane, allocator, 6)
+        elif lane == 6:
+            overlap_middle(case, lane, allocator, 6)
+        else:
+            overlap_bitmaps(case, lane, allocator, 6)
+    return case
+
+
+def place_entries(memory, base, first, values):
+    for index, value in enumerate(values):
+        memory.write(base + 4 * (first + index), value, 4)
+
+
+def group_base(allocator, size):
+    # a 256-byte aligned array of size bytes, of which only the entries written are in the image
+    base = (allocator.cursor + 255) & ~255 & MASK48
+    allocator.cursor = (base + size + 63) & ~31 & MASK48
+    return base
+
+
+def pointer_run(rng, memory, allocator, first, count):
+    # count + 1 pointer entries from entry first of a 256-byte aligned array, each fiber of 0
+    # to 5 children, and the children's coordinates
+    pointers = [rng.randint(0, 40)]
+    for _ in range(count):
+        pointers.append(pointers[-1] + rng.randint(0, 5))
+    pos_base = group_base(allocator, 4 * (first + count + 1))
+    place_entries(memory, pos_base, first, pointers)
+    crd_base = allocator.place(sorted_coordinates(rng, pointers[-1], 3 * pointers[-1] + 8), 4)
+    return pos_base, crd_base, pointers
+
+
+def case_pointer_end():
+    # A fiber whose pointer entries cross from one position group into the next and end in the
+    # last word of a block. The block after it holds nothing that the walk reads.
+    case = Case("pointer_end", 33)
+    rng = case.rng
+    memory = case.memory
+
+    # lane 0: compressed, compressed, compressed, one root element with pos1 = 0x18F0, 0x1907
+    allocator = Allocator(memory, case.base + 0x10000)
+    levels = [Level() for _ in range(LEVELS)]
+    levels[0].crd_base = allocator.place([17], 4)
+    levels[1].pos_base = allocator.place([0x18F0, 0x1907], 4)
+    levels[1].crd_base = group_base(allocator, 4 * 0x1907)
+    place_entries(memory, levels[1].crd_base, 0x18F0, sorted_coordinates(rng, 0x17, 0x60))
+    levels[2].pos_base, levels[2].crd_base, _ = pointer_run(rng, memory, allocator, 0x18F0, 0x17)
+    case.configure(0, levels)
+    case.add(0, 0, 1, 3)
+
+    # lane 1: the same below a dense level of dim 23, whose root 8 has pointers 184 to 207
+    allocator = Allocator(memory, case.base + 0x20000)
+    levels = [Level(), Level(fmt=DENSE, dim=23), Level(), Level()]
+    levels[0].crd_base = allocator.place(sorted_coordinates(rng, 9, 40), 4)
+    levels[2].pos_base, levels[2].crd_base, _ = pointer_run(rng, memory, allocator, 8 * 23, 23)
+    case.configure(1, levels)
+    case.add(1, 8, 9, 3)
+
+    # lane 2: one level lower, four compressed levels with the level-2 fiber at 0x18F0 to 0x1906
+    allocator = Allocator(memory, case.base + 0x30000)
+    levels = [Level() for _ in range(LEVELS)]
+    levels[0].crd_base = allocator.place([5, 9], 4)
+    levels[1].pos_base = allocator.place([0, 1, 1], 4)
+    levels[1].crd_base = allocator.place([3], 4)
+    levels[2].pos_base = allocator.place([0x18F0, 0x1907], 4)
+    levels[2].crd_base = group_base(allocator, 4 * 0x1907)
+    place_entries(memory, levels[2].crd_base, 0x18F0, sorted_coordinates(rng, 0x17, 0x60))
+    levels[3].pos_base, levels[3].crd_base, _ = pointer_run(rng, memory, allocator, 0x18F0, 0x17)
+    case.configure(2, levels)
+    case.add(2, 0, 2, 4)
+
+    # lane 3: the root range 0x18F0 to 0x1906 as the parent of two levels
+    allocator = Allocator(memory, case.base + 0x40000)
+    levels = [Level() for _ in range(LEVELS)]
+    levels[0].crd_base = group_base(allocator, 4 * 0x1907)
+    place_entries(memory, levels[0].crd_base, 0x18F0, sorted_coordinates(rng, 0x17, 0x60))
+    levels[1].pos_base, levels[1].crd_base, _ = pointer_run(rng, memory, allocator, 0x18F0, 0x17)
+    case.configure(3, levels)
+    case.add(3, 0x18F0, 0x1907, 2)
+
+    # lane 4: a fiber of 87 elements that crosses two group boundaries, since a fill of more
+    # than 64 entries runs only to the end of its group
+    allocator = Allocator(memory, case.base + 0x50000)
+    levels = [Level() for _ in range(LEVELS)]
+    levels[0].crd_base = allocator.place([2], 4)
+    levels[1].pos_base = allocator.place([0x18F0, 0x1947], 4)
+    levels[1].crd_base = group_base(allocator, 4 * 0x1947)
+    place_entries(memory, levels[1].crd_base, 0x18F0, sorted_coordinates(rng, 0x57, 0x160))
+    levels[2].pos_base, levels[2].crd_base, _ = pointer_run(rng, memory, allocator, 0x18F0, 0x57)
+    case.configure(4, levels)
+    case.add(4, 0, 1, 3)
+    return case
+
+
+def case_descent():
+    # Small tensors whose compressed levels all lie in a few groups, so that after its first
+    # element a walk finds its pointer and coordinate blocks resident. Every compressed child
+    # is reached from a compressed, a bitmap and a dense parent, above the leaf and at it.
+    case = Case("descent", 34)
+    rng = case.rng
+    fanout = lambda level: rng.choice([0, 1, 1, 2, 2, 3])
+    plans = [
+        ([COMPRESSED, COMPRESSED, COMPRESSED, COMPRESSED], [0, 0, 0, 0], 10),
+        ([COMPRESSED, BITMAP, COMPRESSED, COMPRESSED], [0, 6, 0, 0], 8),
+        ([DENSE, COMPRESSED, COMPRESSED], [0, 0, 0], 12),
+        ([COMPRESSED, DENSE, COMPRESSED, COMPRESSED], [0, 3, 0, 0], 8),
+        ([COMPRESSED, BITMAP, COMPRESSED], [0, 8, 0], 12),
+        ([DENSE, DENSE, COMPRESSED, COMPRESSED], [0, 2, 0, 0], 10),
+        ([COMPRESSED, DENSE, COMPRESSED], [0, 4, 0], 12),
+        ([DENSE, BITMAP, COMPRESSED, COMPRESSED], [0, 5, 0, 0], 10),
+    ]
+    for lane, (formats, dims, roots) in enumerate(plans):
+        allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x10000)
+        levels, _ = build_tensor(rng, allocator, formats, dims, roots, fanout, density=0.4)
+        case.configure(lane, levels)
+        for first in range(0, roots, 2):
+            case.add(lane, first, min(first + 4, roots), len(formats))
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -779,6 +1020,9 @@ def all_cases():
         case_race(),
         case_long_fiber(),
         case_format_corners(),
+        case_leaf_overlap(),
+        case_pointer_end(),
+        case_descent(),
     ]
 
 

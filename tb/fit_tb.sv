@@ -6,7 +6,7 @@ module fit_tb;
   localparam int LANES        = PARTITIONS;
   localparam int MAX_REGS     = 512;
   localparam int MAX_DESCS    = 1024;
-  localparam int MAX_TOKENS   = 32768;
+  localparam int MAX_TOKENS   = 65536;
   localparam int MAX_BLOCKS   = 4096;
   localparam int INFO_WORDS   = 64;
   localparam int RING_TIMEOUT = 160;             // ring cycles for a batch to come back
@@ -204,7 +204,7 @@ module fit_tb;
   logic [ADDR_BITS-6:0] refill_log [LANES][$];   // blocks that each lane asked for, in order
   int          responses_sent     = 0;
   int          outside_requests   = 0;
-  string       outside_first      = "";
+  string       outside_list [$];              // the first eight, for the report
   bit          inject_pending     = 1'b0;
   logic [TOP_TAG_BITS-1:0] inject_tag;
   int          injected           = 0;
@@ -265,8 +265,8 @@ module fit_tb;
         requests_per_lane[req_tag[11:9]]++;
         refill_log[req_tag[11:9]].push_back(req_addr[ADDR_BITS-1:5]);
         if (strict_reads ? !walk_reads.exists({req_tag[11:9], req_addr[ADDR_BITS-1:5]}) : !image.exists(req_addr[ADDR_BITS-1:5])) begin
-          if (outside_requests == 0)
-            outside_first = $sformatf("address %h tag %h at cycle %0d", req_addr, req_tag, cycle);
+          if (outside_requests < 8)
+            outside_list.push_back($sformatf("lane %0d address %h tag %h at cycle %0d", req_tag[11:9], req_addr, req_tag, cycle));
           outside_requests++;
         end
       end
@@ -359,6 +359,7 @@ module fit_tb;
   logic [DESC_BITS-1:0] source_queue [LANES][$];
   int  outstanding [LANES];
   int  contexts      = 0;
+  int  source_limit  = 0;         // descriptors outstanding on a lane, CONTEXTS when 0
   bit  source_enable = 1'b0;
   int  source_next   = 0;
   int  desc_wait     = 0;
@@ -394,7 +395,7 @@ module fit_tb;
         for (int i = 0; i < LANES; i++) begin
           int lane;
           lane = (source_next + i) % LANES;
-          if (source_queue[lane].size() != 0 && outstanding[lane] < contexts + (lane == extra_lane ? extra_count : 0)) begin
+          if (source_queue[lane].size() != 0 && outstanding[lane] < (source_limit > 0 ? source_limit : contexts) + (lane == extra_lane ? extra_count : 0)) begin
             desc_valid <= 1'b1;
             desc_data  <= source_queue[lane].pop_front();
             source_next = lane + 1;
@@ -554,21 +555,30 @@ module fit_tb;
     return $sformatf("cmd %0d hop %h addr %h data %h status %0d", bytes[7:6], bytes[3:0], bytes[15:8], bytes[47:16], bytes[55:48]);
   endfunction
 
+  int ring_gap = 0;                // idle cycles between the frames of a batch
+
   // Ring inputs change on the falling edge. The ring registers run on the clock mux's output,
   // so a change on the rising edge reaches some of them in the same edge under Verilator.
   task automatic ring_drive(logic [55:0] frames [$]);
-    foreach (frames[i])
+    foreach (frames[i]) begin
       for (int b = 0; b < 7; b++) begin
         @(negedge ring_master_clk);
         ring_in_valid <= 1'b1;
         ring_in_data  <= frames[i][8*b +: 8];
       end
+      if (i + 1 < frames.size())
+        repeat (ring_gap) begin
+          @(negedge ring_master_clk);
+          ring_in_valid <= 1'b0;
+          ring_in_data  <= '0;
+        end
+    end
     @(negedge ring_master_clk);
     ring_in_valid <= 1'b0;
     ring_in_data  <= '0;
   endtask
 
-  // Sends the batch back to back and collects as many frames from ring_out.
+  // Sends the batch, back to back unless ring_gap is set, and collects as many frames from ring_out.
   task automatic ring_exchange_body();
     int waited = 0;
     ring_answer.delete();
@@ -805,6 +815,7 @@ module fit_tb;
       requests_per_lane[lane] = 0;
     end
     outside_requests = 0;
+    outside_list.delete();
     for (int i = 0; i < info("tokens"); i++)
       expected[case_tokens[i][70:68]].push_back(case_tokens[i][67:0]);
   endtask
@@ -880,8 +891,11 @@ module fit_tb;
     end
     if (fabric_credits != RESP_CREDITS)
       fail($sformatf("fabric holds %0d credits at rest, expected %0d", fabric_credits, RESP_CREDITS));
-    if (outside_requests != 0)
-      fail($sformatf("%0d requests for blocks that the walk never reads, the first for %s", outside_requests, outside_first));
+    if (outside_requests != 0) begin
+      foreach (outside_list[i])
+        $display("request outside the walk: %s", outside_list[i]);
+      fail($sformatf("%0d requests for blocks that the walk never reads, the first for %s", outside_requests, outside_list[0]));
+    end
     $display("case %s done at cycle %0d", phase, cycle);
   endtask
 
@@ -1069,6 +1083,8 @@ module fit_tb;
       if (part_value[lane] != info("lane_descs", lane))
         fail($sformatf("DESC_COUNT of partition %0d reads %0d, expected %0d", lane, part_value[lane], info("lane_descs", lane)));
     run_case("format_corners");
+    descents();
+    run_case("pointer_end");
   endtask
 
   task automatic run_backpressure();
@@ -1722,6 +1738,8 @@ module fit_tb;
     core_reset_leave(0);
     wait_ring_cycles(16);
     read_identification();
+
+    ring_back_to_back();
   endtask
 
   // ERRORS AND DISCARDED RESPONSES
@@ -2074,6 +2092,233 @@ module fit_tb;
     #(core_period * 0.3);
     power_on();
     oldest_pair();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    power_on();
+    leaf_overlap();
+  endtask
+
+  // OVERLAPPING FIBERS
+  // Each lane's descriptors walk leaf fibers that start at or inside the fiber before them, so
+  // their groups are read again. Refetches are allowed, and only the port rules bound them.
+  task automatic leaf_overlap();
+    latency_min = 20;
+    latency_max = 150;
+    run_case("leaf_overlap");
+    latency_min = 100;
+    latency_max = 100;
+  endtask
+
+  task automatic run_leaf_overlap();
+    power_on();
+    leaf_overlap();
+  endtask
+
+  // POINTER FIBER ENDS
+  task automatic run_pointer_end();
+    power_on();
+    run_case("pointer_end");
+  endtask
+
+  // DESCENTS
+  // Once with one descriptor at a time on each lane, so that each walk starts with the streamer
+  // idle, and once at the CONTEXTS limit, where a younger walk finds blocks of the older ones.
+  task automatic descents();
+    source_limit = 1;
+    run_case("descent");
+    source_limit = 0;
+    run_case("descent");
+  endtask
+
+  task automatic run_descent();
+    power_on();
+    descents();
+  endtask
+
+  // RING ACCESSES BACK TO BACK
+  // Each node gets two frames with gap idle cycles between them, so that the second frame's
+  // byte 0 reaches it 7 + gap ring cycles after the first one's. The first access is complete
+  // eight ring cycles after its byte 0, before the second frame decides (a read at byte 1, a
+  // write at byte 5), so both frames must start their accesses. The top has one read-write
+  // register that a write shows in, ARB_ENABLE.
+  function automatic logic [7:0] pair_address(int hop, bit second);
+    if (hop == 0)
+      return REG_ARB_ENABLE;
+    return second ? 8'h2A : 8'h29;
+  endfunction
+
+  function automatic logic [31:0] pair_mask(int hop, bit second);
+    if (hop == 0)
+      return 32'hFF;
+    return second ? 32'hFFFF_FFFF : 32'hFFFF;
+  endfunction
+
+  task automatic accesses_back_to_back();
+    for (int gap = 0; gap <= 2; gap++) begin
+      logic [31:0] first_value [9];
+      logic [31:0] second_value [9];
+
+      phase = $sformatf("write then write, %0d idle cycles", gap);
+      ring_batch.delete();
+      for (int hop = 0; hop <= 8; hop++) begin
+        first_value[hop]  = 32'(hop * 16 + gap * 4 + 1);
+        second_value[hop] = 32'h5A00_0000 | 32'(hop * 16 + gap * 4 + 2);
+        ring_batch.push_back(frame(RING_WRITE, 4'(hop), pair_address(hop, 1'b0), first_value[hop]));
+        ring_batch.push_back(frame(RING_WRITE, 4'(hop), pair_address(hop, 1'b1), second_value[hop]));
+      end
+      ring_gap = gap;
+      ring_exchange();
+      ring_gap = 0;
+      foreach (ring_answer[i])
+        expect_status(ring_answer[i], RING_OK, i % 2 == 0 ? "first write" : "write right after a write");
+      fetch_all(RING_OK, "fetch after two writes");
+      for (int hop = 0; hop <= 8; hop++) begin
+        access_hop.push_back(4'(hop));
+        access_addr.push_back(pair_address(hop, 1'b1));
+        access_data.push_back(32'h0);
+      end
+      ring_accesses(RING_READ, RING_OK);
+      foreach (access_result[hop])
+        if ((access_result[hop] & pair_mask(hop, 1'b1)) != (second_value[hop] & pair_mask(hop, 1'b1)))
+          fail($sformatf("hop %0d register %h reads %h after a write of %h right behind another write",
+                         hop, pair_address(hop, 1'b1), access_result[hop], second_value[hop]));
+
+      phase = $sformatf("write then read, %0d idle cycles", gap);
+      ring_batch.delete();
+      for (int hop = 0; hop <= 8; hop++) begin
+        first_value[hop] = 32'(hop * 16 + gap * 4 + 3);
+        ring_batch.push_back(frame(RING_WRITE, 4'(hop), pair_address(hop, 1'b0), first_value[hop]));
+        ring_batch.push_back(frame(RING_READ, 4'(hop), pair_address(hop, 1'b0), 32'h0));
+      end
+      ring_gap = gap;
+      ring_exchange();
+      ring_gap = 0;
+      foreach (ring_answer[i])
+        expect_status(ring_answer[i], RING_OK, i % 2 == 0 ? "write" : "read right after a write");
+      fetch_all(RING_OK, "fetch after a write and a read");
+      foreach (ring_answer[hop])
+        if ((ring_answer[hop][47:16] & pair_mask(hop, 1'b0)) != (first_value[hop] & pair_mask(hop, 1'b0)))
+          fail($sformatf("read of hop %0d right after a write of %h returned %h", hop, first_value[hop], ring_answer[hop][47:16]));
+    end
+
+    // A source that sends write, write, fetch and reads the fetch alone takes both writes as done.
+    phase = "write, write, fetch";
+    ring_batch.delete();
+    ring_batch.push_back(frame(RING_WRITE, 4'd6, 8'h29, 32'h3A5));
+    ring_batch.push_back(frame(RING_WRITE, 4'd6, 8'h2A, 32'h1234_5678));
+    ring_batch.push_back(frame(RING_FETCH, 4'd6, 8'h00, 32'h0));
+    ring_exchange();
+    expect_status(ring_answer[2], RING_OK, "fetch behind two writes");
+    expect_register(4'd6, 8'h29, 32'h3A5, 32'hFFFF);
+    expect_register(4'd6, 8'h2A, 32'h1234_5678);
+    ring_write(4'd0, REG_ARB_ENABLE, 32'hFF);
+  endtask
+
+  // One fetch for each hop from 0 to 8, back to back.
+  task automatic fetch_all(logic [7:0] want, string what);
+    ring_batch.delete();
+    for (int hop = 0; hop <= 8; hop++)
+      ring_batch.push_back(frame(RING_FETCH, 4'(hop), 8'h00, 32'h0));
+    ring_exchange();
+    foreach (ring_answer[hop])
+      expect_status(ring_answer[hop], want, $sformatf("%s, hop %0d", what, hop));
+  endtask
+
+  // Core reset released just after ring edge 0. The frame's byte 0 is on ring_in at edge first.
+  task automatic frame_across_core_reset(logic [55:0] bytes, int first, output logic [55:0] back);
+    int start;
+    start = first < -8 ? first : -8;
+    ring_answer.delete();
+    @(posedge ring_clk);
+    #(core_period * 0.3);
+    core_reset_enter();
+    for (int edge_index = start; edge_index < first + 7; edge_index++) begin
+      @(negedge ring_clk);
+      ring_in_valid <= edge_index >= first;
+      ring_in_data  <= edge_index >= first ? bytes[8*(edge_index - first) +: 8] : 8'h00;
+      @(posedge ring_clk);
+      if (edge_index == 0) begin
+        #(core_period * 0.3);
+        core_reset_leave(0);
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= '0;
+    if (first + 7 <= 0) begin
+      wait_ring_cycles(-first - 6);
+      #(core_period * 0.3);
+      core_reset_leave(0);
+    end
+    wait_ring_answer(RING_TIMEOUT);
+    back = '0;
+    if (ring_answer.size() == 0)
+      fail("frame sent across a core reset never came back");
+    else
+      back = ring_answer[0];
+  endtask
+
+  // A write is decided at byte 5 and a read at byte 1, so after a core reset a write whose
+  // byte 5 arrives in the cycle of a read's byte 1 is started exactly when that read is,
+  // whatever the node answered at the write's byte 1. The sweep finds the first started read
+  // and judges writes around it.
+  task automatic accesses_after_core_reset(logic [3:0] hop);
+    logic [55:0] back;
+    logic [31:0] value;
+    int          opened = -32;
+    int          covered = 0;
+
+    for (int decide = -6; decide < 24 && opened == -32; decide++) begin
+      phase = $sformatf("read across a core reset, byte 1 at ring edge %0d, hop %0d", decide, hop);
+      frame_across_core_reset(frame(RING_READ, hop, REG_ID, 32'h0), decide - 1, back);
+      if (back[55:48] != RING_OK && back[55:48] != RING_BUSY && back[55:48] != RING_CORE_RESET)
+        fail($sformatf("read across a core reset returned %s", status_name(back[55:48])));
+      if (back[55:48] == RING_OK) begin
+        if (decide == -6)
+          fail("the sweep starts too late: a read whose byte 1 is sent six ring cycles before the core reset ends was started");
+        opened = decide;
+        ring_single(RING_FETCH, hop, 8'h00, 32'h0, back);
+        expect_status(back, RING_OK, "fetch of a read started after a core reset");
+      end
+    end
+    if (opened == -32) begin
+      fail("no read was started within 24 ring cycles of a core reset");
+      return;
+    end
+
+    for (int decide = opened - 1; decide < opened + 5; decide++) begin
+      logic [7:0]  address;
+      address = hop == 0 ? REG_ARB_ENABLE : 8'h2A;
+      value   = 32'h0000_0040 + 32'(decide);
+      phase = $sformatf("write across a core reset, byte 5 at ring edge %0d, hop %0d", decide, hop);
+      frame_across_core_reset(frame(RING_WRITE, hop, address, value), decide - 5, back);
+      if (back[55:48] != RING_OK && back[55:48] != RING_BUSY && back[55:48] != RING_CORE_RESET)
+        fail($sformatf("write across a core reset returned %s", status_name(back[55:48])));
+      if (back[55:48] == RING_OK && decide < opened)
+        fail($sformatf("write started, although a read whose byte 1 arrives with its byte 5 was not (first started at edge %0d)", opened));
+      if (back[55:48] != RING_OK && decide >= opened)
+        fail($sformatf("write returned %s, although a read whose byte 1 arrives with its byte 5 was started (from edge %0d on)",
+                       status_name(back[55:48]), opened));
+      if (decide - 4 < opened && decide >= opened)
+        covered++;
+      expect_register(hop, address, back[55:48] == RING_OK ? value : hop == 0 ? 32'hFF : 32'h0, hop == 0 ? 32'hFF : 32'hFFFF_FFFF);
+    end
+    if (covered == 0)
+      fail("no write had byte 1 before the first started read and byte 5 after it");
+    read_identification();
+    if (hop == 0)
+      ring_write(4'd0, REG_ARB_ENABLE, 32'hFF);
+  endtask
+
+  task automatic ring_back_to_back();
+    accesses_back_to_back();
+    accesses_after_core_reset(4'd3);
+    accesses_after_core_reset(4'd0);
+  endtask
+
+  task automatic run_ring_back_to_back();
+    power_on();
+    ring_back_to_back();
   endtask
 
   // MAIN
@@ -2095,18 +2340,22 @@ module fit_tb;
     #0.02;
     case (test_name)
       "workload":     begin watchdog_ns = 40000;  run_workload();     end
-      "formats":      begin watchdog_ns = 90000;  run_formats();      end
+      "formats":      begin watchdog_ns = 130000; run_formats();      end
       "backpressure": begin watchdog_ns = 50000;  run_backpressure(); end
       "latency":      begin watchdog_ns = 50000;  run_latency();      end
       "core_reset":   begin watchdog_ns = 60000;  run_core_reset();   end
       "ring_reset":   begin watchdog_ns = 50000;  run_ring_reset();   end
       "bist":         begin watchdog_ns = 90000;  run_bist();         end
-      "ring_phases":  begin watchdog_ns = 50000;  run_ring_phases();  end
+      "ring_phases":  begin watchdog_ns = 120000; run_ring_phases();  end
       "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
       "short_rows":   begin watchdog_ns = 40000;  run_short_rows();   end
-      "slot_quotas":  begin watchdog_ns = 90000;  run_slot_quotas();  end
+      "slot_quotas":  begin watchdog_ns = 110000; run_slot_quotas();  end
       "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
+      "leaf_overlap": begin watchdog_ns = 70000;  run_leaf_overlap(); end
+      "pointer_end":  begin watchdog_ns = 30000;  run_pointer_end();  end
+      "descent":      begin watchdog_ns = 40000;  run_descent();      end
+      "ring_back_to_back": begin watchdog_ns = 80000; run_ring_back_to_back(); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("run %s ends at cycle %0d, %0d refills answered", test_name, cycle, responses_sent);
