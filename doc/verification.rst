@@ -9,7 +9,7 @@ Testbench
 The bench plays every neighbour of the walker:
 
 - The fabric holds the memory image of the case and answers every refill with the 32 bytes at ``req_addr`` and the request's tag. The round trip is 100 cycles at the pins unless a run sets a range, in which case each request draws its own latency and responses leave earliest due first, so they are reordered. It counts ``resp_credit`` pulses and sends only while it holds a credit. In one run it holds the responses for one partition until four are due and then sends them back to back. It follows the integration rule on ``core_rst_n``: it drops its credits and every request in flight and can be released up to seven cycles after the walker.
-- The ring master sends 7-byte frames on ``ring_clk`` (10 ns, with a phase against ``core_clk`` that differs from run to run), collects frames from ``ring_out`` and checks each returned frame and status. Writes and reads on distinct hops go back to back, followed by one fetch for each. Level registers are always written over the ring.
+- The ring master sends 7-byte frames on ``ring_clk`` (10 ns, with a phase against ``core_clk`` that differs from run to run), collects frames from ``ring_out`` and checks each returned frame and status. Writes and reads on distinct hops go back to back, followed by one fetch for each, and a batch may leave a set number of idle cycles between its frames. Level registers are always written over the ring.
 - The descriptor source keeps at most ``CONTEXTS`` descriptors outstanding on each lane, counted from transfer to terminal token, and reads ``CONTEXTS`` from the ``ID`` registers.
 - Each lane sink compares every token with the model's stream for that lane, in order and bit for bit. ``lane_ready`` follows a pattern per lane and run.
 
@@ -98,6 +98,20 @@ Runs
    * - ``slot_quotas``
      - two parts on every lane, each from a core reset. First lane 2's tensor of ``ring_reset``: row 1 alone, then rows 3 to 6 in two descriptors, then rows 0 to 2, whose fourth leaf group is the second group of row 1. The two descriptors in between fill the command queue, so the younger walk reaches that group only after row 1 has ended. Until the last older descriptor ends, no request may name a block of that group that row 1 did not read, since a younger context holds at most three leaf slots and takes its groups in walk order. Then a pointer pair that straddles two position groups, walked by the only context of each lane. Every lane first walks lane 4's tensor of ``format_corners``, one descriptor for each of 7 - k level-1 groups on lane k, so that groups of the same level stand in the pool, stale once the lane is idle, and the pair's first group lands in a different slot on every lane. Each lane then walks its own ``limits_slots`` tensor from the first root position whose level-1 pointer is the last word of a 256-byte group (position 39) to the end of the case's first descriptor. The bench finds that position from ``POS_BASE_1``. Walks that start inside a case's root range take the model's tokens for that descriptor, cut at the level-0 coordinate token of their first position.
      - the slot quotas (Bernau-FIT plan, section Allocation)
+   * - ``leaf_overlap``
+     - six descriptors back to back on every lane, each with two leaf fibers in a coordinate range of its own, the second starting at or inside the first and running on past its end, behind a round trip of 20 to 150 cycles, reordered. Lanes 0 to 5 walk compressed, bitmap (``dim`` 10), compressed, with two root elements whose single bits lead to level-1 positions X and X + 17, a first leaf fiber of 150 to 500 coordinates and the second starting at its start or a fifth to three quarters into it. Lane 6 has the overlap at level 2 of compressed, bitmap, compressed, compressed, over leaf fibers of 1 to 4 coordinates, and lane 7 walks dense, bitmap, bitmap, compressed with the second leaf fiber inside the first. Blocks that are read again may be fetched again, so no refill bound applies, and every descriptor must end with its done token
+     - Interface note, sections Walk (the children of a compressed parent for any pointers with ``pos[p+1] >= pos[p]``) and Tokens; a malformed tensor costs refills, never correctness (plan, section Streams and slots)
+   * - ``pointer_end``
+     - fibers whose pointer entries run from one position group into the next and end in the last word of a block, with nothing that the walk reads in the block behind it: three compressed levels with one root element whose level-1 fiber has the level-2 pointers 0x18F0 to 0x1907 at a 256-byte aligned base (lane 0), the same below a dense level of ``dim`` 23 (lane 1), one level lower in four compressed levels (lane 2), a root range as the parent (lane 3), and a fiber of 87 elements across two group boundaries (lane 4). A request for any block that the walk does not read fails the run
+     - no request for data that the walk will not read (plan, section Refill requests)
+   * - ``descent``
+     - small tensors whose compressed levels lie in a few groups each, so that a walk finds its pointer and coordinate blocks resident after its first element, with compressed children of compressed, bitmap and dense parents, above the leaf and at it, on eight lanes; walked with one descriptor at a time on each lane, so that walks start with the streamer idle, and again at the ``CONTEXTS`` limit. The bench checks the tokens, and the RTL's descent assertion judges each descent of resident data
+     - the level descent target of the requirements (five cycles, plan, section Descent pipeline)
+   * - ``ring_back_to_back``
+     - on each of the nine hops, a write followed by a write or a read to the same node with no, one or two idle cycles between the frames, so that the second frame's byte 0 reaches the node 7, 8 or 9 ring cycles after the first. Both frames must return ``OK``, a fetch ``OK``, the second write's value must read back, and the read must return the first write's value. A write, write and fetch sent back to back, where the fetch must return ``OK`` and both writes must have taken effect. Then, at hop 3 and at hop 0, a core reset released a set number of ring cycles before a frame: reads find the first cycle in which byte 1 starts an access, and writes with byte 5 from one cycle before that to four after it must be started exactly when a read with byte 1 in the same cycle is, whatever the node answered at their byte 1, and must show in the register accordingly
+     - Interface note, section Register ring (a read starts at byte 1 and a write at byte 5, an access completes within eight ring cycles of its byte 0, ``BUSY`` only while an earlier access is in progress)
+
+Sign-off takes at most twelve runs, so the last four runs above also run at the end of a sign-off run: ``descent`` and ``pointer_end`` after ``formats``, ``ring_back_to_back`` after ``ring_phases``, and ``leaf_overlap`` after ``slot_quotas`` and a core reset. Each of them can still be run alone with its own ``+test``.
 
 The long-fiber case of review fault 1 is a run of its own, ``long_fiber``, which is not in the sign-off list because it is made at other sizes. Lane 0 walks one leaf fiber of 4,096 coordinates while the other lanes stream rows of 64 to 512, and the run prints ``FIGURE long_fiber_lane_coords_per_cycle`` (lane 0) and ``FIGURE long_fiber_coords_per_cycle`` (all lanes), with no bound. ``scripts/verif/long_fiber.sh`` (``make long-fiber``) builds the testbench on a copy of the RTL with ``CONTEXTS`` set to 4 and to 12, runs the case at each size and prints the rates. It fails when a build or run fails or prints no rate, and it does so at ``CONTEXTS`` = 3, which the bench refuses.
 
