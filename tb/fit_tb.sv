@@ -2225,9 +2225,11 @@ module fit_tb;
   endtask
 
   // Core reset released just after ring edge 0. The frame's byte 0 is on ring_in at edge first.
+  // The reset is asserted at least 16 ring cycles before, since an access decided within four
+  // ring cycles after core_rst_n falls may still return OK.
   task automatic frame_across_core_reset(logic [55:0] bytes, int first, output logic [55:0] back);
     int start;
-    start = first < -8 ? first : -8;
+    start = first < -16 ? first : -16;
     ring_answer.delete();
     @(posedge ring_clk);
     #(core_period * 0.3);
