@@ -997,6 +997,27 @@ def case_descent():
     return case
 
 
+def case_lone_lanes():
+    # Lanes that stream alone: four compressed levels with 200 to 500 coordinates in each leaf
+    # fiber on the even lanes, rows of 300 to 900 on the odd lanes, one root element each
+    case = Case("lone_lanes", 38)
+    rng = case.rng
+    for lane in range(LANES):
+        allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x100000)
+        if lane % 2 == 0:
+            fanout = lambda level: rng.randint(200, 500) if level == 3 else rng.randint(1, 2)
+            levels, _ = build_tensor(rng, allocator, [COMPRESSED] * 4, [0] * 4, 8, fanout)
+            case.configure(lane, levels)
+            for first in range(8):
+                case.add(lane, first, first + 1, 4)
+        else:
+            sizes = [rng.randint(300, 900) for _ in range(6)]
+            case.configure(lane, csr_rows(allocator, sizes, rng))
+            for row in range(6):
+                case.add(lane, row, row + 1, 2)
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -1023,6 +1044,7 @@ def all_cases():
         case_leaf_overlap(),
         case_pointer_end(),
         case_descent(),
+        case_lone_lanes(),
     ]
 
 

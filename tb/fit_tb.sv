@@ -7,7 +7,7 @@ module fit_tb;
   localparam int MAX_REGS     = 512;
   localparam int MAX_DESCS    = 1024;
   localparam int MAX_TOKENS   = 65536;
-  localparam int MAX_BLOCKS   = 4096;
+  localparam int MAX_BLOCKS   = 8192;
   localparam int INFO_WORDS   = 64;
   localparam int RING_TIMEOUT = 160;             // ring cycles for a batch to come back
   localparam int STALL_LIMIT  = 20000;           // core cycles without progress
@@ -1057,6 +1057,53 @@ module fit_tb;
     measure = 1'b0;
     check_refills();
     $display("FIGURE short_row_coords_per_cycle %.2f", real'(coord_tokens) / real'(last_coord - first_coord + 1));
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    power_on();
+    lone_lanes();
+  endtask
+
+  // Two lanes at a time, one in each half of the request arbiter, stream their descriptors
+  // back to back behind a round trip of 20 to 40 cycles. Each lane must reach 0.9 coordinates
+  // a cycle from its first coordinate token to its last, and keep to the refill bound.
+  task automatic lone_lanes();
+    load_case("lone_lanes");
+    configure_case();
+    latency_min = 20;
+    latency_max = 40;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first_coord[lane] = -1;
+      lane_coord_tokens[lane] = 0;
+    end
+    measure = 1'b1;
+    for (int quarter = 0; quarter < LANES / 2; quarter++) begin
+      bit skip [LANES];
+      for (int lane = 0; lane < LANES; lane++)
+        skip[lane] = lane % (LANES / 2) != quarter;
+      for (int i = 0; i < info("descs"); i++)
+        if (!skip[case_descs[i][98:96]])
+          source_queue[case_descs[i][98:96]].push_back(case_descs[i]);
+      last_progress = cycle;
+      source_enable = 1'b1;
+      wait_lanes(skip);
+    end
+    finish_case();
+    measure = 1'b0;
+    latency_min = 100;
+    latency_max = 100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      real rate;
+      rate = real'(lane_coord_tokens[lane]) / real'(lane_last_coord[lane] - lane_first_coord[lane] + 1);
+      $display("lone_lanes lane %0d: %0d coordinate tokens at %.3f a cycle", lane, lane_coord_tokens[lane], rate);
+      if (rate < 0.9)
+        fail($sformatf("lane %0d streams alone at %.3f coordinates a cycle, below 0.9", lane, rate));
+    end
+    check_refills();
+  endtask
+
+  task automatic run_lone_lanes();
+    power_on();
+    lone_lanes();
   endtask
 
   // One leaf fiber of 4,096 on lane 0 while the other lanes stream. The long-fiber script
@@ -2351,12 +2398,13 @@ module fit_tb;
       "ring_phases":  begin watchdog_ns = 120000; run_ring_phases();  end
       "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
-      "short_rows":   begin watchdog_ns = 40000;  run_short_rows();   end
+      "short_rows":   begin watchdog_ns = 60000;  run_short_rows();   end
       "slot_quotas":  begin watchdog_ns = 110000; run_slot_quotas();  end
       "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
       "leaf_overlap": begin watchdog_ns = 70000;  run_leaf_overlap(); end
       "pointer_end":  begin watchdog_ns = 30000;  run_pointer_end();  end
       "descent":      begin watchdog_ns = 40000;  run_descent();      end
+      "lone_lanes":   begin watchdog_ns = 40000;  run_lone_lanes();   end
       "ring_back_to_back": begin watchdog_ns = 80000; run_ring_back_to_back(); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
