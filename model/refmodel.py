@@ -997,10 +997,10 @@ def case_descent():
     return case
 
 
-def case_lone_lanes():
-    # Lanes that stream alone: four compressed levels with 200 to 500 coordinates in each leaf
-    # fiber on the even lanes, rows of 300 to 900 on the odd lanes, one root element each
-    case = Case("lone_lanes", 38)
+def case_lane_streams():
+    # Four compressed levels with 200 to 500 coordinates in each leaf fiber on the even lanes,
+    # rows of 300 to 900 on the odd lanes, one root element a descriptor
+    case = Case("lane_streams", 38)
     rng = case.rng
     for lane in range(LANES):
         allocator = Allocator(case.memory, case.base + 0x10000 + lane * 0x100000)
@@ -1044,7 +1044,7 @@ def all_cases():
         case_leaf_overlap(),
         case_pointer_end(),
         case_descent(),
-        case_lone_lanes(),
+        case_lane_streams(),
     ]
 
 

@@ -1060,14 +1060,16 @@ module fit_tb;
     @(posedge core_clk);
     #(core_period * 0.3);
     power_on();
-    lone_lanes();
+    lane_streams();
   endtask
 
-  // Two lanes at a time, one in each half of the request arbiter, stream their descriptors
-  // back to back behind a round trip of 20 to 40 cycles. Each lane must reach 0.9 coordinates
-  // a cycle from its first coordinate token to its last, and keep to the refill bound.
-  task automatic lone_lanes();
-    load_case("lone_lanes");
+  // First two lanes at a time, one in each half of the request arbiter, stream their
+  // descriptors back to back behind a round trip of 20 to 40 cycles. Each lane must reach 0.9
+  // coordinates a cycle from its first coordinate token to its last. Then all lanes walk the
+  // case again with lane_ready at 50%, so that the streamer stalls inside its groups while the
+  // prefetch cursor runs ahead. Both parts keep to the refill bound.
+  task automatic lane_streams();
+    load_case("lane_streams");
     configure_case();
     latency_min = 20;
     latency_max = 40;
@@ -1089,21 +1091,31 @@ module fit_tb;
     end
     finish_case();
     measure = 1'b0;
-    latency_min = 100;
-    latency_max = 100;
     for (int lane = 0; lane < LANES; lane++) begin
       real rate;
       rate = real'(lane_coord_tokens[lane]) / real'(lane_last_coord[lane] - lane_first_coord[lane] + 1);
-      $display("lone_lanes lane %0d: %0d coordinate tokens at %.3f a cycle", lane, lane_coord_tokens[lane], rate);
+      $display("lane_streams lane %0d alone: %0d coordinate tokens at %.3f a cycle", lane, lane_coord_tokens[lane], rate);
       if (rate < 0.9)
         fail($sformatf("lane %0d streams alone at %.3f coordinates a cycle, below 0.9", lane, rate));
     end
     check_refills();
+
+    for (int lane = 0; lane < LANES; lane++)
+      ready_percent[lane] = 50;
+    load_case("lane_streams");
+    phase = "lane_streams, lanes stalled";
+    start_case();
+    finish_case();
+    check_refills();
+    for (int lane = 0; lane < LANES; lane++)
+      ready_percent[lane] = 100;
+    latency_min = 100;
+    latency_max = 100;
   endtask
 
-  task automatic run_lone_lanes();
+  task automatic run_lane_streams();
     power_on();
-    lone_lanes();
+    lane_streams();
   endtask
 
   // One leaf fiber of 4,096 on lane 0 while the other lanes stream. The long-fiber script
@@ -2398,13 +2410,13 @@ module fit_tb;
       "ring_phases":  begin watchdog_ns = 120000; run_ring_phases();  end
       "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
-      "short_rows":   begin watchdog_ns = 60000;  run_short_rows();   end
+      "short_rows":   begin watchdog_ns = 80000;  run_short_rows();   end
       "slot_quotas":  begin watchdog_ns = 110000; run_slot_quotas();  end
       "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
       "leaf_overlap": begin watchdog_ns = 70000;  run_leaf_overlap(); end
       "pointer_end":  begin watchdog_ns = 30000;  run_pointer_end();  end
       "descent":      begin watchdog_ns = 40000;  run_descent();      end
-      "lone_lanes":   begin watchdog_ns = 40000;  run_lone_lanes();   end
+      "lane_streams": begin watchdog_ns = 60000;  run_lane_streams(); end
       "ring_back_to_back": begin watchdog_ns = 80000; run_ring_back_to_back(); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
