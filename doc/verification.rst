@@ -110,11 +110,11 @@ Runs
    * - ``ring_back_to_back``
      - on each of the nine hops, a write followed by a write or a read to the same node with no, one or two idle cycles between the frames, so that the second frame's byte 0 reaches the node 7, 8 or 9 ring cycles after the first. Both frames must return ``OK``, a fetch ``OK``, the second write's value must read back, and the read must return the first write's value. A write, write and fetch sent back to back, where the fetch must return ``OK`` and both writes must have taken effect. Then, at hop 3 and at hop 0, a core reset released a set number of ring cycles before a frame: reads find the first cycle in which byte 1 starts an access, and writes with byte 5 from one cycle before that to four after it must be started exactly when a read with byte 1 in the same cycle is, whatever the node answered at their byte 1, and must show in the register accordingly
      - Interface note, section Register ring (a read starts at byte 1 and a write at byte 5, an access completes within eight ring cycles of its byte 0, ``BUSY`` only while an earlier access is in progress)
-   * - ``lone_lanes``
-     - two lanes at a time, one in each half of the request arbiter, stream their descriptors back to back behind a round trip of 20 to 40 cycles: one root element each, over four compressed levels with leaf fibers of 200 to 500 coordinates on the even lanes and rows of 300 to 900 on the odd lanes. Each lane must reach 0.9 coordinates a cycle from its first coordinate token to its last, and keep to the refill bound of ``workload``. A prefetch hold that ends before the streamer reads its group costs a lane a round trip for each group lost, which only a lane with the fabric to itself shows
-     - one coordinate a cycle for each partition while it streams (requirements), held to the 90% of ``workload``
+   * - ``lane_streams``
+     - two lanes at a time, one in each half of the request arbiter, stream their descriptors back to back behind a round trip of 20 to 40 cycles: one root element each, over four compressed levels with leaf fibers of 200 to 500 coordinates on the even lanes and rows of 300 to 900 on the odd lanes. Each lane must reach 0.9 coordinates a cycle from its first coordinate token to its last. Then all lanes walk the case again with ``lane_ready`` at 50%, so that the streamer stalls inside its groups while the prefetch cursor runs ahead. Both parts keep to the refill bound of ``workload``. A group that loses its hold before it is read costs a refetch, and a lane with the fabric to itself a round trip as well, which neither shows while all lanes stream at full rate
+     - one coordinate a cycle for each partition while it streams (requirements), held to the 90% of ``workload``; holds and prefetch holds (plan, sections Streams and slots, Allocation)
 
-Sign-off takes at most twelve runs, so the last five runs above also run at the end of a sign-off run: ``descent`` and ``pointer_end`` after ``formats``, ``ring_back_to_back`` after ``ring_phases``, ``leaf_overlap`` after ``slot_quotas`` and a core reset, and ``lone_lanes`` after ``short_rows`` and a core reset. Each of them can still be run alone with its own ``+test``.
+Sign-off takes at most twelve runs, so the last five runs above also run at the end of a sign-off run: ``descent`` and ``pointer_end`` after ``formats``, ``ring_back_to_back`` after ``ring_phases``, ``leaf_overlap`` after ``slot_quotas`` and a core reset, and ``lane_streams`` after ``short_rows`` and a core reset. Each of them can still be run alone with its own ``+test``.
 
 The long-fiber case of review fault 1 is a run of its own, ``long_fiber``, which is not in the sign-off list because it is made at other sizes. Lane 0 walks one leaf fiber of 4,096 coordinates while the other lanes stream rows of 64 to 512, and the run prints ``FIGURE long_fiber_lane_coords_per_cycle`` (lane 0) and ``FIGURE long_fiber_coords_per_cycle`` (all lanes), with no bound. ``scripts/verif/long_fiber.sh`` (``make long-fiber``) builds the testbench on a copy of the RTL with ``CONTEXTS`` set to 4 and to 12, runs the case at each size and prints the rates. It fails when a build or run fails or prints no rate, and it does so at ``CONTEXTS`` = 3, which the bench refuses.
 
