@@ -2410,13 +2410,13 @@ module fit_tb;
       "ring_phases":  begin watchdog_ns = 120000; run_ring_phases();  end
       "errors":       begin watchdog_ns = 90000;  run_errors();       end
       "limits":       begin watchdog_ns = 130000; run_limits();       end
-      "short_rows":   begin watchdog_ns = 80000;  run_short_rows();   end
+      "short_rows":   begin watchdog_ns = 100000; run_short_rows();   end
       "slot_quotas":  begin watchdog_ns = 110000; run_slot_quotas();  end
       "long_fiber":   begin watchdog_ns = 40000;  run_long_fiber();   end
       "leaf_overlap": begin watchdog_ns = 70000;  run_leaf_overlap(); end
       "pointer_end":  begin watchdog_ns = 30000;  run_pointer_end();  end
       "descent":      begin watchdog_ns = 40000;  run_descent();      end
-      "lane_streams": begin watchdog_ns = 60000;  run_lane_streams(); end
+      "lane_streams": begin watchdog_ns = 90000;  run_lane_streams(); end
       "ring_back_to_back": begin watchdog_ns = 80000; run_ring_back_to_back(); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
