@@ -252,6 +252,31 @@ proc eco_router_arguments {} {
 # global_connect skips do-not-touch cells (ODB-0383), so that the partition chain port buffers of run top-11, marked
 # in placement before their supplies were joined, reached routing with no supply connections. The round joins every
 # do-not-touch cell's supply pins and marks it again.
+# The router can stop with DRT-1231 on a pin without an access point, on a net that no edit touched (run part-11:
+# u_crd_reader/entry_c[6][6]'s SE, 4 minutes into the first pass, beside a threshold swap). That net loses its
+# wires too and the route starts again, as often as the error names a new net.
+proc eco_detailed_route {block} {
+  set rerouted {}
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}[eco_router_arguments]} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
+    set pin [string map {\\ ""} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"
+        || [set net [$iterm getNet]] eq "NULL" || [lsearch -exact $rerouted [$net getName]] >= 0} {
+      error $message
+    }
+    if {[set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend rerouted [$net getName]
+    eco_log "[$net getName] unrouted after DRT-1231 on $pin, detailed route started again"
+  }
+  error "eco: detailed_route stopped 20 times on DRT-1231"
+}
+
 proc eco_connect_held_cells {block} {
   set held {}
   foreach inst [$block getInsts] {
@@ -369,7 +394,7 @@ proc eco_run {} {
   # incremental pass took every gcell again (1,138 violations after the first pass of 16 minutes).
   if {$changed > 0} {
     eco_report "after the edits, on global routes"
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}[eco_router_arguments]
+    eco_detailed_route $block
     if {![design_is_routed]} { error "eco: the design has unrouted nets" }
     set violations [detailed_route_num_drvs]
     eco_log "$violations detailed-route violations"
