@@ -254,7 +254,8 @@ proc eco_router_arguments {} {
 # do-not-touch cell's supply pins and marks it again.
 # The router can stop with DRT-1231 on a pin without an access point, on a net that no edit touched (run part-11:
 # u_crd_reader/entry_c[6][6]'s SE, 4 minutes into the first pass, beside a threshold swap). That net loses its
-# wires too and the route starts again, as often as the error names a new net.
+# wires too and the route starts again, as often as the error names a new net. The logger prints the pin's name as
+# the database holds it, escapes and all.
 proc eco_detailed_route {block} {
   set rerouted {}
   for {set attempt 0} {$attempt < 20} {incr attempt} {
@@ -263,7 +264,6 @@ proc eco_detailed_route {block} {
     set output [utl::teeStringEnd]
     if {!$failed} { return }
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
-    set pin [string map {\\ ""} $pin]
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"
