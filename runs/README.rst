@@ -292,6 +292,17 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 0
      - 47,244 cells without taps and fill
      - 021
+   * - part-11
+     - 6256105 (RTL repairs), flow of bb027c7, ECO stage of d6163dc
+     - ``fit_part``
+     - detailed route and finish; the ECO stage's first start stopped on DRT-1231
+     - +2.9 ps (flow final report); +8.2 ps at global route
+     - 0
+     - -0.9 ps (flow final report), +3.9 ps on the ECO stage's estimates
+     - 0
+     - 0
+     - 50,847 cells at synthesis, 8,792 um2 cells, 52.4% of the free core (over the 52% target)
+     - 022
    * - bench
      - 0366946
      - both
