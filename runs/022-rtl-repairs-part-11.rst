@@ -105,7 +105,7 @@ The own floorplan check on the routed database (``make check-floorplan-part-fina
 ECO stage
 ---------
 
-The ECO stage's first start (``make eco-part``) swapped 10 cells to a slower threshold for hold (setup +10.4 ps and hold +3.9 ps on its estimates), changed 13 nets, and stopped 4 minutes into the detailed router's first pass with ``[ERROR DRT-1231] Pin u_crd_reader/entry_c\[6\]\[6\]$_DFFE_PP_/SE does not have access point``, a net that no edit touched. The stage now destroys that net's wires and routes again (commit c280ca0). The second start routes again after the error; its result was not in at the time of this record.
+The ECO stage's first start (``make eco-part``) swapped 10 cells to a slower threshold for hold (setup +10.4 ps and hold +3.9 ps on its estimates), changed 13 nets, and stopped 4 minutes into the detailed router's first pass with ``[ERROR DRT-1231] Pin u_crd_reader/entry_c\[6\]\[6\]$_DFFE_PP_/SE does not have access point``, a net that no edit touched. The stage now destroys that net's wires and routes again (commit c280ca0). The second start (commit d6163dc) reached the same point, logged ``eco: net10898 unrouted after DRT-1231 on u_crd_reader/entry_c\[6\]\[6\]$_DFFE_PP_/SE, detailed route started again``, and routed on. Its first pass read 0 violations at 20%, 482 at 30% to 50% and 761 at 60% (8.4 minutes), when the kernel's out-of-memory killer stopped it (24 GB, beside a mutants run of the top). The stage has not run to its end. Whether the route converges is not known; on part-10 a round with 13 hold buffers did not (record 018).
 
 Not run
 -------

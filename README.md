@@ -53,7 +53,7 @@ Open:
 
 - `fit_top` mutants on the repaired RTL: 24 of 30 of the draw caught, against a bar of 26 (pending row in signoff/pending); the control draw passes. The survivors need bench runs that tell the slot hold update and two slot-table address bits apart. Yosys also crashes (segmentation fault in `opt_clean`) in about half of the check's reads of the flattened top on the repaired RTL, for a cause not found (record 022), so CI's top function part can end on that crash, which the same pending row covers.
 - Partition utilization on the repaired RTL: run part-11 ends at 52.4% of the free core, over the 52% target (the repairs add about 200 um2), and the own floorplan check fails that item; a larger outline or a smaller netlist is not done.
-- Both levels on the repaired RTL: run part-11 (partition) is not finished, the top is not laid out again, and neither level's sign-off, flat timing or own scripts ran on the repaired RTL.
+- Both levels on the repaired RTL: run part-11 (partition) is not finished (its ECO stage's detailed route, which now starts again after DRT-1231, was stopped by the out-of-memory killer at 761 violations in its first pass, so its convergence is not known), the top is not laid out again, and neither level's sign-off, flat timing or own scripts ran on the repaired RTL.
 - `make` would rebuild the partition from its clock tree (the flow's SRAM hold uncertainty came after part-10) and the top from synthesis (new views, three ECO rounds); neither rebuild nor `make signoff` end to end has run, so the hand-off of each level comes from stages run on earlier flow files, as records 018 to 021 list.
 - The broadcast rebuild lives in the third ECO round only: a top built again from synthesis would get the small-buffer chains again from placement and needs that round; building the chains so in placement is not done.
 - The flow's own constraints leave `test_mode` free, so its reports time ring-return pairs (`u_part7`'s `ring_out_data` on `ring_clk` into the ring return registers on `core_clk`) that no mode has; they read -12.7 ps in the final report of the hand-off, while sign-off, one mode at a time, meets every path.
