@@ -58,7 +58,7 @@ Function checks
 ``signoff run --only lock,design,bench,coverage,mutants`` on the files of commit 7bef51c:
 
 - ``fit_part``: every check passes; ``bench`` 16 items, ``coverage`` 3 items, ``mutants`` 3 items (335 s). The first draws, before ``lane_streams`` was added, caught 24 and then 25 of 30.
-- ``fit_top``: ``lock``, ``design``, ``bench`` (16 items) and ``coverage`` pass; ``mutants`` fails its ``all`` item with 24 of 30 caught against a bar of 26 (1,242 s). The survivors are ``u_part5.command_valid`` stuck at 1, ``u_part5.u_ring_node``'s core reset synchronizer without its reset, two terms of the slot hold update (``hold_next``: the walker's release and the cursor's commit), and two slot-table address bits in ``data_hit`` and ``slot_holder``. The control draw passes. The check is a pending row (``fit_top:mutants``).
+- ``fit_top``: ``lock``, ``design``, ``bench`` (16 items) and ``coverage`` pass; ``mutants`` fails its ``all`` item with 24 of 30 caught against a bar of 26 (1,242 s). The survivors are ``u_part5.command_valid`` stuck at 1, ``u_part5.u_ring_node``'s core reset synchronizer without its reset, two terms of the slot hold update (``hold_next``: the walker's release and the cursor's commit), and two slot-table address bits in ``data_hit`` and ``slot_holder``. The control draw passes. The check is a pending row (``fit_top:mutants``): ``--only lock,design,mutants`` with it ended with ``mutants`` open and exit 0, once after a Yosys crash and once with the draw complete (24 of 30 again).
 - Yosys stops with a segmentation fault in ``opt_clean`` while the mutants check reads the flattened top (``read_slang``, ``flatten``, then the ``opt_clean`` passes; the log ends at "Executing OPT_CLEAN pass" and the kernel logs a fault at the stack's end). The check's script run by hand on the repaired RTL crashed in 5 of 8 reads, two of them with a 1 GiB stack limit, and once did not crash on the RTL of bb027c7; the partition's read passed 4 of 4. A crash fails the check, so the pending row covers the whole check rather than its ``all`` item. The cause in the RTL is not found.
 
 ``make ci-layout`` in a clean work tree of commit a917152 passed: the partition and the top placed, their floorplan checks, the deliberate failure, the ECO wire check and ``signoff run --early`` on each placed level.

@@ -47,7 +47,7 @@ Closed:
 - `fit_top` electrical (record 020): edge rows beside `u_part0` and `u_part7` hold one buffer for each of the 192 chain ports, and no pin is over its slew limit.
 - Flat timing (the own script, both netlists with their extracted parasitics, each copy's SPEF by path) on top-11's hand-off and part-10 in every mode and corner: setup met everywhere (worst +1.4 ps, `func` and `bist` at the slow corner), hold met everywhere (worst +8.3 ps, `shift` at the fast corner), the flat SRAM paths at 358.2 ps or more.
 - The own scripts on the hand-off: floorplan (29 items), chains (13 items, 103 chains of 720 to 763 flops), SLVT (3.2% at the top, 11.9% in the partition), SRAM paths (worst 358.2 ps, in flat timing), ring ports (both modes on part-10's netlist, 4 items each). The scan shift simulation (11,537 bits, 0 mismatches) and the four-state reset simulation (184 samples of 15 control outputs, none unknown) pass on the hand-off's netlist with part-10's.
-- CI: a clean clone of commit 72671d6 passed `.ci/run` with an empty HOME in 36.0 minutes on this machine. On the repaired RTL, `make ci-layout` passed in a clean work tree of commit a917152 (the RTL and flow files of the last commit but for the ECO stage's common script, whose wire check `make check-eco-wires-fails` passed again on the last commit's), and the function checks of `make ci` ran on the last commit's files: the partition's pass; the top's `lock`, `design`, `bench` and `coverage` pass, and its `mutants` check, which caught 24 of 30 before its pending row was written, ended open under that row in a run in which Yosys crashed (record 022). No clean-clone run of `.ci/run` was made on these commits.
+- CI: a clean clone of commit 72671d6 passed `.ci/run` with an empty HOME in 36.0 minutes on this machine. On the repaired RTL, `make ci-layout` passed in a clean work tree of commit a917152 (the RTL and flow files of the last commit but for the ECO stage's common script, whose wire check `make check-eco-wires-fails` passed again on the last commit's), and the function checks of `make ci` ran on the last commit's files: the partition's pass; the top's `lock`, `design`, `bench` and `coverage` pass, and its `mutants` check, which caught 24 of 30 before its pending row was written, ended open under that row (exit 0) both in a run in which Yosys crashed and in one whose draw completed with the same 24 of 30 (record 022). No clean-clone run of `.ci/run` was made on these commits.
 
 Open:
 
