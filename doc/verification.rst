@@ -166,17 +166,18 @@ Sign-off measures line and branch coverage of the RTL over all runs of the bench
      - lines
      - branches
    * - ``fit_part``
-     - 99.9% (1,778 of 1,780)
-     - 99.3% (820 of 826)
+     - 99.95% (1,846 of 1,847)
+     - 99.30% (852 of 858)
    * - ``fit_top``
-     - 99.9% (2,117 of 2,119)
-     - 99.4% (987 of 993)
+     - 99.95% (2,185 of 2,186)
+     - 99.41% (1,019 of 1,025)
 
 The runs were extended for code that they did not reach: overflow above the leaf and wide dense dimensions (``errors``), descriptors beyond the limit (``limits``), a fault in a 128-word macro and a start by the pin (``bist``), a core reset inside a write frame and early in a read (``core_reset``), an unknown top register and ``test_mode`` (``ring_phases``), and bursts of responses for one partition (``backpressure``). No code is excluded. These branches are not reached by any run:
 
-- the ``default`` items of case statements that name every value of their selector (``ring_node``, the walker's state machine)
+- the ``default`` item of the walker's state machine, whose case names every state
 - the oldest context taking a slot that only younger contexts hold (``level_seq``), since one walker starts a younger context only after the oldest is fully queued
 - the walker waiting for a full prefetch range queue, or for a full command queue at an intake error (``level_seq``)
+- the descent assertion's case of an inner compressed descent whose early read of the first child coordinate was dropped (``level_seq``), which ``descent`` does not meet even when walked again with ``lane_ready`` at 30%
 
 Mutants
 -------
@@ -212,6 +213,10 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
      - ``slot_quotas``: the oldest context's pair across two position groups, with its first group in slot 9 on lane 4, counts two slots already and never gets the second group
    * - the busy flag of coordinate slot 17 stuck at one (``u_part7``), so that a hit on that free slot skips the quota check
      - ``slot_quotas``: the younger walk asks for blocks of its fourth leaf group, which row 1 left in slot 17
+   * - the leaf fiber number of one coordinate slot's prefetch hold written to another slot, so that the hold ends early or late
+     - ``lane_streams``: lanes 0 and 6 stream alone at 0.70 coordinates a cycle
+   * - coordinate slot 18 counted busy from the read holds of slot 26, so that the slot that the streamer reads can look free
+     - ``lane_streams``: with the streamer stalled, lane 0 fetches groups again, 1,042 refills for 912 distinct blocks (bound 971)
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +232,7 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
    * - ``fit_part``
      - 26
      - 14
-     - 4.5 minutes
+     - 10.1 minutes
    * - ``fit_top``, bench before the last four rows above
      - 20
      - 15
@@ -237,20 +242,27 @@ Sign-off draws mutants from the RTL and counts those that make a run fail or han
      - 15
      - 21.1 minutes
    * - ``fit_top``
-     - 26
+     - 24
      - 15
-     - 23.4 minutes
+     - 35.3 minutes
 
-The remaining survivors of ``fit_part`` change no output that the specification defines, or only timing. Two are in synchronizers (a reset synchronizer's first stage stuck at one, and a flag synchronizer's second stage without reset) and differ only within a cycle of a reset, which the top's own synchronizers and the ring handshake hide. The rest are in the walker's slot pool: the take rule and its slot view, which no run reaches, the wait for a full prefetch range queue, the mask free count, and holds, quotas and lookups whose loss costs a lookup again but neither a refill nor a cycle of the workload.
+The remaining survivors of ``fit_part`` change no output that the specification defines, or only timing. Two are in synchronizers (a reset synchronizer's first stage stuck at one, and a flag synchronizer's second stage without reset) and differ only within a cycle of a reset, which the top's own synchronizers and the ring handshake hide. Two are in the holds and counts of the slot pool:
 
-At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. The error cases and ``slot_quotas`` therefore run on every lane. Four survivors remain, and none of them changes a port in any run:
+- The busy flag of mask slot 5 inverted in the free count of the mask array. Only the context being walked holds mask slots, and it needs one for each bitmap level, so the reserve that the count feeds leaves it enough slots either way.
+- The walker holds of context 2 cleared in every cycle of its walk and kept after it. Its slots can then be allocated again while it walks, but a walk moves forward through each stream and a miss releases the stream's old slot first, so no run loses a group that it still reads. The kept holds end when the context is released.
+
+The survivors of the control draw lie in the walker's lookups, the take rule's slot view and its quotas, whose loss costs a lookup again but neither a refill nor a cycle of the workload. With each of the four survivors of the first draw on, every case of every run ended in the same cycle as with none on.
+
+At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only the traffic of that lane can catch it, so a feature that a case tests on one lane guards one partition in eight. The error cases, ``slot_quotas`` and ``lane_streams`` therefore run on every lane. Six survivors remain, so ``fit_top`` is two short of its bar of 26, and none of them changes a port in any run:
 
 - ``command_valid`` of ``u_part5`` stuck at one. The strip sends operation ``NONE`` in every cycle in which it sends no command, since its registers reset to zero and idle at that value, and a collar that takes ``NONE`` does nothing. A core reset in a run clears the strip at once, but the partition's command register keeps the last command for one more cycle. The collar then repeats a write that it has just made, or a compare or clear whose flops are held in reset.
 - Bit 5 of the mask slot index in the data lookup of ``u_part1`` inverted. In the mutated netlist this is the read of lookup entry 10, whose mask branch is gated off by ``j < 8``, so the value read never reaches a match.
 - The ring-side first stage of the core reset flag synchronizer in ``u_part5`` without reset. It keeps sampling through a ring reset, so a core reset flag that is set when the ring leaves reset arrives one ring cycle sooner, and the cancellation handshake ends one cycle sooner. The interface note allows ``BUSY`` or ``CORE_RESET`` while the handshake clears and ``OK`` after it, and gives no cycle for the end of the handshake, so a frame that meets the shifted cycle gets an allowed answer either way.
 - Context 1 always released in the release of position slot 10 of ``u_part2``. Position slots are held only for the context being walked, and a context is walked once, so the hold that this clears early is one that nothing reads any more. The slot can only be reused sooner.
+- No hold for context 3 when a walker or demand request of ``u_part4`` hits one slot that already holds its group. The block is outstanding until it lands, and the reader holds the slot with its first read of it, so the slot could be lost only to an allocation in the cycles between, which no run makes.
+- Position slot 2 of ``u_part3`` counted busy from the holds of position slot 10. Only the walker holds position slots, and a stream's next group goes to the other bank while a slot is free there, so no run allocates slot 2 again while the walker still reads its group.
 
-We ran every run of the bench on the mutated netlist with each of these four on, and every case ended in the same cycle as with none on.
+We ran every run of the bench on the mutated netlist with each of these six on, and every case ended in the same cycle as with none on. The last two lie in the hold logic of the prefetch cursor's own holds, and no case puts an allocation where they act.
 
 The two survivors of the earlier draw that ``slot_quotas`` now catches changed only how many slots a stream seemed to hold or was allowed to take. Neither changed a token or a request in the cases as they stood, since no case put the oldest context's second position group, or a younger context's fourth leaf group, where the fault acts. The run builds both situations from the quotas of the plan.
 
@@ -267,7 +279,7 @@ Running the bench
      build/bench/obj/Vfit_tb +test=$run +period_ns=1.25
    done
 
-``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The eleven runs before ``slot_quotas`` took 11 to 19 s of simulation together on the RTL (10.5 s for ``fit_part`` in record 012, 18.7 s for ``fit_top`` in record 015 with other runs on the machine, in sign-off's ``rtl_simulation_s``), and all twelve took 16.9 s for ``fit_part`` and 18.7 s for ``fit_top`` once ``slot_quotas`` was added, against the 40 s that sign-off allows. Sign-off's bench check builds the bench first, which takes another 20 to 30 s and does not count against that limit.
+``descent``, ``pointer_end``, ``ring_back_to_back``, ``leaf_overlap`` and ``lane_streams`` run the same way on their own. ``+keep_going`` reports every failure of a run instead of stopping at the first, and ``+trace`` prints each ring frame. A run from a random start, as gate-level sign-off makes it, needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2 +verilator+seed+N`` on the command line. The twelve runs take 14.1 s of simulation together for ``fit_part`` and 14.3 s for ``fit_top`` (sign-off's ``rtl_simulation_s``), against the 40 s that sign-off allows. Sign-off's bench check builds the bench first, which takes another 20 to 30 s and does not count against that limit.
 
 Own sign-off scripts
 --------------------
