@@ -19,7 +19,7 @@ Review of the plan
      - One long leaf fiber (4,096 coordinates) at ``CONTEXTS`` = 8 with a private 32-word slot pair for each context. Refill only into the bank not being read hides about 54 cycles of round trip, so at 100 cycles a lane gives 0.58 coordinates a cycle (4.7 for the block). At 12 contexts the block gives about 2.9, so more contexts make it worse.
      - high
      - Slots form one pool for the partition. The oldest context may hold four leaf slots, and a miss goes to the bank away from the array's previous allocation where a slot is free there, otherwise to either bank.
-     - ``workload`` at a 100-cycle round trip, and the long-fiber run rebuilt at ``CONTEXTS`` = 4 and 12 by our own script (planned), since the signoff bench cannot override a parameter
+     - ``workload`` at a 100-cycle round trip, and the long-fiber run rebuilt at ``CONTEXTS`` = 4 and 12 by a project script (planned), since the signoff bench cannot override a parameter
    * - 2
      - Two-level walk on one lane. Prefetched leaf blocks fill bank B while the stream reads bank A, and the next ancestor block may only go into B. The context parks and never wakes.
      - high

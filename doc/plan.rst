@@ -407,7 +407,7 @@ Throughput
 
 The peak is one coordinate a cycle on each lane, eight a cycle in all. At 4 bytes a coordinate and 800 MHz this is 25.6 GB/s, exactly one 32-byte response a cycle, so the refill link matches the peak with no room for position entries or ancestor coordinates. The target is 7.2 coordinate tokens a cycle over all lanes in the sustained workload: two-level compressed walks on all eight lanes, leaf fibers of 64 to 512 coordinates, a fabric round trip of 100 cycles, and coordinate tokens counted from the first to the last.
 
-Lane cycles. A leaf fiber of ``n`` coordinates gives ``n`` leaf tokens, its parent's coordinate token and its stop token. We allow one more cycle for the fiber change, which the streamer normally does not need, so a lane sends at least ``(n+1)/(n+3)`` coordinate tokens a cycle. A descriptor adds its stop token of level 0 and its done token, so the worst case is a descriptor with a single leaf fiber of 64:
+Lane cycles. A leaf fiber of ``n`` coordinates gives ``n`` leaf tokens, its parent's coordinate token and its stop token. The bound allows one more cycle for the fiber change, which the streamer normally does not need, so a lane sends at least ``(n+1)/(n+3)`` coordinate tokens a cycle. A descriptor adds its stop token of level 0 and its done token, so the worst case is a descriptor with a single leaf fiber of 64:
 
 .. list-table::
    :header-rows: 1
@@ -894,7 +894,7 @@ First synthesis. The full RTL at ``CONTEXTS`` = 8 came out well above the estima
 
 Most of it is in ``level_seq`` (39,053 cells, 5,142 um2). Scan adds about 690 um2: 0.073 um2 for each of the 4,313 plain flops swapped from ``DFFHQNx1`` to ``SDFHx1``, and an ``AO22x1`` scan mux of 0.087 um2 for each reset flop. Taps, the clock tree and repair add 10%, so about 9,500 um2 of cells need 18,300 um2 of free core at 52%. With the same columns the core needs about 22,700 um2. At 1:2 and with the same 1.08 um margins the outline is 109 x 216 um (core 106.84 x 213.84 um, 22,850 um2), which gives 51.6% at this estimate. The south band below the west column is then about 86 um deep and the middle column about 69 um wide.
 
-That outline was used until the pipelining and area changes (section Cell counts and contexts) brought the partition down to 47,997 cells at ``CONTEXTS`` = 4. Placed at 109 x 216 um (commit 98c8a2f, runs/005), its cells took 7,234 um2 with taps, scan flops and placement buffers, 39.3% of the free core. We derived the outline again from that area:
+That outline was used until the pipelining and area changes (section Cell counts and contexts) brought the partition down to 47,997 cells at ``CONTEXTS`` = 4. Placed at 109 x 216 um (commit 98c8a2f, runs/005), its cells took 7,234 um2 with taps, scan flops and placement buffers, 39.3% of the free core. The outline was derived again from that area:
 
 - The clock tree and timing repair add about 10%, so about 8,000 um2 of cells at the final partition.
 - At 52% they need about 15,400 um2 of free core, and with the SRAM columns and their keep-out (4,411 um2) about 19,800 um2 of core.
@@ -1061,12 +1061,12 @@ Every path to or from an SRAM pin must keep 40 ps of ``func`` setup slack at the
      - macro clock-to-output 218 ps, flop setup about 30 ps
      - 930 ps
 
-Both are well above the 25 gate levels (about 700 ps) that we allow between flops, so the margin is there for wire and OCV, not for logic. Every SRAM input comes from a flop through the collar mux only, and read data meet logic before a flop only at the ``hi`` compare of a straddling pair, a mask AND in ``bitmap_pop``, the stack words into the walker's state and the collar's 64-bit compare. Address arithmetic, the hit check and the popcount stay in the stages before and after the SRAM cycle, as the descent table shows, and the macros' pins face the logic that uses them. The worst slack on an SRAM pin after placement is 587 ps, and the SRAM path script reports the worst slack on each macro pin of the routed partition.
+Both are well above the 25 gate levels (about 700 ps) that the plan allows between flops, so the margin is there for wire and OCV, not for logic. Every SRAM input comes from a flop through the collar mux only, and read data meet logic before a flop only at the ``hi`` compare of a straddling pair, a mask AND in ``bitmap_pop``, the stack words into the walker's state and the collar's 64-bit compare. Address arithmetic, the hit check and the popcount stay in the stages before and after the SRAM cycle, as the descent table shows, and the macros' pins face the logic that uses them. The worst slack on an SRAM pin after placement is 587 ps, and the SRAM path script reports the worst slack on each macro pin of the routed partition.
 
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Every partition link is registered on both sides of the boundary. A partition output comes from a flop, an input goes to a flop through a few gates, and the top registers each link in the strip right under the partition's south edge. We give each side half of the period, so every port's external delay is half the period of its clock, counted from the mean clock arrival at the port registers.
+Every partition link is registered on both sides of the boundary. A partition output comes from a flop, an input goes to a flop through a few gates, and the top registers each link in the strip right under the partition's south edge. Each side gets half of the period, so every port's external delay is half the period of its clock, counted from the mean clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -1125,7 +1125,7 @@ Sign-off
 
 Sign-off is the installed ``signoff`` command, configured for ``fit_part`` and ``fit_top`` with both levels' limits locked. ``fit_part`` is tested where it stands, by the top's bench, and is run first. ``fit_top`` then uses its views. CI runs ``signoff run --only lock,design,bench`` on every landing, the flow through global placement of the partition, and ``signoff run --early`` on every level.
 
-Our own scripts cover what the command does not measure:
+The project's own scripts cover what the command does not measure:
 
 .. list-table::
    :header-rows: 1

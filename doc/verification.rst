@@ -267,7 +267,7 @@ At the top, a mutant sits in one instance (``u_part0`` to ``u_part7``) and only 
 - Context 1 always released in the release of position slot 10 of ``u_part2``. Position slots are held only for the context being walked, and a context is walked once, so the hold that this clears early is one that nothing reads any more. The slot can only be reused sooner.
 - No hold for context 3 when a walker or demand request of ``u_part4`` hits one slot that already holds its group. The block is outstanding until it lands, and the reader holds the slot with its first read of it, so the slot could be lost only to an allocation in the cycles between, which no run makes.
 
-We ran every run of the bench on the mutated netlist with each of these survivors on, and every case ended in the same cycle as with none on. The second is equivalent, since the mask branch of entry 10 is held off whatever the tag read. The fourth can only clear a hold that the plan does not keep, because a walk's holds on position slots end with the walk. For the fifth, we removed the hit hold of every slot and context of every partition in a copy of the RTL and walked 13 cases on all lanes in 456 runs, with ``lane_ready`` down to 10% or stalled in bursts of up to 1,500 cycles, ``req_ready`` at 30%, round trips of 20 to 400 cycles and one, two or ``CONTEXTS`` descriptors outstanding on each lane. Every case ended in the same cycle with the same refills, so in none of them did the hit hold alone keep a slot from being allocated again. The first and third change only a macro word during a core reset and the cycle in which a reset handshake ends, which the interface note leaves open, so no check that follows it can tell them apart.
+Every run of the bench was run on the mutated netlist with each of these survivors on, and every case ended in the same cycle as with none on. The second is equivalent, since the mask branch of entry 10 is held off whatever the tag read. The fourth can only clear a hold that the plan does not keep, because a walk's holds on position slots end with the walk. For the fifth, a copy of the RTL with the hit hold of every slot and context of every partition removed walked 13 cases on all lanes in 456 runs, with ``lane_ready`` down to 10% or stalled in bursts of up to 1,500 cycles, ``req_ready`` at 30%, round trips of 20 to 400 cycles and one, two or ``CONTEXTS`` descriptors outstanding on each lane. Every case ended in the same cycle with the same refills, so in none of them did the hit hold alone keep a slot from being allocated again. The first and third change only a macro word during a core reset and the cycle in which a reset handshake ends, which the interface note leaves open, so no check that follows it can tell them apart.
 
 The two survivors of the earlier draw that ``slot_quotas`` now catches changed only how many slots a stream seemed to hold or was allowed to take. Neither changed a token or a request in the cases as they stood, since no case put the oldest context's second position group, or a younger context's fourth leaf group, where the fault acts. The run builds both situations from the quotas of the plan.
 
@@ -291,7 +291,7 @@ Running the bench
 Own sign-off scripts
 --------------------
 
-The ``signoff`` command times each level on its own, with the partition as a Liberty view at the top, and it does not judge the targets below. Our own scripts cover them on the final results of both levels. Each prints one ``PASS`` or ``FAIL`` line for every item with its figure, and ends with a summary line. ``scripts/checks/run.sh`` passes a run only when the script exits 0 and has printed that line, so a missing file or report, a crash or a time-out (one hour by default) fails.
+The ``signoff`` command times each level on its own, with the partition as a Liberty view at the top, and it does not judge the targets below. The project's own scripts cover them on the final results of both levels. Each prints one ``PASS`` or ``FAIL`` line for every item with its figure, and ends with a summary line. ``scripts/checks/run.sh`` passes a run only when the script exits 0 and has printed that line, so a missing file or report, a crash or a time-out (one hour by default) fails.
 
 ``make checks`` runs them all. They read the exports of the whole sign-off runs by default: ``layout/final.odb``, ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/fit_part`` and ``build/signoff/fit_top``. ``CHECKS_SOURCE=flow`` reads the flows' ``6_final`` files instead, with the flow's one SPEF for both corners, since ASAP7 has one RC set. The other ``CHECKS_*`` variables of ``scripts/checks/checks.mk`` point each script at any other result. Logs and reports go to ``build/checks``.
 
