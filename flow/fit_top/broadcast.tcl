@@ -127,6 +127,19 @@ proc bc_build {root leaf_names cell near span trunk_y} {
   set west [lsort -real -decreasing -index 0 $west]
   set inserted 0
   set lib_cell [lindex [get_lib_cells */$cell] 0]
+  # A partition output (the ring's return) drives its first buffer at the pin: on run top-12, u_part7's ring_out_data
+  # drove 33 fF of wire to a repeater 120 um away, at 273 ps of slew and 559 ps from its ring_clk pin in the view (456
+  # ps into 2 fF), and the return missed its 1.25 ns bound by 19.5 ps.
+  if {[bc_is_partition $root]} {
+    set pins {}
+    foreach name $leaf_names {
+      lassign $name inst_name mterm
+      lappend pins [bc_sta_pin [[$block findInst $inst_name] findITerm $mterm]]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $lib_cell -location [list $rx $ry] -buffer_name eco_bcast \
+      -net_name eco_bcast_net
+    incr inserted
+  }
   foreach side [list $east $west] {
     set groups {}
     foreach leaf $side {
@@ -188,6 +201,20 @@ proc bc_tree_span {root leaves} {
   return [expr {$x1 - $x0 + $y1 - $y0}]
 }
 
+# The broadcasts and the ring's return meet a partition: a tree is rebuilt only where its root or one of its leaves is a
+# partition pin. On run top-12 the third round also rebuilt trees inside the strip's logic under the margin, among them
+# the entry enable of u_resp_fanout (27 flops and gates spread over the unit), whose new chain put nine buffers in
+# series on its path: routed setup went from an estimated +25.1 ps to -57.6 ps on u_resp_fanout's entry_tag flops.
+proc bc_is_partition {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "fit_part"}]
+}
+
+proc bc_meets_partition {root leaves} {
+  if {[bc_is_partition $root]} { return 1 }
+  foreach leaf $leaves { if {[bc_is_partition $leaf]} { return 1 } }
+  return 0
+}
+
 proc bc_collapse_critical {margin reach buffers} {
   set roots {}
   set seen {}
@@ -208,6 +235,7 @@ proc bc_collapse_critical {margin reach buffers} {
       if {[llength $tree] == 0} continue
       lassign $tree tree_buffers - leaves
       if {[llength $tree_buffers] < $buffers || [bc_tree_span $root $leaves] < $reach} continue
+      if {![bc_meets_partition $root $leaves]} continue
       lappend roots $key
     }
   }
