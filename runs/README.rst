@@ -317,7 +317,7 @@ One row for each run that decided something. Times are slow-corner setup with id
    * - top-12
      - f1d5596, on part-11's views
      - ``fit_top``
-     - global route; detailed route not finished (17,317 and 3,006 violations after its first two passes)
+     - global route
      - +18.9 ps (flow report after the global route and its repairs); +23.8 ps after the clock tree
      - 0
      - +25.0 ps (flow report after the global route); +23.4 ps after the clock tree
@@ -325,6 +325,28 @@ One row for each run that decided something. Times are slow-corner setup with id
      -
      - 20,823 cells at synthesis
      - 023
+   * - top-12, to the hand-off
+     - da34773 (flow of f1d5596), from the detailed route on
+     - ``fit_top``
+     - GDS after three ECO rounds, views; whole sign-off ``SIGNOFF FAIL`` (``slack``, ``electrical``; ``mutants`` open); own scripts, scan shift and reset simulations pass
+     - -57.6 ps in ``func`` and -30.5 ps in ``bist`` (sign-off), inside ``u_resp_fanout`` after the third round's rebuilt trees; -81.7, -49.4 and -41.2 ps in the flow's reports before the three rounds
+     - -892.3 ps (sign-off, ``func``, 29 endpoints)
+     - +14.6 ps (sign-off)
+     - 0
+     - 0
+     - 45,563 cells without taps and fill, 6,348.6 um2 in sign-off's count
+     - 024
+   * - top-12, mended third round (trial)
+     - c0df350, by hand on top-12's second round, six threads
+     - ``fit_top``
+     - the round's edits; stopped in its detailed route after DRT-1231 and a restart
+     - +23.0 ps estimated (changed nets on placement estimates), the ring's return +76.1 ps
+     -
+     - +11.0 ps estimated
+     -
+     - 942 after two passes, before the restart
+     - 327 trees rebuilt, 2,602 buffers
+     - 024
    * - bench
      - 0366946
      - both
