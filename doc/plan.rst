@@ -995,7 +995,7 @@ The strip is sized by its horizontal tracks, not by its cells. The worst cut, un
 
 That is about 860 wires, and about 900 with the handshakes and controls. The long wires use the horizontal layers M4 (0.048 um pitch, 20.8 tracks a um) and M6 (0.064 um, 15.6 tracks a um), 36.4 tracks a um together. M2 is left to the cells, and the grid's M5 and M6 straps (5.4 um pitch, as in the partition) and their vias take part of the M4 and M6 tracks. With half of the M4 and M6 tracks counted as usable for long wires, 900 wires need 900 / 18.2 = 49 um, and the strip is 48 um.
 
-The descriptor and response broadcasts are buffered as one chain on each side of their source, with a buffer below each partition's pin that drives the pin and the rest of the chain, and repeaters at most 120 um apart where no partition pin comes sooner: a bit crosses the strip in six to eight links of 85 to 100 ps each at the slow corner. Placement and the resizer build them instead as chains of small buffers, two or three for each partition pitch, which on run top-11 left the broadcasts 52.6 ps short after two ECO rounds; the top's third ECO round rebuilds every such tree on a path under 60 ps of setup slack (see runs/).
+The descriptor and response broadcasts are buffered as one chain on each side of their source, with a buffer below each partition's pin that drives the pin and the rest of the chain, and repeaters at most 120 um apart where no partition pin comes sooner: a bit crosses the strip in six to eight links of 85 to 100 ps each at the slow corner. Placement and the resizer build them instead as chains of small buffers, two or three for each partition pitch, which on run top-11 left the broadcasts 52.6 ps short after two ECO rounds; the top's third ECO round rebuilds every such tree that meets a partition pin on a path under 60 ps of setup slack, with a first buffer at the pin where a partition drives the tree, as the ring's return from ``u_part7`` does (see runs/).
 
 A global route of the first placed top (948.4 x 266.16 um, before the partition outline was derived again), before the clock tree, found no overflow in the strip, with M4 at 26% and M6 at 20% of their capacity over the whole die (see runs/). Its 1,390 overflowed routing cells all lie over the partitions and at the west and east edges of the die, where a partition's ring and chain pins then stood 96 nm apart on M4 and the router had no room beside the partition's blockage. The congestion came from the pin spacing on those edges, not from the strip, and those pins now stand on every eighth M4 track. At the first synthesis the strip's cells are about 3,400 um2 in 43,000 um2 of rows, about 8% before the scan swap, taps and repair, so its utilization is not a concern.
 
