@@ -117,27 +117,29 @@ final-top: route-top
 # variant eco's results are the top's hand-off.
 TOP_FINAL     := $(TOP_BUILD)/results/asap7/fit_top/eco
 TOP_ECO_FILES := flow/fit_top/eco.tcl flow/fit_top/broadcast.tcl flow/common/eco.tcl $(TOP_FINAL_FILES)
-TOP_ECO_ARGS   = RUN_SCRIPT=$(CURDIR)/flow/fit_top/eco.tcl ECO_COMMON=$(CURDIR)/flow/common/eco.tcl
+TOP_ECO_ARGS   = RUN_SCRIPT=$(CURDIR)/flow/fit_top/eco.tcl
 TOP_ECO_ROUND  = $(TOP_ORFS_BACK) run $(TOP_ECO_ARGS) RUN_LOG_NAME_STEM=6_$(2) ECO_SOURCE=$(1) ECO_VARIANT=$(2) \
-  ECO_BROADCAST_MARGIN=$(3) && $(TOP_ORFS_BACK) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
+  ECO_BROADCAST_MARGIN=$(3) ECO_COMMON=$(CURDIR)/$(4) && $(TOP_ORFS_BACK) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/fit_top
 # Each round is a stage of its own, so that a stopped run starts again at the round it was in: $(1) the round, $(2) the
 # stage before it, $(3) the results that it repairs, $(4) the broadcast margin, $(5) set for the round that streams
-# the hand-off.
+# the hand-off, $(6) the round's common script (ECO_COMMON). The third round's, flow/fit_top/eco_route.tcl, starts
+# the detailed route again in a new session after DRT-1231, as the file describes.
 TOP_ECO_INPUTS = $(addprefix -i ,$(TOP_ECO_FILES) $(TOP_VIEWS)) -i $(TOP_PART_VIEWS)/fit_part.gds -s "$(TOP_BACK_CORES)"
 define TOP_ECO_STAGE
 .PHONY: $(1)-top
 $(1)-top: $(2)-top
 	@$$(TOP_STAGE) $$(TOP_STAMPS)/$(1).stamp -i $$(TOP_STAMPS)/$(2).stamp $$(TOP_ECO_INPUTS) \
+	  $(if $(filter-out flow/common/eco.tcl,$(6)),-i $(6)) \
 	  -r $$(TOP_ECO_RESULTS)/$(1)/6_final.odb -r $$(TOP_ECO_RESULTS)/$(1)/6_final.spef \
 	  $(if $(5),-r $$(TOP_ECO_RESULTS)/$(1)/6_final.gds) -- \
-	  bash -c "$$(call TOP_ECO_ROUND,$(3),$(1),$(4))$(if $(5), && $$(TOP_ORFS_BACK) FLOW_VARIANT=$(1) do-gds)"
+	  bash -c "$$(call TOP_ECO_ROUND,$(3),$(1),$(4),$(6))$(if $(5), && $$(TOP_ORFS_BACK) FLOW_VARIANT=$(1) do-gds)"
 	@grep -h '^eco:' $$(TOP_LOGS)/6_$(1).log
 	@head -3 $$(TOP_BUILD)/reports/asap7/fit_top/$(1)/6_final_corners.rpt
 endef
-$(eval $(call TOP_ECO_STAGE,eco1,final,$(TOP_RESULTS),,))
-$(eval $(call TOP_ECO_STAGE,eco2,eco1,$(TOP_ECO_RESULTS)/eco1,,))
-$(eval $(call TOP_ECO_STAGE,eco,eco2,$(TOP_ECO_RESULTS)/eco2,60,gds))
+$(eval $(call TOP_ECO_STAGE,eco1,final,$(TOP_RESULTS),,,flow/common/eco.tcl))
+$(eval $(call TOP_ECO_STAGE,eco2,eco1,$(TOP_ECO_RESULTS)/eco1,,,flow/common/eco.tcl))
+$(eval $(call TOP_ECO_STAGE,eco,eco2,$(TOP_ECO_RESULTS)/eco2,60,gds,flow/fit_top/eco_route.tcl))
 
 views-top: eco-top
 	@$(TOP_STAGE) $(TOP_STAMPS)/views.stamp -i $(TOP_FINAL)/6_final.odb -i $(TOP_FINAL)/6_final.spef \
