@@ -347,6 +347,28 @@ One row for each run that decided something. Times are slow-corner setup with id
      - 942 after two passes, before the restart
      - 327 trees rebuilt, 2,602 buffers
      - 024
+   * - top-13, third round routed again in the same session (trial)
+     - 7d8c3fb, by hand on a copy of top-12's second round, six threads
+     - ``fit_top``
+     - the round's edits and detailed route; DRT-1231 after two passes, then a route again in the same session that stopped improving at 916 violations
+     - +23.0 ps estimated
+     -
+     - +11.0 ps estimated
+     -
+     - 916 after 65 passes of the second route
+     - 327 trees rebuilt, 2,602 buffers
+     - 025
+   * - top-13, to the hand-off
+     - ``eco1`` and ``eco2`` at 7d8c3fb (equal to top-12's), ``eco`` at 751036c, on part-11's views
+     - ``fit_top``
+     - GDS after three ECO rounds, the third routed in a new session after DRT-1231; views; whole sign-off ``SIGNOFF OPEN`` (``mutants`` open, every other check passing); own scripts pass but flat setup at the slow corner (-6.3 ps) and the partition's utilization; scan shift and reset simulations pass
+     - +16.3 ps (flow's final report, ``ring_return_data[6]``); +17.4 ps in ``func`` and +17.6 ps in ``bist`` (sign-off); flat timing -6.3 ps in ``func``, -1.9 ps in ``bist``
+     - 0
+     - +11.5 ps (flow's final report); +15.0 ps (sign-off); +11.0 ps flat
+     -
+     - 0
+     - 45,569 cells without taps and fill, 6,342.8 um2 in sign-off's count
+     - 025
    * - bench
      - 0366946
      - both

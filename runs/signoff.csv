@@ -18,16 +18,16 @@ fit_part,wire_length_um,414762
 fit_top,bench_bist_cycles,5140
 fit_top,bench_lane_coords_per_cycle,7.5
 fit_top,bench_short_row_coords_per_cycle,1.54
-fit_top,cell_area_um2,6348.55
+fit_top,cell_area_um2,6342.77
 fit_top,core_area_um2,237082
 fit_top,die_area_um2,239708
 fit_top,excepted_endpoints,20062
 fit_top,exceptions,39
-fit_top,hold_slack_ns,0.014588
+fit_top,hold_slack_ns,0.014982
 fit_top,max_delays_ns,11.25
 fit_top,period_ns,1.25
-fit_top,power_mw,304.685
-fit_top,setup_slack_ns,-0.057635
+fit_top,power_mw,304.671
+fit_top,setup_slack_ns,0.017401
 fit_top,synth_cells,20815
 fit_top,timed_endpoints,46900
-fit_top,wire_length_um,896052
+fit_top,wire_length_um,893819
